@@ -1,0 +1,151 @@
+=========================
+Snowcap-CTR design review
+=========================
+
+The plan was reviewed against the requirements before design work started, and
+the revised plan was reviewed a second time. Findings R1 to R9 come from the
+first review and S1 to S5 from the second. Each row gives the failing case that
+the reviewers worked through, its severity, the fix now in the specification,
+and the bench run, assertion or report that covers it. Bench runs are named by
+their test name, and a cover marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A slot reads five consecutive samples, so a history of six left no room
+       for drift. At 200 ppm over 2,048 symbols the base point moves 0.82
+       samples, and the mid-symbol interpolant then needed a sample that had
+       already left the history. The plan also allowed the last symbol to fall
+       in the guard time while claiming a symbol for every active slot.
+     - Eight samples of history for each carrier, the base point set to the
+       centre at each burst start, and one symbol for each active slot.
+     - ``drift_pos``, ``drift_neg``
+   * - R2
+     - serious
+     - The throughput figure counted delivered symbols. Preamble and guard
+       slots deliver none, so a correct design would read 64.6 to 66.4 Msym/s
+       against 66.5.
+     - The figure counts accepted input symbols per microsecond with
+       ``in_ready`` high over the whole window. Delivered data symbols are
+       checked against the descriptors separately.
+     - ``workload``
+   * - R3
+     - serious
+     - Burst control, acquisition and the register port wrote one field group
+       as separate clients. Acquisition read the symbol count in cycle A and
+       wrote its sums back in cycle A+16, undoing the write of burst control
+       in cycle A+4, so the count stood still through the preamble.
+     - One read-modify-write on port 2 in each slot, which merges all clients
+       of the control group.
+     - ``workload``, ``regs``, loop-bound assertion, one-writer assertion
+       (planned)
+   * - R4
+     - serious
+     - A host write of the NCO phase in cycle t+7 was acknowledged and then
+       overwritten by the carrier loop writing back a read taken in cycle t.
+     - The timing and carrier groups are read only for the host, which sets
+       phase and frequency by posting a seed.
+     - ``regs``
+   * - R5
+     - serious
+     - A core reset 10 ns after the core raised its acknowledge cleared the
+       read data, and ``reg_ack`` still rose 15 ns into the reset with the
+       cleared value. A register-port reset cleared the address and data while
+       the core still saw the request, so the core could make a write of zeros.
+     - Only handshake and state flops are reset. The address, write flag,
+       write data and read data holding registers keep their values, and the
+       window in which a finished access can still be acknowledged after a
+       core reset is specified.
+     - ``core_reset``, ``reg_reset``
+   * - R6
+     - serious
+     - After a core reset in mid-traffic the channelizer carries on with its
+       sequence, so the first sample accepted may carry tag 7. It landed in the
+       state of carrier 0 and rotated all carriers for good.
+     - The round robin aligns to the tag of the first sample after each core
+       reset and then assigns by position. A tag that differs sets a sticky
+       status bit.
+     - ``core_reset``, ``tags``
+   * - R7
+     - serious
+     - A cell estimate of 0.55 mm2 could not hold the register file (about
+       4,300 flops and 8,200 cells) and the sample histories, which alone take
+       about 0.5 mm2. The outline would have started near 65% utilization.
+     - An estimate of about 0.8 mm2 of cells with scan-flop area, a core of
+       about 3,160 um by 790 um with a band of about 510 um, and a
+       register-file region sized from its own count. The outline is fixed at
+       RTL freeze from the measured area.
+     - First synthesis count and floorplan utilization report (planned)
+   * - R8
+     - minor
+     - The seed had no deadline. With the derotated interpolant taken to
+       acquisition over two long hops, the seed arrived one symbol late.
+     - The seed must be in place by the carrier loop read of the first data
+       symbol. Acquisition converts the raw on-time interpolant one cycle
+       ahead of tracking and is placed beside the converter.
+     - Seed-deadline assertion (planned), ``workload``
+   * - R9
+     - minor
+     - A descriptor written as two 32-bit transfers about 200 ns apart could be
+       fetched between them, so a burst started with the new start round and
+       the old count.
+     - The low half is held in a register and the whole word is written with
+       the high half.
+     - ``regs``
+   * - S1
+     - serious
+     - Register access to carrier state rode on the port-2 update of a slot.
+       With no samples or a full queue no slot comes, so the access hung and
+       blocked the only register port.
+     - A register access to an entry gets a separate two-cycle port-2 update
+       in a free window, which comes at least once a round at full rate and at
+       once when samples stop.
+     - ``regs``
+   * - S2
+     - serious
+     - Nothing defined which sample starts a burst.
+     - An ``in_frame`` input marks the first sample of a TDMA frame, the
+       descriptor gives the start as a round number within the frame, and no
+       burst starts before the first frame start after a core reset.
+     - ``frame``
+   * - S3
+     - serious
+     - After a reset of one side, the acknowledge of an old access could be
+       taken for that of a new one.
+     - The core abandons a waiting access when the request falls. After either
+       reset the register port raises no request until it has seen the
+       synchronized core idle level.
+     - ``reg_reset``, ``core_reset``
+   * - S4
+     - serious
+     - An asynchronous core reset could corrupt stored descriptors, because the
+       macro enables cleared at different times inside the setup window.
+     - The core reset asserts synchronously, and the memory enables are
+       blocked one cycle before the core flops clear.
+     - ``core_reset`` (descriptors stored before the reset are fetched after
+       it). Simulation does not show the setup window itself.
+   * - S5
+     - serious
+     - A host seed written as separate phase and frequency values was not
+       atomic. It could be lost, or mixed with the seed of acquisition.
+     - Staging registers, and one port-2 update that posts phase, frequency
+       and a sequence value chosen by the hardware. The later post wins whole.
+     - ``regs``, one-writer assertion (planned). A host post racing the post
+       of acquisition is not covered by a bench run, because the model applies
+       register accesses between slots.
+
+The first review also checked the following and found them sound: the 20-cycle
+loop budget, the SRAM read path into a register beside the macro, the
+preamble memory map at 10 to 12 carriers, the queue bandwidth over two
+single-port memories, the port budgets, the macro strips and pin counts per
+edge, wire delay along the die and static IR drop with TopMetal1 straps. The
+converter needs a second copy of the reciprocal table in its fine stage to
+accept one conversion a cycle, and the specification states it.

@@ -1,0 +1,469 @@
+======================
+Snowcap-CTR interface
+======================
+
+``snowcap_ctr`` has no parameters. Samples from the channelizer and soft
+symbols to the decoder move on valid/ready streams on ``clk``. The host reaches
+the registers, the register file and the memories through a request and
+acknowledge port on ``reg_clk``, which is asynchronous to ``clk``. The design
+behind these ports is described in the Snowcap-CTR specification, and port
+timing is given there in section Clocking and constraints. All rising edges
+are active, and all resets are active low.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register-port clock
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - Register-port reset
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - Sample valid
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - Sample ready, low during a core reset and while the queue is nearly
+       full
+   * - ``in_i``
+     - in
+     - 12
+     - ``clk``
+     - In-phase sample, two's complement
+   * - ``in_q``
+     - in
+     - 12
+     - ``clk``
+     - Quadrature sample, two's complement
+   * - ``in_carrier``
+     - in
+     - 4
+     - ``clk``
+     - Carrier tag
+   * - ``in_frame``
+     - in
+     - 1
+     - ``clk``
+     - Frame start, high with the first sample of a TDMA frame
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - Soft symbol valid, low during a core reset
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - Soft symbol ready
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - Soft symbol word
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Request
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Acknowledge, low during a register-port reset
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Selects the scan path
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode, static
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+In functional operation ``scan_en`` and ``scan_mode`` are held low.
+
+
+Sample input
+------------
+
+A sample is accepted on a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high. ``in_valid`` may stay low for any number of cycles,
+and such bubbles do not change any output word or result. ``in_carrier`` and
+``in_frame`` are sampled with the accepted sample only.
+
+The channelizer sends the carriers in round robin, carrier 0 to
+``CARRIERS - 1``, two samples per symbol. The block assigns each sample to a
+carrier by its stream position, as the Snowcap-CTR specification describes in
+section Stream position, slots, rounds and frames. The first sample accepted
+after a core reset sets the position from its tag. A later tag that does not
+match the position sets ``TAG_MISMATCH`` and does not change the assignment.
+
+``in_ready`` is low from the cycle in which the synchronized core reset asserts
+until it releases, and while the symbol queue is nearly full. Samples accepted
+between the fall of ``rst_n`` and the assertion of the synchronized reset are
+lost with the rest of the core state.
+
+
+Soft-symbol output
+------------------
+
+A word is transferred on a rising edge of ``clk`` at which ``out_valid`` and
+``out_ready`` are both high. Once ``out_valid`` is high it stays high, with
+``out_data`` unchanged, until the word is taken, except when a core reset
+asserts. The reset drops ``out_valid`` and the word is lost. Words come in slot
+order, at most one every two cycles, one for each data symbol of each burst.
+``out_ready`` may stay low for any time. The input then stops when the queue is
+nearly full, no word is lost and the output words do not change.
+
+.. list-table:: Soft symbol word (``out_data``)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 31:28
+     - Carrier
+   * - 27
+     - First data symbol of the burst
+   * - 26
+     - Last data symbol of the burst
+   * - 25
+     - 8PSK burst
+   * - 24:12
+     - ``angle[15:3]`` of the derotated symbol, in fractions of a turn
+   * - 11:0
+     - ``magnitude[12:1]`` of the derotated symbol
+
+A burst of one data symbol sets bits 27 and 26 in the same word.
+
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+Each access is one four-phase handshake on ``reg_clk``:
+
+#. The host raises ``reg_req`` while ``reg_ack`` is low, with ``reg_addr``,
+   ``reg_write`` and ``reg_wdata`` set. It holds them unchanged while
+   ``reg_req`` is high.
+#. The block makes the access and raises ``reg_ack``. After a read,
+   ``reg_rdata`` holds the data while ``reg_ack`` is high. After a write its
+   value has no meaning.
+#. The host lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The host may then raise ``reg_req`` for the
+   next access.
+
+``reg_ack`` does not fall before ``reg_req`` has fallen. Each access is
+acknowledged, including those to unmapped addresses. A read of an unmapped
+address returns 0, and a write to it or to a read-only register has no effect.
+An access waits for a free cycle of the memory or register file that it
+reaches, and it completes whether or not samples arrive. While the core is in
+reset an access waits until the reset ends.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 32-bit word addresses. The reset values are those after a core
+reset. Memory contents are not reset and are unknown after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 12 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x534E4354
+     - Block identifier
+   * - 0x001
+     - ``CONFIG``
+     - R
+     - 0x0000210A
+     - ``CARRIERS`` in bits 3:0, ``PREAMBLE_SYMBOLS`` in bits 13:8 (value
+       shown for ten carriers)
+   * - 0x002
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - Bit 0 ``TAG_MISMATCH``, sticky, cleared by writing 1. Bit 1
+       ``FRAME_VALID``, read only
+   * - 0x003
+     - ``QUEUE_LEVEL``
+     - R
+     - 0
+     - Bits 9:0, the number of words pushed into the symbol queue and not yet
+       taken at ``out_data`` (0 to 512)
+   * - 0x010
+     - ``SEED_PHASE``
+     - RW
+     - 0
+     - Staged seed phase in bits 23:0, read zero-extended
+   * - 0x011
+     - ``SEED_FREQ``
+     - RW
+     - 0
+     - Staged seed frequency in bits 23:0, signed, read sign-extended
+   * - 0x012
+     - ``SEED_POST``
+     - W
+     -
+     - Writing carrier c in bits 3:0 posts the staged seed to carrier c. A
+       value of ``CARRIERS`` or more is ignored. Reads return 0
+   * - 0x200 + 32c + w
+     - ``ENTRY``
+     - R
+     - 0
+     - Register-file field of word w of carrier c
+   * - 0x400 + 2r + h
+     - ``DESC``
+     - RW
+     -
+     - Descriptor memory row r, low half (h = 0) or high half (h = 1)
+   * - 0x600 + 2r + h
+     - ``RESULT``
+     - R
+     -
+     - Result memory row r, low half (h = 0) or high half (h = 1)
+   * - 0x800 + 2(256m + r) + h
+     - ``PREAMBLE``
+     - R
+     -
+     - Preamble memory m (0 to 2), row r. The low half (h = 0) holds bits
+       31:0 and the high half (h = 1) holds bits 47:32 in bits 15:0
+
+In the memory windows r runs from 0 to 255, and the high half of a row holds
+bits 63:32 of the 64-bit word.
+
+Entries
+~~~~~~~
+
+``ENTRY`` reads return the field of word w of carrier c as listed in the
+Snowcap-CTR specification, section Register file, table Entry fields. Signed
+fields are sign-extended and the others zero-extended. Words not listed there
+and carriers of ``CARRIERS`` or more read 0. Each read is a snapshot of the
+entry in the cycle in which port 2 reads it. A field whose group has an update
+in flight reads its stored value before that update. Two words of one entry are
+two snapshots and may come from different slots.
+
+Seeds
+~~~~~
+
+A host seed is staged in ``SEED_PHASE`` and ``SEED_FREQ`` and posted by a write
+to ``SEED_POST``. The post copies both staging registers into ``seed_phase``
+and ``seed_freq`` of the carrier and sets its ``seq`` to a new sequence value,
+in one port-2 update. The carrier loop takes the seed at its first read of that
+carrier after the post. A post does not change the staging registers, so one
+staged seed can be posted to several carriers.
+
+Descriptors
+~~~~~~~~~~~
+
+A write to the low half of a ``DESC`` row goes to a holding register and does
+not change the memory. A write to the high half writes the whole word, the
+written high half with the held low half, into the addressed row. The host must
+therefore write the low half of a descriptor first and its high half second.
+A high-half write always uses the low half written last, to whichever row.
+Reads of ``DESC`` return the halves
+stored in the memory, not the holding register. The descriptor and result word
+formats and the preamble word are given in the Snowcap-CTR specification,
+sections Burst control and Memories.
+
+The memories are not initialized. Before the first sample after power-up the
+host must write every descriptor row of the rings in use (rows 0 to
+``16*CARRIERS - 1``) with a descriptor or with the valid bit clear. After a
+core reset the ring index of each carrier is 0, so burst control next fetches
+row ``16*carrier``. A valid descriptor in another row is fetched only when the
+ring reaches it. Rows above the rings can be written and read but are not
+fetched.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - ``ENTRY`` read or seed post, and a slot update of port 2
+     - The register access waits for a port-2 window, which the Snowcap-CTR
+       specification defines in section Register file. A read sees a write
+       made in its own cycle.
+   * - Seed post by the host, and the seed of acquisition, on one carrier
+     - The posts are ordered by cycle, and the later post wins whole. Its
+       ``seed_phase``, ``seed_freq`` and ``seq`` replace those of the earlier
+       post. If the carrier loop has not read the earlier seed by then, that
+       seed is lost as a whole and is not mixed with the later one.
+   * - Seed post, and a carrier loop update in flight on that carrier
+     - The update in flight cannot cancel the seed. The carrier loop takes the
+       seed at its first read after the post, including a read in the cycle of
+       the post's write.
+   * - Writes to ``SEED_PHASE`` or ``SEED_FREQ`` after a ``SEED_POST``
+     - No effect on the posted seed.
+   * - Descriptor high-half write, and a fetch of the same row
+     - If the write comes first, the fetch takes the new word. Otherwise the
+       write waits until the fetch has written the consumed word back, and the
+       new word then stays valid in the row until the ring next reaches it. A
+       fetch does not see half a word and does not overwrite a word written by
+       the host.
+   * - ``DESC`` read, and a fetch of the same row
+     - Ordered by cycle. The read returns the word before or after the fetch
+       cleared its valid bit.
+   * - ``RESULT`` read, and the end of a burst in the same row
+     - Ordered by cycle. The two halves are read by two accesses, so a record
+       written between them gives halves of two records. A row is rewritten
+       only when the burst of the next descriptor in the same row ends.
+   * - ``PREAMBLE`` read, and a capture write to the same row
+     - Ordered by cycle. A row is rewritten by the next burst of its carrier
+       at the same preamble index.
+   * - ``STATUS`` clear, and a tag mismatch in the same cycle
+     - ``TAG_MISMATCH`` stays set.
+   * - Register access while no samples arrive or the queue is full
+     - The access completes, because the memories are free and a port-2
+       window opens at once.
+   * - Symbol queue nearly full
+     - ``in_ready`` falls early enough to hold all symbols in flight. No word
+       is lost and the output words do not change.
+   * - ``in_frame`` on a sample at position 0
+     - That sample begins round 0 of a new frame and sets ``FRAME_VALID``.
+   * - ``in_frame`` on a sample at another position
+     - Round 0 begins with the next sample at position 0. Further
+       ``in_frame`` samples before it change nothing.
+   * - A descriptor fetched before the first frame start after a core reset
+     - The burst waits for its start round counted from the first frame
+       start.
+
+
+Resets
+------
+
+The phases of a register access are:
+
+* A, ``reg_req`` is high and the core has not made the access yet,
+* B, the core has made the access and ``reg_ack`` is still low,
+* C, ``reg_ack`` is high and ``reg_req`` is still high,
+* D, ``reg_req`` is low and ``reg_ack`` is still high.
+
+.. list-table:: Core reset during an access
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Phase
+     - Outcome
+   * - A
+     - The access is made after the core reset ends and is then acknowledged.
+       It sees the state after the reset.
+   * - B
+     - Either ``reg_ack`` rises within three ``reg_clk`` cycles after the
+       synchronized core reset asserts, with the read data of the access
+       already made, or the access is made again after the reset ends and is
+       then acknowledged. In the first case the core can still make the access
+       again while ``reg_req`` is high after the reset. A write can take effect
+       twice in both cases.
+   * - C
+     - ``reg_ack`` and ``reg_rdata`` stay unchanged until ``reg_req`` falls,
+       and ``reg_ack`` then falls as usual. The core can make the access again
+       while ``reg_req`` is high after the reset, so a write can take effect
+       twice.
+   * - D
+     - ``reg_ack`` falls as usual.
+
+.. list-table:: Register-port reset during an access
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Phase
+     - Outcome
+   * - A
+     - The core abandons the access, or makes it once if its window has
+       already come. No acknowledge is given.
+   * - B
+     - The access has taken effect once. No acknowledge is given.
+   * - C, D
+     - ``reg_ack`` falls when the synchronized reset asserts.
+
+During a register-port reset ``reg_ack`` is low and ``reg_req`` is ignored. If
+``reg_req`` is high when the reset ends, including a request raised in the
+first ``reg_clk`` cycle after it, the block treats it as a new access. It makes
+the access once and acknowledges it after the core side has returned to idle.
+No acknowledge of an earlier access is taken for a later one.
+
+A register write made twice leaves the same state as one write, with two
+exceptions. A repeated ``SEED_POST`` posts the staged seed again with a new
+sequence value, so the carrier loop takes it again. After a core reset the
+staged seed is zero, so a post repeated then leaves the phase and frequency of
+the carrier at zero, as the reset did. A repeated high-half
+``DESC`` write makes the row valid again, even if burst control has fetched it
+in between.
+
+A core reset alone does not change the register-port side, and a register-port
+reset alone does not change the core. The state that a core reset clears is
+listed in the Snowcap-CTR specification, section Resets.

@@ -1,0 +1,1123 @@
+==========================
+Snowcap-CTR specification
+==========================
+
+Snowcap-CTR (``snowcap_ctr``) is the carrier and timing recovery block of the
+return-link burst demodulator. It takes time-interleaved MF-TDMA carriers from
+the channelizer, recovers symbol timing and carrier phase for each carrier, and
+hands soft symbols to the LDPC decoder. It is one flat block on IHP SG13G2 with
+a core clock of 7.5 ns at the slow corner, about 32,000 cells and seven SRAM
+macros. The targets are those of the Snowcap-CTR requirements. The
+rectangular-to-polar converter follows Fu and Willson, "A High-Speed Processor
+for Rectangular-to-Polar Conversion with Applications in Digital
+Communications", sections 3 to 5.
+
+The ports, the register map and the outcome of each conflict that can be seen
+from outside are specified in the Snowcap-CTR interface document. The reference
+model in ``model/`` is the authority for all integer arithmetic, and the RTL
+reproduces it bit for bit.
+
+
+Data flow and rates
+-------------------
+
+Samples arrive on a valid/ready stream, one complex sample per cycle at most,
+two samples per symbol, with the carriers in round robin. The datapath works in
+symbol slots of two cycles. Each slot belongs to one carrier and yields at most
+one soft symbol, so the block takes in 0.5 symbols a cycle. At 7.5 ns this is
+66.7 Msym/s in aggregate, against the 66.5 Msym/s required, and it is shared
+evenly by the carriers.
+
+The number of carriers is the package constant ``CARRIERS``. It is 10 and may
+be set to 11 or 12 after the first cell count. The round robin, the register
+file depth and the preamble memory map follow it, and the top has no parameter
+to override it.
+
+In the first cycle of a slot the Farrow interpolator computes the mid-symbol
+interpolant and in the second the on-time interpolant. Only the on-time
+interpolant is derotated and converted, so the converter is free in the other
+cycle of the slot. Preamble acquisition uses these free cycles, always for the
+carrier that owns the slot, so tracking and acquisition do not contend. The
+pipeline does not hold data back, and backpressure acts only at ``in_ready``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``ctr_input``
+     - Input handshake, stream position and tag check, round and frame
+       counting, sample histories, slot snapshot, preamble capture writes
+   * - Interpolator
+     - ``ctr_farrow``
+     - Piecewise-parabolic Farrow interpolator with four taps
+   * - Timing loop
+     - ``ctr_timing_loop``
+     - Gardner detector, second-order timing loop filter, base point and
+       fractional interval update
+   * - Derotator
+     - ``ctr_derotator``
+     - 24-bit phase NCO, quarter-wave sine table, complex multiply
+   * - Converter
+     - ``ctr_rect_to_polar``
+     - Rectangular-to-polar conversion, one conversion a cycle
+   * - Carrier loop
+     - ``ctr_carrier_loop``
+     - QPSK and 8PSK phase detector, second-order carrier loop filter, lock
+       average
+   * - Acquisition
+     - ``ctr_acquisition``
+     - Data-aided preamble estimator that seeds phase and frequency
+   * - Register file
+     - ``ctr_regfile``
+     - Per-carrier loop state, three read and three write ports
+   * - Burst control
+     - ``ctr_burst_control``
+     - Descriptor fetch, burst start and end, result records
+   * - Symbol queue
+     - ``ctr_symbol_queue``
+     - Soft-symbol queue over two memories and the output register
+   * - Register port
+     - ``ctr_reg_port``
+     - Request and acknowledge interface on ``reg_clk`` and its crossing into
+       the core
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through the wrappers ``ctr_sram_256x48``, ``ctr_sram_256x64``,
+``ctr_sram_256x32``, ``ctr_clock_gate``, ``ctr_sync`` and ``ctr_reset_sync``.
+Shared types and constants are in the package ``ctr_pkg``.
+
+
+Stream position, slots, rounds and frames
+-----------------------------------------
+
+A sample is accepted in a cycle in which ``in_valid`` and ``in_ready`` are both
+high. Nothing in the design depends on cycle timing except through accepted
+samples, so input bubbles do not change any result. Register-port accesses are
+the one exception, because they take effect at the cycle in which they are
+served.
+
+Each accepted sample has a stream position ``p`` in the range 0 to
+``2*CARRIERS - 1``. The first sample accepted after a core reset takes
+``p = in_carrier``, or ``p = 0`` if the tag is not below ``CARRIERS``. Each
+later sample takes the previous position plus one, modulo ``2*CARRIERS``. The
+sample belongs to carrier ``p mod CARRIERS``. A tag that differs from this
+carrier sets the sticky status bit ``TAG_MISMATCH``, and the sample is still
+used by its position. Because positions and not tags assign the samples, a wrong
+tag cannot bring two slots of one carrier closer than the loop bound.
+
+An accepted sample with an odd position starts a symbol slot for carrier
+``(p - 1) / 2``. A round of ``2*CARRIERS`` samples therefore holds one slot of
+each carrier, in carrier order, and the history of a carrier gains two samples
+between two of its slots.
+
+Rounds are counted by a 12-bit round counter, and frames are marked by
+``in_frame``, which is sampled with each accepted sample. The counter moves
+only on samples with ``p = 0``:
+
+* If ``in_frame`` is high on a sample with ``p = 0``, that sample begins round
+  0 of a new frame.
+* If ``in_frame`` is high on a sample with ``p`` other than 0, a frame start is
+  pending and the next sample with ``p = 0`` begins round 0.
+* Any other sample with ``p = 0`` increments the counter, which wraps from 4095
+  to 0.
+
+The flag ``FRAME_VALID`` is cleared by a core reset and set at the first round
+0 after it. Each slot carries its carrier, the round of its sample and
+``FRAME_VALID``. No burst starts while ``FRAME_VALID`` is low.
+
+
+Sample history and the slot snapshot
+------------------------------------
+
+Each carrier keeps the last eight samples (``HISTORY``) of 24 bits, ``h[7]``
+the newest and ``h[0]`` the oldest, each ``{I, Q}`` with I in the upper 12
+bits. The history shifts with each accepted sample of its carrier and is cleared
+by a core reset. When a slot starts, the eight samples of its carrier are
+copied into a slot snapshot, including the sample accepted in that cycle if it
+belongs to the carrier. The base point is known only after the register-file
+read, so the whole snapshot travels with the slot.
+
+The on-time interpolant of a slot uses taps ``h[base-1]`` to ``h[base+2]`` and
+interpolates between ``h[base]`` and ``h[base+1]``. The mid-symbol interpolant
+uses taps ``h[base-2]`` to ``h[base+1]`` with the same fractional interval
+``mu``. A slot thus reads five consecutive samples, and eight samples allow
+the base point to take the values 2 to 5. The on-time point ``base + mu/65536``
+can therefore move over the range 2.0 to 6.0 of the history. Each burst starts
+at base 3 and ``mu = 0x8000``, that is at 3.5. A base that would leave the
+range 2 to 5 is clamped and sets the burst's ``hist`` flag, which appears in
+its result record. The datapath does not stall on it.
+
+
+Register file
+-------------
+
+The register file holds one entry per carrier in flops and multiplexers, with
+no SRAM and no latch. Each entry is split into three field groups. Each group
+has one write port, and each group of each entry has its own clock gate,
+enabled only by a write of that port to that entry. Each of the three read
+ports reads a whole entry. The read data is registered, so an address given in
+cycle t gives data in the read register in cycle t+1, valid for that cycle
+only. A write takes effect at the clock edge, and a write on any port to entry
+c in the same cycle as a read of entry c on any port is passed to that read,
+group by group. A core reset clears all fields.
+
+.. list-table:: Register-file ports
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Port
+     - Clients
+     - Group written
+   * - 0
+     - Timing loop
+     - Timing group
+   * - 1
+     - Carrier loop
+     - Carrier group
+   * - 2
+     - Burst control, acquisition and the register port
+     - Control group
+
+Words 0 to 5 form the timing group (83 bits), words 8 to 11 the carrier group
+(68 bits) and words 16 to 29 the control group (170 bits), 321 bits an entry.
+The word numbers are those of the ``ENTRY`` registers. Signed fields are two's
+complement and are read sign-extended.
+
+.. list-table:: Entry fields
+   :header-rows: 1
+   :widths: 8 14 12 10 56
+
+   * - Word
+     - Field
+     - Bits
+     - Signed
+     - Contents
+   * - 0
+     - ``mu``
+     - 16
+     - no
+     - Fractional interval, unsigned Q0.16
+   * - 1
+     - ``base``
+     - 3
+     - no
+     - History index of the on-time base sample
+   * - 2
+     - ``tint``
+     - 20
+     - yes
+     - Timing integrator
+   * - 3
+     - ``prev_i``
+     - 14
+     - yes
+     - Previous on-time interpolant, I
+   * - 4
+     - ``prev_q``
+     - 14
+     - yes
+     - Previous on-time interpolant, Q
+   * - 5
+     - ``tlock``
+     - 16
+     - no
+     - Timing lock average
+   * - 8
+     - ``phase``
+     - 24
+     - no
+     - NCO phase in turns/2^24
+   * - 9
+     - ``freq``
+     - 24
+     - yes
+     - Frequency integrator in turns/2^24 per symbol
+   * - 10
+     - ``clock``
+     - 16
+     - no
+     - Carrier lock average
+   * - 11
+     - ``ack``
+     - 4
+     - no
+     - Seed acknowledge
+   * - 16
+     - ``state``
+     - 2
+     - no
+     - Burst state: 0 idle, 1 wait, 2 preamble, 3 data
+   * - 17
+     - ``mod8``
+     - 1
+     - no
+     - Modulation: 0 QPSK, 1 8PSK
+   * - 18
+     - ``count``
+     - 12
+     - no
+     - Data symbols in the burst
+   * - 19
+     - ``start``
+     - 12
+     - no
+     - Round of the first preamble symbol
+   * - 20
+     - ``index``
+     - 12
+     - no
+     - Symbol index within the preamble or the data
+   * - 21
+     - ``desc``
+     - 4
+     - no
+     - Descriptor ring index
+   * - 22
+     - ``hist``
+     - 1
+     - no
+     - History end reached in this burst
+   * - 23
+     - ``acq_first``
+     - 16
+     - no
+     - Phase of the first preamble symbol
+   * - 24
+     - ``acq_prev``
+     - 16
+     - no
+     - Phase of the previous preamble symbol
+   * - 25
+     - ``acq_sum_a``
+     - 21
+     - yes
+     - Sum of phases against the first symbol
+   * - 26
+     - ``acq_sum_d``
+     - 21
+     - yes
+     - Sum of phase steps
+   * - 27
+     - ``seed_phase``
+     - 24
+     - no
+     - Seed phase
+   * - 28
+     - ``seed_freq``
+     - 24
+     - yes
+     - Seed frequency
+   * - 29
+     - ``seq``
+     - 4
+     - no
+     - Seed sequence
+
+Slot updates
+~~~~~~~~~~~~
+
+In each slot each port reads the slot's carrier once, at a fixed offset of that
+port from the start of the slot. The timing loop reads first and the carrier
+loop later, when the on-time interpolant is nearly ready. Each port writes its
+group back at most ``WRITEBACK_OFFSET`` (19) cycles after its read, and port 2
+writes back 19 cycles after its read, no earlier. Every slot writes back all
+three groups, with unchanged values where nothing changes.
+
+Port 2 carries one read-modify-write per slot. Burst control and acquisition
+are merged into this single update, so no client can write back a copy that
+another client has already changed. Because each group has one writer, writes
+do not collide.
+
+An assertion in ``ctr_regfile`` checks, for each port and carrier, that a
+write-back follows each update read within ``LOOP_BOUND`` (20) cycles, and that
+no second update read of that carrier on that port comes before the write-back,
+except in the cycle of the write itself, where the bypass applies. A second
+assertion checks that each group has at most one writer in a cycle. This
+matters for port 2, where a slot write-back and a register-port write must not
+meet.
+
+Whatever a slot needs from another group must be written by then. In
+particular, the port-2 write-back of a slot comes no later than the port-1 read
+of the next slot of the same carrier, which is the seed deadline derived in
+`Acquisition and the seed deadline`_.
+
+Register-port accesses to an entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port reads entries (``ENTRY``) and posts seeds (``SEED_POST``)
+through port 2, in a separate two-cycle update that does not wait for a slot.
+The entry is read in cycle t, and for a seed post the control group is written
+in cycle t+1. The access starts only in a cycle t in which:
+
+* no slot reads port 2,
+* no slot write-back of port 2 is due in cycle t+1, and
+* no port-2 update of that carrier is in flight. An update is in flight from its
+  read until its write-back, and a write-back in cycle t counts as done because
+  of the bypass.
+
+At full rate the port-2 reads of the slots fall on alternate cycles and their
+write-backs, 19 cycles later, fall on the cycles between. The first two
+conditions then hold in each cycle that carries a write-back. At ten carriers
+the next port-2 read of carrier c comes 20 cycles after the previous one, so
+the cycle of its write-back meets the third condition as well. A window thus
+opens at least once a round for each carrier, more often with 11 or 12
+carriers or with input bubbles, and at once when samples stop. The port-0 and
+port-1 updates in flight do not matter, because an entry read is a snapshot and
+the sequence rule keeps a posted seed apart from any acknowledge still in
+flight.
+
+
+Pipeline and loop budget
+------------------------
+
+The carrier and timing loops each take at most ``LOOP_BOUND`` = 20 cycles from
+the register-file read of a carrier to its write-back. At full rate the next
+read of the same carrier comes ``2*CARRIERS`` cycles later, which is 20 cycles
+at ten carriers and more with 11 or 12 carriers or with input bubbles. A
+write-back at 19 cycles therefore lands one cycle before the next read, and one
+at 20 cycles lands in the cycle of that read and reaches it through the bypass.
+No loop stalls.
+
+A pipeline stage at the slow corner has 7.5 ns less 0.225 ns of setup
+uncertainty, about 0.45 ns of clock-to-output and about 0.35 ns of setup for a
+scan flop, which leaves about 6.5 ns. With 5% OCV about 6.2 ns remain for logic
+and wire (estimate, from the slow-corner library). This holds one 16-bit
+multiply or one table lookup a stage. The carrier loop is the longest, and its
+planned split is given below. The total is binding and the split is a starting
+point.
+
+.. list-table:: Carrier loop budget
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Register-file read, bypass and transport
+     - 2
+   * - Sine table lookup and quadrant mapping
+     - 1
+   * - Complex multiply and rounding
+     - 2
+   * - Converter: fold, normalization, coarse reciprocal and multiply,
+       arctangent, X1 and Y1, fine reciprocal and two multiplies, final
+       multiply, sum and unfold
+     - 10
+   * - Phase detector
+     - 1
+   * - Loop filter and NCO update
+     - 2
+   * - Write-back
+     - 1
+   * - Spare
+     - 1
+   * - Total
+     - 20
+
+The timing loop (read, history select, Farrow, Gardner detector, loop filter
+and write-back) is shorter and has the same bound. So has the port-2 update,
+which includes acquisition's update of its sums.
+
+Slot pipeline schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+The offsets below count cycles from the start of a slot, the cycle in which its
+sample is accepted. They are entered from the RTL stage schedule. Until then
+the offset column reads "pending", and the bounds on the right, which are
+derived in this document, are what the schedule must meet.
+
+.. list-table:: Slot pipeline offsets (pending, entered from the RTL)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Event
+     - Offset
+     - Bound
+   * - Port-0 read (timing loop), R0
+     - pending
+     -
+   * - Mid-symbol interpolant
+     - pending
+     - One cycle before the on-time interpolant
+   * - On-time interpolant
+     - pending
+     -
+   * - Port-0 write-back
+     - pending
+     - At most R0 + 19
+   * - Port-1 read (carrier loop), R1
+     - pending
+     -
+   * - Converter input, acquisition (raw on-time interpolant)
+     - pending
+     - One cycle before the tracking input
+   * - Converter input, tracking (derotated symbol)
+     - pending
+     -
+   * - Port-1 write-back
+     - pending
+     - At most R1 + 19
+   * - Port-2 read (burst control, acquisition), R2
+     - pending
+     - At most R1 + 1
+   * - Port-2 write-back
+     - pending
+     - R2 + 19
+   * - Preamble capture write
+     - pending
+     -
+   * - Push into the symbol queue, P
+     - pending
+     - At most 31
+
+
+Datapath arithmetic
+-------------------
+
+All shifts written ``>>>`` are arithmetic and round toward minus infinity.
+Rounding is half-up at the derotator and truncation elsewhere. The
+constants named here are in ``ctr_pkg`` and are set in the model.
+
+Interpolator
+~~~~~~~~~~~~
+
+The Farrow interpolator is piecewise parabolic with alpha = 1/2. With taps
+``s[-1]``, ``s[0]``, ``s[1]``, ``s[2]`` and ``m = mu``, it interpolates between
+``s[0]`` and ``s[1]`` separately for I and Q::
+
+   V2 = s[-1] - s[0] - s[1] + s[2]
+   V1 = -s[-1] - s[0] + 3*s[1] - s[2]
+   a  = (V2 * m) >>> 16
+   b  = ((a + V1) * m) >>> 17
+   y  = s[0] + b                      14-bit signed, does not overflow
+
+Timing loop
+~~~~~~~~~~~
+
+The Gardner detector takes the previous on-time interpolant, the mid-symbol
+interpolant and the on-time interpolant of the slot::
+
+   e_raw     = (prev_i - on_i)*mid_i + (prev_q - on_q)*mid_q
+   e_t       = e_raw >>> TIMING_ERROR_SHIFT
+   tint_next = tint + (e_t >>> TIMING_KI_SHIFT)
+   delta     = tint_next + (e_t >>> TIMING_KP_SHIFT)
+   pos       = base*65536 + mu + delta
+   base_next = pos >> 16, clamped to 2..5
+   mu_next   = pos & 0xFFFF
+   tlock     = tlock + ((min(|e_t|, 65535) - tlock) >>> 4)
+
+A carry out of ``mu`` thus moves the base point up by one sample and a borrow
+moves it down. In the first slot of a burst (preamble index 0) the slot
+interpolates with ``base = 3``, ``mu = 0x8000`` and ``tint = 0``, stores its
+on-time interpolant as ``prev`` and makes no update. Outside the preamble and
+data states the timing group is held.
+
+Derotator
+~~~~~~~~~
+
+The NCO phase has 24 bits. The quarter-wave table holds
+``T[k] = round(4095*sin((k + 0.5)*pi/512))`` for k = 0 to 255, as 12-bit
+unsigned values. With ``k = phase[21:14]`` and quadrant ``q = phase[23:22]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - s
+     - c
+   * - 0
+     - ``T[k]``
+     - ``T[255-k]``
+   * - 1
+     - ``T[255-k]``
+     - ``-T[k]``
+   * - 2
+     - ``-T[k]``
+     - ``-T[255-k]``
+   * - 3
+     - ``-T[255-k]``
+     - ``T[k]``
+
+The derotated symbol has 14-bit signed parts::
+
+   zI = (yI*c + yQ*s + 2048) >>> 12
+   zQ = (yQ*c - yI*s + 2048) >>> 12
+
+Converter
+~~~~~~~~~
+
+``ctr_rect_to_polar`` takes x and y as 14-bit signed values and gives a 16-bit
+angle in fractions of a turn (0 on the positive x axis, counter-clockwise) and a
+14-bit magnitude. It uses the coarse-and-fine method of Fu and Willson: octant
+fold, normalization, coarse reciprocal table and multiply, arctangent table, X1
+and Y1, a fine stage with one Newton-Raphson step on a second copy of the
+reciprocal table (two multiplies), a final multiply, sum and unfold. The
+separate copy of the table lets it accept one conversion a cycle. It has no
+reset and no valid, and inputs presented in cycle t give registered outputs in
+cycle t + ``CONVERTER_LATENCY`` (10 at most). The angle is within one LSB of
+exact for all inputs except (0, 0), which gives angle 0 and magnitude 0. The
+integer algorithm and the definition of the magnitude are those of the model,
+and an exhaustive sweep of all inputs shows the one-LSB bound.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The phase detector works on the angle ``a`` of the derotated symbol::
+
+   QPSK:  e = (a & 0x3FFF) - 0x2000
+   8PSK:  e = ((a + 0x1000) & 0x1FFF) - 0x1000
+
+If ``seq`` differs from ``ack`` when the carrier loop reads the entry, the slot
+takes the seed in any burst state. It uses ``phase_used = seed_phase`` and
+``freq_used = seed_freq`` and sets ``ack`` to ``seq``. Otherwise it uses the
+stored ``phase`` and ``freq``. The derotator uses ``phase_used``. In the data
+state the loop then updates::
+
+   freq_next  = freq_used + ((e*256) >>> CARRIER_KI_SHIFT)
+   phase_next = (phase_used + freq_next
+                 + ((e*256) >>> CARRIER_KP_SHIFT)) mod 2^24
+   clock_next = clock + ((|e| - clock) >>> 4)
+
+In the other states no update is made, and the slot writes back
+``phase_used``, ``freq_used``, the stored ``clock`` and ``ack``. A seed posted
+outside a burst is therefore taken at once and held until the next data
+symbol.
+
+
+Acquisition and the seed deadline
+---------------------------------
+
+In preamble slots the converter also converts the raw on-time interpolant,
+before derotation, in the free converter cycle of the slot, one cycle ahead of
+the tracking conversion. Acquisition sits beside the converter and keeps its
+sums in the control group. With the preamble quadrant ``q_k`` (bits
+``2k+1:2k`` of ``PREAMBLE_QUADRANTS``) and the converted angle ``a_k`` of
+preamble symbol k::
+
+   phi_k = (a_k - (2*q_k + 1)*0x2000) mod 2^16
+
+   k = 0:   acq_first = acq_prev = phi_0, acq_sum_a = acq_sum_d = 0
+   k >= 1:  d = sext16(phi_k - acq_prev)
+            acq_sum_d += d
+            acq_sum_a += sext16(phi_k - acq_first)
+            acq_prev   = phi_k
+   k = 32:  after the update above
+            seed_freq  = (acq_sum_d << 3) mod 2^24
+            seed_phase = ((acq_first << 8) + (acq_sum_a << 3)
+                          + 132*acq_sum_d) mod 2^24
+            seq        = new sequence value
+
+The seed is posted by the port-2 write-back of the slot of the last preamble
+symbol, and the first data symbol must already use it. The write-back comes at
+R2 + 19 from the start of that slot. The next slot of the carrier starts at
+least ``2*CARRIERS`` = 20 cycles later, and its carrier loop reads at R1 from
+its start. The seed is therefore in time, with the same-cycle bypass, when
+R2 + 19 <= 20 + R1, that is when the port-2 read comes no more than one cycle
+after the port-1 read. An assertion checks that each seed is written no later
+than the port-1 read of the next slot of its carrier.
+
+A new sequence value, for acquisition and for a host seed alike, is computed
+from the entry as read::
+
+   seq_new = (seq == (ack + 1) mod 16) ? (ack + 2) mod 16 : (ack + 1) mod 16
+
+It differs from the current ``ack`` and from any ``ack`` that an update in
+flight can still write, so an update in flight cannot cancel a seed.
+
+
+Burst control
+-------------
+
+Burst control runs in the port-2 update of each slot. Each carrier has a ring
+of 16 descriptors in the descriptor memory, at row ``carrier*16 + desc``. The
+result of the burst started by the descriptor in row r is written to row r of
+the result memory.
+
+.. list-table:: Descriptor word (64 bits)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 63
+     - Valid
+   * - 62
+     - 8PSK (``mod8``)
+   * - 23:12
+     - Start round
+   * - 11:0
+     - Data symbol count
+   * - Others
+     - Ignored
+
+Depending on the state read from port 2, the slot does the following:
+
+* **Idle.** It reads the descriptor at row ``carrier*16 + desc``. If the
+  descriptor is valid, it copies ``mod8``, the start round and the count into
+  the entry, writes the same word back with the valid bit cleared, increments
+  ``desc`` modulo 16 and enters the wait state. Otherwise it stays idle.
+* **Wait.** If ``FRAME_VALID`` is set and the round of the slot equals
+  ``start``, this slot is preamble symbol 0. It enters the preamble state and
+  is handled as a preamble slot with ``index = 0``. The timing loop sees the
+  same condition in its read of the entry and starts the timing of the burst.
+  Otherwise the slot stays in the wait state.
+* **Preamble.** It captures preamble symbol ``index``, updates acquisition and
+  increments ``index``. After symbol 32 it enters the data state with
+  ``index = 0``, or ends the burst if the count is 0.
+* **Data.** It pushes one soft symbol into the queue and increments ``index``.
+  The burst ends in the slot of data symbol ``count - 1``.
+
+At the end of a burst the slot writes the result record, returns to idle and
+clears ``hist``. The descriptor of the next burst is fetched in the following
+slot of the carrier, so a burst that ends in round r allows the next one to
+start in round r + 2 at the earliest. A descriptor whose start round has
+already passed waits for that round number in a later frame, or after the
+counter wraps.
+
+.. list-table:: Result word (64 bits)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 63
+     - Valid, always 1
+   * - 62
+     - ``hist``: the base point was clamped in this burst
+   * - 61
+     - ``mod8``
+   * - 60:57
+     - Carrier
+   * - 56:45
+     - Data symbols delivered
+   * - 44:29
+     - ``seed_phase[23:8]``
+   * - 28:13
+     - ``clock``, the carrier lock average at the end of the burst
+   * - 12:0
+     - ``tlock[15:3]``
+
+
+Burst format and timing offset
+------------------------------
+
+A burst consists of ``PREAMBLE_SYMBOLS`` = 33 preamble symbols followed by
+``count`` data symbols, one per slot of its carrier, with no gaps. Preamble
+symbol k lies in quadrant ``q_k`` of the sequence ``PREAMBLE_QUADRANTS`` (the
+QPSK point at angle ``(2*q_k + 1)/8`` of a turn). The data symbols are QPSK or
+8PSK as the descriptor says. Each slot of an active burst yields one symbol, so
+a burst delivers ``count`` soft symbols.
+
+Two bounds keep the on-time point inside the history:
+
+* The on-time instant of preamble symbol 0 lies within half a sample of the
+  starting point, that is between ``h[3]`` and ``h[4]`` of the snapshot of the
+  first slot.
+* The drift over the burst is at most half a symbol, that is one sample. With a
+  symbol-rate offset of ``f`` (as a fraction) this reads
+  ``(33 + count) * |f| <= 0.5``.
+
+From the history section, the on-time point may range from 2.0 to 6.0 and
+starts at 3.5. The first bound places the true instant between 3.0 and 4.0,
+and the second adds at most one sample in either direction, giving 2.0 to 5.0.
+The low end is reached only at the extreme of both bounds, and the high end
+keeps one more sample for the movement of the loop. At 200 ppm a burst may thus
+hold 2,500 symbols. A burst of 2,048 data symbols at 200 ppm drifts 0.42 symbol
+(0.83 sample). A burst that breaks the bounds is not stalled. Its base point is
+clamped and ``hist`` is set in its result record.
+
+
+Memories
+--------
+
+.. list-table:: Memory instances
+   :header-rows: 1
+   :widths: 22 22 12 44
+
+   * - Instance
+     - Wrapper
+     - Words
+     - Contents
+   * - ``u_preamble_mem0`` to ``u_preamble_mem2``
+     - ``ctr_sram_256x48``
+     - 256 x 48
+     - Captured preambles, four carriers a memory
+   * - ``u_descriptor_mem``
+     - ``ctr_sram_256x64``
+     - 256 x 64
+     - Burst descriptors, 16 a carrier
+   * - ``u_result_mem``
+     - ``ctr_sram_256x64``
+     - 256 x 64
+     - Result records, in the rows of their descriptors
+   * - ``u_queue_mem0``, ``u_queue_mem1``
+     - ``ctr_sram_256x32``
+     - 256 x 32
+     - Soft-symbol queue, 512 words
+
+The macros are ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``,
+and inside each wrapper the macro instance is ``u_macro``. ``A_BM`` is tied to
+all ones, ``A_DLY`` is tied high and the BIST inputs, ``A_BIST_CLK`` included,
+are tied low. A wrapper has the ports ``clk``, ``block``, ``enable``,
+``write``, ``address``, ``write_data`` and ``read_data``. While ``block`` is
+high, ``A_MEN``, ``A_WEN`` and ``A_REN`` are held off. The read data is
+registered in the wrapper by one flop stage at the macro, with no logic between
+``A_DOUT`` and that flop, and it is valid ``MEMORY_READ_LATENCY`` = 2 cycles
+after the request. The data registers are not reset.
+
+The macros read in about 5.3 ns at the slow corner. With 5% OCV this becomes
+5.57 ns, and with 0.225 ns of uncertainty and about 0.35 ns of setup for the
+scan flop about 1.36 ns remain for the wire to the flop and the clock skew
+between macro and flop (estimate, from the macros' slow-corner Liberty model).
+This is why the flop sits beside the macro. The macro inputs need up to about
+0.85 ns of hold at the slow corner, so hold repair adds delay on the address,
+data and enable nets.
+
+Preamble capture writes the word ``{h[6], h[7]}`` of the slot snapshot
+(``h[6]`` in bits 47:24, ``h[7]`` in bits 23:0) for preamble symbol k, 0 to 32,
+into preamble memory ``carrier >> 2`` at row ``(carrier & 3)*64 + k``. Each
+carrier has 64 rows, of which 33 are used. The map holds 12 carriers in the
+three memories, so it covers the whole range of ``CARRIERS``.
+
+The queue spreads its 512 words over ``u_queue_mem0`` and ``u_queue_mem1``
+with at most one write and one read every two cycles, on alternate cycles, so
+the two single-port memories carry the full output rate. Its layout is internal
+and not visible at the register port.
+
+Core accesses have priority over the register port. A register access to a
+memory waits for a cycle in which the core does not use that memory. When a
+fetch finds a valid descriptor, the descriptor memory counts as in use from the
+read until the write-back of the consumed word, so no register write can fall
+between the two. A 64-bit descriptor is written by two register transfers. The
+low half is held in a register and the whole word is written with the high
+half, so burst control cannot fetch half a descriptor.
+
+
+Symbol queue and output
+-----------------------
+
+A data slot pushes one 32-bit soft-symbol word into the queue. Pushes are at
+least two cycles apart. The queue delivers the words in slot order through an
+output register with valid/ready, at most one word every two cycles. The word
+format is given in the Snowcap-CTR interface document, section Soft-symbol
+output.
+
+The queue holds ``QUEUE_WORDS`` = 512 words. It raises ``almost_full`` when its
+level plus the pushes still to come reaches ``QUEUE_WORDS - QUEUE_MARGIN``, and
+the top holds ``in_ready`` low while ``almost_full`` is set. The margin of 16
+words must hold each symbol that is not yet counted when ``almost_full`` rises.
+In the worst case a symbol is counted only when it is pushed, P cycles after
+its slot starts, and ``in_ready`` follows ``almost_full`` one cycle later. The
+uncounted symbols then come from slots that started within the last P + 1
+cycles, and since slots start at least two cycles apart there are at most
+(P + 1)/2 of them, rounded up. The margin therefore holds for P up to 31
+cycles. A symbol counted earlier, for example when its slot enters the data
+state, only widens the margin. The carrier loop budget places the push about
+16 cycles after the port-1 read, so the bound allows the port-1 read up to
+about 15 cycles after the start of the slot.
+
+
+Register-port crossing
+----------------------
+
+The host side of the register port runs on ``reg_clk`` with a four-phase
+handshake, described in the Snowcap-CTR interface document. Inside the block
+the register side captures the address, write flag and write data into holding
+registers and raises an internal request. The holding registers do not change
+while the internal request is high. The request crosses into the core through a
+``ctr_sync`` synchronizer. The core makes the access when its memory or
+register-file window comes, loads the read data into a holding register and
+raises an internal acknowledge, which crosses back through a second
+``ctr_sync``. The read data stays unchanged while the internal acknowledge is
+high. The two phases of the return to idle cross the same way.
+
+A third ``ctr_sync`` carries a core-side idle flag to the register side. The
+flag is high when the access state machine of the core is idle and its
+acknowledge is low. The register side raises a new internal request only after
+it has seen this flag high through its synchronizer, whose flops are cleared by
+the register-port reset. An acknowledge still on its way from an earlier access
+cannot therefore be taken for the acknowledge of a new one after either reset.
+The core abandons an access that is still waiting for its window when the
+synchronized request falls. An access that the core has already made is
+completed on the core side, with or without an acknowledge reaching the host.
+
+
+Resets
+------
+
+Each clock domain has a separate active-low reset, ``rst_n`` for the core and
+``reg_rst_n`` for the register port. Each passes through a ``ctr_reset_sync``
+of three flops, which asserts and releases the reset of its domain on a clock
+edge. The clock must therefore run while the reset is applied, and the reset
+must be held low for at least two cycles of its clock. In ``scan_mode`` both
+synchronizers pass the reset straight through.
+
+The following registers are not reset and keep their values through a reset of
+either domain:
+
+* the address, write flag and write data held on the register side,
+* the read data held on the core side,
+* the low half of a descriptor held for the next high-half write,
+* the read-data registers of the memory wrappers.
+
+A transfer that completes across a reset of one side therefore carries the
+values it started with. The outcome at each phase of a register access is given
+in the Snowcap-CTR interface document, section Resets.
+
+Core reset
+~~~~~~~~~~
+
+The core reset synchronizer raises the memory block signal one cycle before the
+core reset asserts and releases it with the reset. The block signal forces the
+enables of all seven macros off, so no SRAM input changes between two clock
+edges when the reset asserts, and the contents of the memories survive a core
+reset. In ``scan_mode`` the block signal is held low.
+
+A core reset clears the stream position, the round counter, ``FRAME_VALID``,
+``TAG_MISMATCH``, the sample histories, all register-file entries, the seed
+staging registers, the queue and all samples and symbols in flight. The memory
+writes of slots that the reset cuts off may or may not be made. A descriptor
+whose write-back is lost stays valid, and a preamble or result row written by
+a slot of the last two rounds before the reset is undefined. All
+carriers are then idle with ring index 0. The core side of the register port
+stays idle during the reset. The first sample accepted after the reset sets the
+stream position, and no burst starts before the first frame start.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+A register-port reset returns the register side of the handshake to idle and
+clears its synchronizers. The core sees the internal request fall and returns
+to idle as described in `Register-port crossing`_. The core is not otherwise
+affected.
+
+
+Scan and modes
+--------------
+
+The block has two modes, functional (``func``) and scan shift (``shift``).
+Scan is full, with eight chains shifted at 25 MHz. Chains 0 to 6 are on
+``clk`` and chain 7 is on ``reg_clk``, with ``scan_in[n]`` and ``scan_out[n]``
+at the ends of chain n. ``scan_mode`` is static and high in test. It makes the
+clock gates transparent through their test enable (``SCE`` of
+``sg13g2_slgcp_1``) and bypasses the reset synchronizers. ``scan_en`` selects
+the scan path. Scan flops replace the flops after the floorplan, and the
+chains are stitched by location after the first global placement. No chain ends
+on the first stage of a synchronizer. In the RTL ``scan_out`` is tied low until
+the chains are stitched.
+
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The outline is a rectangle of 4:1 aspect, sized for 52% utilization at the
+floorplan, with the macro area counted in the utilization. The cell area counts
+scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2), so the area from synthesis is
+increased by 14.5 um2 for each flop. The estimate below gives the starting
+outline. At RTL freeze the outline is fixed from the measured cell area by the
+same calculation.
+
+.. list-table:: Area estimate
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Item
+     - Count
+     - Area (mm2)
+   * - Register-file storage, 321 bits x 10 entries
+     - 3,210 flops
+     - 0.20
+   * - Register-file read registers, 3 x 321 bits
+     - 963 flops
+     - 0.06
+   * - Register-file read and bypass multiplexers
+     - 963 ten-input
+     - 0.15
+   * - Sample histories and slot snapshot, 10 x 8 x 24 + 192 bits
+     - 2,112 flops
+     - 0.13
+   * - Datapath, loops, burst control, queue control and register port
+     -
+     - 0.26
+   * - Cells, total (estimate)
+     - about 32,000 cells
+     - 0.80
+   * - Macros (3 x 596.48 x 118.78 um, 2 x 784.48 x 118.78 um,
+       2 x 416.64 x 118.78 um)
+     - 7
+     - 0.50
+
+The core area is (0.80 + 0.50)/0.52 = 2.50 mm2, which at 4:1 gives a core of
+about 3,160 um by 790 um.
+
+Macro strips
+~~~~~~~~~~~~
+
+The seven macros lie in two strips along the long edges, with their pin edges
+facing the core. The pins of the macros are on one long edge, so the macros of
+the north strip are mirrored about the x axis. Each macro has a keep-out of
+20 um, which leaves channels of 40 um between neighbouring macros. The macros
+block Metal1 to Metal4, and only these channels carry signals past them on
+those layers.
+
+.. list-table:: Strips
+   :header-rows: 1
+   :widths: 14 48 18 20
+
+   * - Strip
+     - Macros, west to east
+     - Length (um)
+     - Position
+   * - North
+     - ``u_preamble_mem0``, ``u_preamble_mem1``, ``u_preamble_mem2``
+     - 1,869
+     - East end, 40 um from the east edge
+   * - South
+     - ``u_descriptor_mem``, ``u_result_mem``, ``u_queue_mem0``,
+       ``u_queue_mem1``
+     - 2,522
+     - West end, 40 um from the west edge
+
+The logic sits in the band between the strips. The band is 790 - 2 x 118.78 =
+552 um high between the macros and about 512 um high without the two
+keep-outs. It holds 1.62 mm2, so the cells would fill it to 49% even without
+the free ends of the strips. With those ends the mean density is about 43%.
+
+Placement along the band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Along the band the order follows the data from west to east:
+
+* the register port and burst control, above the descriptor and result
+  memories,
+* the input stage and the timing loop, below the channelizer pins on the north
+  edge west of the preamble strip,
+* the register-file region, across the height of the band in the middle of the
+  length,
+* the derotator, converter and carrier loop east of the register file, with
+  acquisition beside the converter under the preamble memories,
+* the symbol queue at the east end, above the queue memories, with the decoder
+  pins on the south edge east of them.
+
+The register file stays inside its placement region, which the floorplan check
+holds. Its cells take about 0.41 mm2 (estimate), and the region is about 1,150
+um by 512 um, from about 1,000 um to 2,150 um from the west edge, for about 70%
+density in it. The three full-entry read buses run from the register file west
+to the timing loop, locally to the carrier loop and west to burst control. The
+preamble capture word is taken from the slot snapshot as it passes the
+converter, so the capture writes start beside the preamble strip. Transfers
+over more than about 600 um are registered at both ends, within the transport
+cycles of the loop budget.
+
+Pins
+~~~~
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 18 40 12 30
+
+   * - Edge
+     - Interface
+     - Pins
+     - Place
+   * - North
+     - Channelizer (``in_*``)
+     - 31
+     - West of the preamble strip
+   * - South
+     - Decoder (``out_*``)
+     - 34
+     - East of the queue memories
+   * - West
+     - Register port, clocks, resets and scan
+     - 101
+     - Above the south strip
+
+Power grid and layers
+---------------------
+
+Signals route on Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
+grid and is not used. The standard-cell rails on Metal1 are strapped by
+vertical TopMetal1 stripes, which are also the block's supply pins. Horizontal
+Metal5 stripes cross the macros and connect to their vertical Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, the first two on ``VDD``) and to the
+TopMetal1 stripes above. The block is fed where the TopMetal2 straps of the
+chip grid cross its TopMetal1 pins. Static IR drop, measured from those pins,
+is at most 3% on each rail. The drop in the chip grid is budgeted separately.
+
+
+Clocking and constraints
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - Core
+   * - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - Register port
+
+The two clocks are asynchronous. There are no divided or generated clocks, and
+the slot phase is an enable. Timing is closed at the slow corner (1.08 V,
+125 C) with 5% OCV, and hold also at the fast corner (1.32 V, -40 C). The
+uncertainty is 0.225 ns for setup and 0.05 ns for hold on both clocks.
+
+.. list-table:: Port timing in ``func``
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Ports
+     - Clock
+     - Delay
+     - Edge
+   * - ``in_*``
+     - ``clk``
+     - 3.0 ns each way
+     - North
+   * - ``out_*``
+     - ``clk``
+     - 3.4 ns each way
+     - South
+   * - ``reg_*``
+     - ``reg_clk``
+     - 11 ns each way
+     - West
+   * - ``rst_n``, ``reg_rst_n``, ``scan_*``
+     -
+     - Asynchronous or static
+     - West
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. In ``func``,
+``scan_mode`` and ``scan_en`` are held at 0. In ``shift`` both are 1, both
+clocks run at 40 ns, and each port has 40% of the period as its input or
+output budget.
+
+Each path between the two clocks either enters a two-flop synchronizer or
+belongs to a held bus. The held buses are the address, write flag and write
+data from ``reg_clk`` to ``clk`` and the read data from ``clk`` to
+``reg_clk``. Each crossing has a ``set_max_delay -ignore_clock_latency`` of
+7.5 ns. A held bus is launched no
+later than the request or acknowledge that announces it. Its receiver uses it
+only after the second flop of the synchronizer has passed that signal on, at
+least one full cycle of the receiving clock after the launch, so a bus that
+settles within 7.5 ns is stable when it is used. The raw resets are
+asynchronous inputs that reach only the first flop of their synchronizer, so
+their paths carry no timing requirement. The synchronized resets are timed as
+ordinary paths to the reset pins of the flops.
