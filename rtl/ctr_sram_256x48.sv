@@ -1,0 +1,45 @@
+module ctr_sram_256x48 (
+  input  logic        clk,
+  input  logic        block,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data
+);
+
+  logic        memory_enable;
+  logic        write_enable;
+  logic        read_enable;
+  logic [47:0] macro_data;
+
+  assign memory_enable = enable && !block;
+  assign write_enable = memory_enable && write;
+  assign read_enable = memory_enable && !write;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(memory_enable),
+    .A_WEN(write_enable),
+    .A_REN(read_enable),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DOUT(macro_data),
+    .A_BM({48{1'b1}}),
+    .A_DLY(1'b1),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN({48{1'b0}}),
+    .A_BIST_BM({48{1'b0}})
+  );
+
+  // capture every cycle with no enable, because the macro output is slow and holds its last read
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
