@@ -1,0 +1,363 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set def_file $env(CHECK_DEF)
+if {![file readable $def_file]} {
+  error "can't read $def_file"
+}
+source [file join [file dirname [info script]] views.tcl]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL $text"
+}
+proc pass {text} {
+  puts "pass $text"
+}
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+# settings against the specification's targets
+if {$core_utilization != 0.52} { fail "settings: core utilization $core_utilization, target 0.52" }
+if {$core_aspect != 4.0} { fail "settings: aspect $core_aspect, target 4" }
+if {$macro_channel < 40.0} { fail "settings: macro channel $macro_channel um, at least 40" }
+if {2 * $macro_halo < 40.0} { fail "settings: macro halo $macro_halo um leaves channels under 40 um" }
+if {$signal_layers ne "Metal2-TopMetal1"} { fail "settings: signal layers $signal_layers, expected Metal2-TopMetal1" }
+if {$scan_chains_core != 7 || $scan_chains_port != 1} { fail "settings: $scan_chains_core + $scan_chains_port scan chains, expected 7 + 1" }
+pass "settings: utilization, aspect, channels, layers and chains"
+
+# outline and utilization
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - 4.0) > 0.04} {
+  fail [format "outline: aspect %.3f, target 4" $aspect]
+} else {
+  pass [format "outline: core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
+}
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+# The outline gives 52% at the floorplan. Repairs and the clock tree add up to a fifth of the
+# cell area on this kit, so a later stage may read up to 62%.
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {$utilization < 0.515 || $utilization > 0.62} {
+  fail [format "utilization: %.1f%%, expected 52%% at the floorplan and at most 62%% later" [expr {100 * $utilization}]]
+} else {
+  pass [format "utilization: %.1f%%" [expr {100 * $utilization}]]
+}
+
+# macros: count, strips, orientation, legality, channels
+proc kind_of {inst} {
+  dict for {kind master} $::macro_masters {
+    if {[[$inst getMaster] getName] eq $master} { return $kind }
+  }
+  return other
+}
+set counts [dict create preamble 0 descriptor 0 queue 0 other 0]
+foreach inst $macros {
+  dict incr counts [kind_of $inst]
+}
+if {$counts ne {preamble 3 descriptor 2 queue 2 other 0}} {
+  fail "macros: found $counts, expected 3 preamble, 2 descriptor and result, 2 queue"
+}
+set failed_before [llength $failures]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set kind [kind_of $inst]
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    fail "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} {
+    fail "macro $name is off the 5 nm grid"
+  }
+  if {$kind eq "preamble" && [$box yMax] != [$core yMax]} {
+    fail "macro $name is not on the north edge"
+  }
+  if {$kind ne "preamble" && [$box yMin] != [$core yMin]} {
+    fail "macro $name is not on the south edge"
+  }
+  set pin_y 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin_y [expr {$pin_y + [[$iterm getBBox] yCenter]}]
+    incr pins
+  }
+  set pin_y [expr {$pin_y / $pins}]
+  set facing_core [expr {$kind eq "preamble" ? $pin_y < [$box yCenter] : $pin_y > [$box yCenter]}]
+  if {!$facing_core} {
+    fail "macro $name has its pins away from the core ([$inst getOrient])"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    set gap [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax],
+                       [$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    if {[microns $gap] < 40.0} {
+      fail [format "channel: %s and %s are %.1f um apart" $name [$other getName] [microns $gap]]
+    }
+  }
+}
+if {[llength $failures] == $failed_before} {
+  pass "macros: [llength $macros] on their strips, facing the core, on the grid and 40 um apart"
+}
+
+# keep-outs: no standard cell within the halo of a macro
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep_out [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    if {[$box xMax] > [$keep_out xMin] - $halo && [$box xMin] < [$keep_out xMax] + $halo
+        && [$box yMax] > [$keep_out yMin] - $halo && [$box yMin] < [$keep_out yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} { fail "keep-out: [$inst getName] lies within $macro_halo um of [$macro getName]" }
+    }
+  }
+}
+if {!$intruders} { pass "keep-outs: no cell within $macro_halo um of a macro" }
+
+# pins: sides and layers
+set die [$block getDieArea]
+set preamble_west [$core xMax]
+set queue_east [$core xMin]
+foreach inst $macros {
+  if {[kind_of $inst] eq "preamble"} { set preamble_west [expr {min($preamble_west, [[$inst getBBox] xMin])}] }
+  if {[kind_of $inst] eq "queue"} { set queue_east [expr {max($queue_east, [[$inst getBBox] xMax])}] }
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ne "TopMetal1"} { fail "pin $name on $layer, expected TopMetal1"; incr misplaced }
+        continue
+      }
+      if {$layer ni {Metal2 Metal3 Metal4 Metal5 TopMetal1}} { fail "pin $name on $layer"; incr misplaced }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {[string match in_* $name]} {
+        set ok [expr {[$shape yMax] == [$die yMax] && $x < $preamble_west}]
+        set side "north, west of the preamble memories"
+      } elseif {[string match out_* $name]} {
+        set ok [expr {[$shape yMin] == [$die yMin] && $x > $queue_east}]
+        set side "south, east of the queue memories"
+      } else {
+        set ok [expr {[$shape xMin] == [$die xMin]}]
+        set side "west"
+      }
+      if {!$ok} { fail "pin $name is not on the $side edge"; incr misplaced }
+    }
+  }
+}
+if {!$misplaced} { pass "pins: [llength [$block getBTerms]] on their edges and layers" }
+
+# supply grid layers, TopMetal2 left to the chip
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getName] eq "TopMetal2"} {
+        fail "supply net [$net getName] uses TopMetal2"
+        break
+      }
+    }
+  }
+}
+
+# register file inside its region, which spans the band in the middle
+set region [$block findRegion regfile]
+if {$region eq "NULL"} {
+  fail "region regfile is missing"
+} else {
+  set region_box [lindex [$region getBoundaries] 0]
+  set outside 0
+  set members 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set box [$inst getBBox]
+      if {[$box xMin] < [$region_box xMin] || [$box xMax] > [$region_box xMax]
+          || [$box yMin] < [$region_box yMin] || [$box yMax] > [$region_box yMax]} {
+        incr outside
+        if {$outside <= 5} { fail "region: [$inst getName] lies outside the register file region" }
+      }
+    }
+  }
+  set strays 0
+  foreach inst [$block getInsts] {
+    if {[string match u_regfile.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      incr strays
+      if {$strays <= 5} { fail "region: [$inst getName] belongs to no group" }
+    }
+  }
+  set centre_offset [expr {abs(([$region_box xMin] + [$region_box xMax]) / 2.0 - [$core xCenter]) / [$core dx]}]
+  if {$centre_offset > 0.1} {
+    fail [format "region: centre %.0f%% of the length away from the middle" [expr {100 * $centre_offset}]]
+  }
+  if {[microns [$region_box dy]] < 0.6 * $core_height} {
+    fail "region: [format %.0f [microns [$region_box dy]]] um high, it must span the band"
+  }
+  if {!$members} {
+    fail "region: no cells in it"
+  } elseif {!$outside && !$strays} {
+    pass "region: $members register file cells inside"
+  }
+}
+
+# scan chains, traced from scan_in to scan_out through buffers and inverters, which repairs
+# may share with the functional fanout of a flop
+proc repeater_output {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $name]} { return [list [$inst findITerm X] 0] }
+  if {[string match sg13g2_inv_* $name]} { return [list [$inst findITerm Y] 1] }
+  return {}
+}
+proc loads_through_buffers {net {inverted 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set repeater [repeater_output [$iterm getInst]]
+    if {[llength $repeater]} {
+      lassign $repeater output inverts
+      if {[$output getNet] ne "NULL"} {
+        set found [concat $found [loads_through_buffers [$output getNet] [expr {$inverted ^ $inverts}]]]
+      }
+    } else {
+      lappend found [list $iterm $inverted]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list $bterm $inverted]
+    }
+  }
+  return $found
+}
+proc driver_through_buffers {net} {
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set cell [$driver getInst]
+    if {![llength [repeater_output $cell]]} { return $driver }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+proc clock_root {net} {
+  set driver [driver_through_buffers $net]
+  while {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"} {
+    set gate [$driver getInst]
+    if {[$gate findITerm GCLK] ne "NULL"} {
+      set driver [driver_through_buffers [[$gate findITerm CLK] getNet]]
+    } else {
+      return NULL
+    }
+  }
+  if {$driver eq "NULL"} { return NULL }
+  $driver getName
+}
+set scan_masters [dict values $scan_twins]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    incr flop_count
+    set root([$inst getName]) [clock_root [[$inst findITerm CLK] getNet]]
+  }
+}
+proc first_stage {flop} {
+  global root
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_through_buffers $net]
+  if {$driver eq "NULL"} { return 0 }
+  if {[$driver getTypeName] eq "dbBTerm"} { return 1 }
+  set source [[$driver getInst] getName]
+  expr {[info exists root($source)] && $root($source) ne $root([$flop getName])}
+}
+set chained 0
+set chains 0
+for {set k 0} {$k < 8} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan chain $k: scan_in\[$k\] drives nothing"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set clocks {}
+  set last NULL
+  while 1 {
+    set loads [lmap entry [loads_through_buffers $net] {
+      set load [lindex $entry 0]
+      if {[$load getTypeName] eq "dbITerm" && [[$load getMTerm] getName] ne "SCD"} continue
+      if {[$load getTypeName] eq "dbBTerm" && ![string match scan_out* [$load getName]]} continue
+      set entry
+    }]
+    if {[llength $loads] != 1} {
+      fail "scan chain $k breaks after $length flops ([llength $loads] shift loads)"
+      break
+    }
+    lassign [lindex $loads 0] load inverted
+    if {$inverted} {
+      fail "scan chain $k inverts after $length flops"
+    }
+    if {[$load getTypeName] eq "dbBTerm"} {
+      if {[$load getName] ne "scan_out\[$k\]"} { fail "scan chain $k ends at [$load getName]" }
+      break
+    }
+    set last [$load getInst]
+    incr length
+    lappend clocks $root([$last getName])
+    set net [[$last findITerm Q] getNet]
+    if {$net eq "NULL" || $length > $flop_count} {
+      fail "scan chain $k: [$last getName] has no output"
+      break
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  set expected [expr {$k < $scan_chains_core ? "clk" : "reg_clk"}]
+  if {$clocks ne $expected} { fail "scan chain $k runs on clocks $clocks, expected $expected" }
+  if {$last ne "NULL" && [first_stage $last]} { fail "scan chain $k ends on a synchronizer's first stage, [$last getName]" }
+  incr chained $length
+  incr chains
+  puts "scan chain $k: $length flops on $clocks"
+}
+if {$chained != $flop_count} {
+  fail "scan: $chained of $flop_count flops in chains"
+} elseif {$chains == 8} {
+  pass "scan: 8 chains hold all $flop_count flops"
+}
+
+if {[llength $failures]} {
+  puts "floorplan check: [llength $failures] failures"
+  exit 1
+}
+puts "floorplan check: all passed"

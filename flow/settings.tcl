@@ -1,0 +1,47 @@
+# design
+set design_top snowcap_ctr
+set sdc_file constraints/snowcap_ctr.func.sdc
+set macro_masters {
+  preamble RM_IHPSG13_1P_256x48_c2_bm_bist
+  descriptor RM_IHPSG13_1P_256x64_c2_bm_bist
+  queue RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 4.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_channel 40.0
+# A halo of half the channel closes the channels between memories to cells, so they stay
+# free for the routes that leave the pin edges.
+set macro_halo 20.0
+set decoder_pin_span 100.32
+set pin_corner_gap 20.16
+set regfile_density 0.55
+
+# layers
+set signal_layers Metal2-TopMetal1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 10.0
+
+# scan
+set scan_chains_core 7
+set scan_chains_port 1
+
+# placement
+set place_density 0.62
