@@ -7,7 +7,7 @@ the revised plan was reviewed a second time. Findings R1 to R9 come from the
 first review and S1 to S5 from the second. Each row gives the failing case that
 the reviewers worked through, its severity, the fix now in the specification,
 and the bench run, assertion or report that covers it. Bench runs are named by
-their test name, and a cover marked planned does not exist yet.
+their test name.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,6 @@ their test name, and a cover marked planned does not exist yet.
      - One read-modify-write on port 2 in each slot, which merges all clients
        of the control group.
      - ``workload``, ``regs``, loop-bound assertion, one-writer assertion
-       (planned)
    * - R4
      - serious
      - A host write of the NCO phase in cycle t+7 was acknowledged and then
@@ -83,7 +82,9 @@ their test name, and a cover marked planned does not exist yet.
        about 3,160 um by 790 um with a band of about 510 um, and a
        register-file region sized from its own count. The outline is fixed at
        RTL freeze from the measured area.
-     - First synthesis count and floorplan utilization report (planned)
+     - First synthesis count and the floorplan check. The measured cells
+       take 1.11 mm2 with scan-flop area (48,491 cells at ten carriers), so
+       the estimate was still low and the outline follows the measurement.
    * - R8
      - minor
      - The seed had no deadline. With the derotated interpolant taken to
@@ -91,7 +92,7 @@ their test name, and a cover marked planned does not exist yet.
      - The seed must be in place by the carrier loop read of the first data
        symbol. Acquisition converts the raw on-time interpolant one cycle
        ahead of tracking and is placed beside the converter.
-     - Seed-deadline assertion (planned), ``workload``
+     - Seed-deadline assertion, ``workload``
    * - R9
      - minor
      - A descriptor written as two 32-bit transfers about 200 ns apart could be
@@ -138,7 +139,7 @@ their test name, and a cover marked planned does not exist yet.
        atomic. It could be lost, or mixed with the seed of acquisition.
      - Staging registers, and one port-2 update that posts phase, frequency
        and a sequence value chosen by the hardware. The later post wins whole.
-     - ``regs``, one-writer assertion (planned). A host post racing the post
+     - ``regs``, one-writer assertion. A host post racing the post
        of acquisition is not covered by a bench run, because the model applies
        register accesses between slots.
 

@@ -405,6 +405,10 @@ Where requests meet
 Resets
 ------
 
+Each reset must be held low for at least three cycles of its own clock, with
+that clock running, because the reset synchronizers assert the reset on clock
+edges.
+
 The phases of a register access are:
 
 * A, ``reg_req`` is high and the core has not made the access yet,

@@ -425,11 +425,10 @@ Slot pipeline schedule
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The offsets below count cycles from the start of a slot, the cycle in which its
-sample is accepted. They are entered from the RTL stage schedule. Until then
-the offset column reads "pending", and the bounds on the right, which are
-derived in this document, are what the schedule must meet.
+sample is accepted at the pins. The bounds on the right are derived in this
+document.
 
-.. list-table:: Slot pipeline offsets (pending, entered from the RTL)
+.. list-table:: Slot pipeline offsets
    :header-rows: 1
    :widths: 40 12 48
 
@@ -437,41 +436,49 @@ derived in this document, are what the schedule must meet.
      - Offset
      - Bound
    * - Port-0 read (timing loop), R0
-     - pending
+     - 2
      -
+   * - Port-2 read (burst control, acquisition), R2
+     - 3
+     - At most R0 + 1, so that the timing loop sees the burst state of the
+       previous slot through the bypass
+   * - Preamble capture write
+     - 6
+     -
+   * - Port-1 read (carrier loop), R1
+     - 7
+     - At least R2 + 1
    * - Mid-symbol interpolant
-     - pending
+     - 8
      - One cycle before the on-time interpolant
    * - On-time interpolant
-     - pending
-     -
-   * - Port-0 write-back
-     - pending
-     - At most R0 + 19
-   * - Port-1 read (carrier loop), R1
-     - pending
+     - 9
      -
    * - Converter input, acquisition (raw on-time interpolant)
-     - pending
+     - 11
      - One cycle before the tracking input
    * - Converter input, tracking (derotated symbol)
-     - pending
+     - 12
      -
-   * - Port-1 write-back
-     - pending
-     - At most R1 + 19
-   * - Port-2 read (burst control, acquisition), R2
-     - pending
-     - At most R1 + 1
+   * - Port-0 write-back
+     - 16
+     - At most R0 + 19 (here R0 + 14)
    * - Port-2 write-back
-     - pending
+     - 22
      - R2 + 19
-   * - Preamble capture write
-     - pending
-     -
    * - Push into the symbol queue, P
-     - pending
+     - 23
      - At most 31
+   * - Port-1 write-back
+     - 24
+     - At most R1 + 19 (here R1 + 17)
+
+Acquisition takes the control group from the carrier loop's port-1 read. That
+read falls inside the slot's own port-2 update, in which nothing else writes the
+control group, so it sees the same fields as the port-2 read and, for the seed
+acknowledge, the value that the previous slot's carrier loop wrote back. The
+seed posted at offset 22 is five cycles ahead of the port-1 read of the
+carrier's next slot at ten carriers.
 
 
 Datapath arithmetic
@@ -854,7 +861,10 @@ Each clock domain has a separate active-low reset, ``rst_n`` for the core and
 ``reg_rst_n`` for the register port. Each passes through a ``ctr_reset_sync``
 of three flops, which asserts and releases the reset of its domain on a clock
 edge. The clock must therefore run while the reset is applied, and the reset
-must be held low for at least two cycles of its clock. In ``scan_mode`` both
+must be held low for at least three cycles of its clock, the depth of the
+synchronizer. A shorter pulse can end before the domain's logic has seen it,
+and a register-port reset of one or two cycles can then hand the host the
+acknowledge and data of the access that it was meant to abandon. In ``scan_mode`` both
 synchronizers pass the reset straight through.
 
 The following registers are not reset and keep their values through a reset of
