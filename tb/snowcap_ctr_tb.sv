@@ -1,0 +1,1555 @@
+`timescale 1ns/1ps
+
+module snowcap_ctr_tb;
+
+  localparam logic [31:0] ID_VALUE = 32'h534E_4354;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_QUEUE_LEVEL = 12'h003;
+  localparam logic [11:0] ADDR_SEED_PHASE = 12'h010;
+  localparam logic [11:0] ADDR_SEED_FREQ = 12'h011;
+  localparam logic [11:0] ADDR_SEED_POST = 12'h012;
+  localparam logic [11:0] ADDR_ENTRY = 12'h200;
+  localparam logic [11:0] ADDR_DESCRIPTOR = 12'h400;
+  localparam logic [11:0] ADDR_RESULT = 12'h600;
+  localparam logic [11:0] ADDR_PREAMBLE = 12'h800;
+
+  localparam int WORD_DESC = 21;
+  localparam int WORD_ACK = 11;
+  localparam int WORD_SEED_PHASE = 27;
+  localparam int WORD_SEED_FREQ = 28;
+  localparam int WORD_SEQ = 29;
+
+  localparam int QUEUE_WORDS = 512;
+  localparam int SAMPLE_LIMIT = 1 << 18;
+  localparam int QUIET_CYCLES = 64;
+  parameter int ERROR_LIMIT = 10;
+
+  // burst control never reads rows at or above 16 * 12, so these are free for reset trials
+  localparam int SPARE_ROW_FIRST = 248;
+  localparam int SPARE_ROWS = 8;
+
+  localparam int CORE_RESET_SETTLE = 5;
+  localparam int REG_RESET_SETTLE = 4;
+  localparam int ACK_WINDOW = 6;
+  localparam int ACK_TIMEOUT = 400;
+  localparam int STUCK_LIMIT = 20000;
+  localparam int REG_RESET_LEAD = 48;
+  localparam int RESET_PHASES = 15;
+
+  localparam logic [2:0] EVENT_WRITE = 3'd0;
+  localparam logic [2:0] EVENT_READ = 3'd1;
+  localparam logic [2:0] EVENT_STALL = 3'd2;
+  localparam logic [2:0] EVENT_CORE_RESET = 3'd3;
+  localparam logic [2:0] EVENT_REG_RESET = 3'd4;
+
+  localparam logic [1:0] READY_ALWAYS = 2'd0;
+  localparam logic [1:0] READY_RANDOM = 2'd1;
+  localparam logic [1:0] READY_BLOCKED = 2'd2;
+
+  typedef struct packed {
+    int count;
+    logic [2:0] kind;
+    logic [11:0] addr;
+    logic [31:0] data;
+    int cycles;
+  } case_event_t;
+
+  // delays from the interrupted request to the reset, spread over a whole handshake
+  localparam real RESET_PHASE_NS [RESET_PHASES] = '{0.0, 6.8, 15.9, 26.7, 38.2, 51.6, 65.3, 80.9,
+                                                    97.4, 114.1, 133.5, 152.8, 175.2, 198.6, 226.3};
+
+  logic clk;
+  logic rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic in_valid;
+  logic in_ready;
+  logic [11:0] in_i;
+  logic [11:0] in_q;
+  logic [3:0] in_carrier;
+  logic in_frame;
+  logic out_valid;
+  logic out_ready;
+  logic [31:0] out_data;
+  logic reg_req;
+  logic reg_ack;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  snowcap_ctr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_i(in_i),
+    .in_q(in_q),
+    .in_carrier(in_carrier),
+    .in_frame(in_frame),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  int seed;
+  real clk_period_ns;
+  real reg_clk_period_ns;
+  int bubble_percent;
+  int ready_percent;
+  logic [1:0] ready_mode;
+  bit measure_throughput;
+
+  // case contents
+  logic [31:0] sample_word [SAMPLE_LIMIT];
+  int sample_total;
+  case_event_t case_events[$];
+  int descriptor_rows[$];
+  logic [63:0] descriptor_words[$];
+  logic [31:0] expected_words[$];
+  int segment_first[$];
+  logic [11:0] final_addr[$];
+  logic [31:0] final_value[$];
+  int core_reset_events;
+
+  // bench state
+  int errors;
+  int reg_accesses;
+  int reg_reads_checked;
+  logic [31:0] input_random;
+  logic [31:0] ready_random;
+  logic [31:0] choice_random;
+  int accepted_count;
+  int input_limit;
+  int idle_cycles;
+  int stuck_cycles;
+  int ready_low_cycles;
+  int out_index;
+  int delivered_total;
+  int monitor_segment;
+  int core_resets_done;
+  int output_idle_cycles;
+  bit case_done;
+  int core_reset_cycles;
+  int reg_reset_cycles;
+  int core_reset_reg_cycles;
+  int reg_release_cycles;
+  bit core_judged;
+  bit reg_judged;
+  bit ack_owed;
+  bit reg_req_seen;
+  bit reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+  logic [44:0] reg_request_seen;
+  logic [63:0] spare_word [SPARE_ROWS];
+  int reset_trials;
+  logic [31:0] descriptor_low_held;
+  logic [63:0] host_descriptor [int];
+  logic [31:0] entry_value [int];
+  bit stream_running;
+  bit background_busy;
+  bit host_busy;
+  bit level_check_busy;
+
+  // throughput window
+  int window_start;
+  int window_end;
+  bit window_armed;
+  bit window_open;
+  bit window_done;
+  int window_cycles;
+  int window_samples;
+  real window_start_ns;
+  real window_end_ns;
+
+  // side access, left running across a reset
+  bit side_busy;
+  bit side_acknowledged;
+  logic [31:0] side_rdata;
+  bit side_write;
+  bit side_hold;
+  logic [11:0] side_addr;
+  logic [31:0] side_wdata;
+
+  // reporting
+  event run_over;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("stopped after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+  endfunction
+
+  task automatic conclude();
+    $display("test %s: %0d samples accepted, %0d of %0d words delivered, %0d register accesses, %0d reads checked",
+             test_name, accepted_count, delivered_total, expected_words.size(), reg_accesses, reg_reads_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+    @(run_over);
+  endtask
+
+  function automatic logic [31:0] shuffle(logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    return value ^ (value << 5);
+  endfunction
+
+  // case files
+  function automatic string case_path(string file);
+    return {"tests/cases/", case_name, "/", file};
+  endfunction
+
+  function automatic int open_case_file(string file);
+    int fd;
+    fd = $fopen(case_path(file), "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", case_path(file)));
+    end
+    return fd;
+  endfunction
+
+  function automatic bit data_line(string line);
+    int i;
+    for (i = 0; i < line.len(); i++) begin
+      if (line[i] == "/") begin
+        return 1'b0;
+      end
+      if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic load_samples();
+    int fd;
+    int i;
+    fd = open_case_file("samples.hex");
+    if (fd == 0) begin
+      return;
+    end
+    $fclose(fd);
+    for (i = 0; i < SAMPLE_LIMIT; i++) begin
+      sample_word[i] = '1;
+    end
+    $readmemh(case_path("samples.hex"), sample_word);
+    sample_total = 0;
+    while (sample_total < SAMPLE_LIMIT && sample_word[sample_total][31] == 1'b0) begin
+      sample_total++;
+    end
+    if (sample_total == SAMPLE_LIMIT) begin
+      fail("samples.hex is longer than the bench holds");
+    end
+  endtask
+
+  task automatic load_descriptors();
+    int fd;
+    string line;
+    int row;
+    logic [63:0] word;
+    fd = open_case_file("descriptors.txt");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (!data_line(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h", row, word) != 2) begin
+        fail($sformatf("descriptors.txt: cannot read '%s'", line));
+        continue;
+      end
+      descriptor_rows.push_back(row);
+      descriptor_words.push_back(word);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_events();
+    int fd;
+    string line;
+    string kind;
+    int count;
+    int fields;
+    int cycles;
+    logic [31:0] addr;
+    logic [31:0] data;
+    case_event_t item;
+    fd = open_case_file("events.txt");
+    if (fd == 0) begin
+      return;
+    end
+    core_reset_events = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (!data_line(line)) begin
+        continue;
+      end
+      item = '0;
+      fields = $sscanf(line, "%d %s", count, kind);
+      item.count = count;
+      if (fields != 2) begin
+        fail($sformatf("events.txt: cannot read '%s'", line));
+        continue;
+      end
+      if (kind == "write" || kind == "read") begin
+        item.kind = (kind == "write") ? EVENT_WRITE : EVENT_READ;
+        fields = $sscanf(line, "%d %s %h %h", count, kind, addr, data);
+        if (fields != 4) begin
+          fail($sformatf("events.txt: cannot read '%s'", line));
+        end
+        item.addr = addr[11:0];
+        item.data = data;
+      end else if (kind == "stall") begin
+        item.kind = EVENT_STALL;
+        fields = $sscanf(line, "%d %s %d", count, kind, cycles);
+        if (fields != 3) begin
+          fail($sformatf("events.txt: cannot read '%s'", line));
+        end
+        item.cycles = cycles;
+      end else if (kind == "core_reset") begin
+        item.kind = EVENT_CORE_RESET;
+        core_reset_events++;
+      end else if (kind == "reg_reset") begin
+        item.kind = EVENT_REG_RESET;
+      end else begin
+        fail($sformatf("events.txt: unknown event '%s'", kind));
+        continue;
+      end
+      if (case_events.size() > 0 && item.count < case_events[$].count) begin
+        fail($sformatf("events.txt: event at %0d comes after one at %0d", item.count, case_events[$].count));
+      end
+      if (item.count > sample_total) begin
+        fail($sformatf("events.txt: event at %0d is beyond the last sample", item.count));
+      end
+      case_events.push_back(item);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_symbols();
+    int fd;
+    string line;
+    int segment;
+    logic [31:0] word;
+    fd = open_case_file("symbols.txt");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (!data_line(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%d %h", segment, word) != 2) begin
+        fail($sformatf("symbols.txt: cannot read '%s'", line));
+        continue;
+      end
+      if (segment < segment_first.size() - 1) begin
+        fail($sformatf("symbols.txt: segment %0d after segment %0d", segment, segment_first.size() - 1));
+      end
+      while (segment_first.size() <= segment) begin
+        segment_first.push_back(expected_words.size());
+      end
+      expected_words.push_back(word);
+    end
+    $fclose(fd);
+    while (segment_first.size() <= core_reset_events + 1) begin
+      segment_first.push_back(expected_words.size());
+    end
+    if (segment_first.size() > core_reset_events + 2) begin
+      fail("symbols.txt has more segments than events.txt has core resets");
+    end
+  endtask
+
+  task automatic load_final_reads(string file);
+    int fd;
+    string line;
+    logic [11:0] addr;
+    logic [31:0] value;
+    fd = open_case_file(file);
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (!data_line(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h", addr, value) != 2) begin
+        fail($sformatf("%s: cannot read '%s'", file, line));
+        continue;
+      end
+      final_addr.push_back(addr);
+      final_value.push_back(value);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case();
+    load_samples();
+    load_descriptors();
+    load_events();
+    load_symbols();
+    load_final_reads("results.txt");
+    load_final_reads("entries.txt");
+    $display("case %s: %0d samples, %0d descriptors, %0d events, %0d words in %0d segments, %0d final reads",
+             case_name, sample_total, descriptor_rows.size(), case_events.size(), expected_words.size(),
+             core_reset_events + 1, final_addr.size());
+  endtask
+
+  function automatic int segment_end(int segment);
+    if (segment + 1 < segment_first.size()) begin
+      return segment_first[segment + 1];
+    end
+    return expected_words.size();
+  endfunction
+
+  function automatic int segment_start(int segment);
+    if (segment < segment_first.size()) begin
+      return segment_first[segment];
+    end
+    return expected_words.size();
+  endfunction
+
+  // channelizer
+  always @(posedge clk) begin
+    logic taken;
+    int next_index;
+    logic [31:0] draw;
+    taken = in_valid && in_ready;
+    if (taken) begin
+      accepted_count <= accepted_count + 1;
+      idle_cycles <= 0;
+    end else if (idle_cycles < 1_000_000) begin
+      idle_cycles <= idle_cycles + 1;
+    end
+    next_index = accepted_count + (taken ? 1 : 0);
+    draw = shuffle(input_random);
+    input_random <= draw;
+    if (!in_valid || in_ready) begin
+      if (next_index < input_limit && draw % 100 >= bubble_percent) begin
+        in_valid <= 1'b1;
+        in_frame <= sample_word[next_index][28];
+        in_carrier <= sample_word[next_index][27:24];
+        in_i <= sample_word[next_index][23:12];
+        in_q <= sample_word[next_index][11:0];
+      end else begin
+        in_valid <= 1'b0;
+      end
+    end
+    if (in_valid && !in_ready && rst_n) begin
+      stuck_cycles <= stuck_cycles + 1;
+    end else begin
+      stuck_cycles <= 0;
+    end
+    if (in_ready) begin
+      ready_low_cycles <= 0;
+    end else if (ready_low_cycles < 1_000_000) begin
+      ready_low_cycles <= ready_low_cycles + 1;
+    end
+    if (stuck_cycles == STUCK_LIMIT) begin
+      fail($sformatf("in_ready low for %0d cycles with a sample waiting", STUCK_LIMIT));
+      conclude();
+    end
+  end
+
+  // throughput window
+  always @(posedge clk) begin
+    logic taken;
+    taken = in_valid && in_ready;
+    if (window_armed && !window_open && !window_done && accepted_count >= window_start) begin
+      window_open <= 1'b1;
+      window_start_ns <= $realtime;
+      window_cycles <= 1;
+      window_samples <= taken ? 1 : 0;
+    end
+    if (window_open) begin
+      window_cycles <= window_cycles + 1;
+      window_samples <= window_samples + (taken ? 1 : 0);
+      if (!in_ready) begin
+        fail("in_ready fell inside the measured window");
+      end
+      if (accepted_count + (taken ? 1 : 0) >= window_end) begin
+        window_open <= 1'b0;
+        window_done <= 1'b1;
+        window_end_ns <= $realtime;
+      end
+    end
+  end
+
+  // decoder
+  always @(posedge clk) begin
+    logic [31:0] draw;
+    if (monitor_segment != core_resets_done) begin
+      monitor_segment <= core_resets_done;
+      out_index <= segment_start(core_resets_done);
+    end else if (out_valid && out_ready && core_judged) begin
+      if (case_done || out_index >= segment_end(monitor_segment)) begin
+        fail($sformatf("unexpected output word %08h (segment %0d)", out_data, monitor_segment));
+      end else if (out_data !== expected_words[out_index]) begin
+        fail($sformatf("output word %0d of segment %0d is %08h, expected %08h", out_index - segment_start(monitor_segment),
+                       monitor_segment, out_data, expected_words[out_index]));
+      end
+      out_index <= out_index + 1;
+      delivered_total <= delivered_total + 1;
+    end
+    if (out_valid && out_ready) begin
+      output_idle_cycles <= 0;
+    end else if (output_idle_cycles < 1_000_000) begin
+      output_idle_cycles <= output_idle_cycles + 1;
+    end
+    draw = shuffle(ready_random);
+    ready_random <= draw;
+    case (ready_mode)
+      READY_ALWAYS: out_ready <= 1'b1;
+      READY_BLOCKED: out_ready <= 1'b0;
+      default: out_ready <= draw % 100 < ready_percent;
+    endcase
+  end
+
+  // reset age on both clocks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      core_reset_cycles <= 0;
+    end else if (core_reset_cycles < 1_000_000) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+    end
+    if (core_reset_cycles >= CORE_RESET_SETTLE) begin
+      core_judged <= 1'b1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n) begin
+      reg_reset_cycles <= 0;
+    end else if (reg_reset_cycles < 1_000_000) begin
+      reg_reset_cycles <= reg_reset_cycles + 1;
+    end
+    if (rst_n) begin
+      core_reset_reg_cycles <= 0;
+    end else if (core_reset_reg_cycles < 1_000_000) begin
+      core_reset_reg_cycles <= core_reset_reg_cycles + 1;
+    end
+    if (!reg_rst_n) begin
+      reg_release_cycles <= 0;
+    end else if (reg_release_cycles < 1_000_000) begin
+      reg_release_cycles <= reg_release_cycles + 1;
+    end
+    if (reg_reset_cycles >= REG_RESET_SETTLE) begin
+      reg_judged <= 1'b1;
+    end
+  end
+
+  // stream protocol
+  assert property (@(posedge clk) disable iff (!core_judged)
+      in_valid && !in_ready |=> in_valid && $stable({in_frame, in_carrier, in_i, in_q}))
+    else fail("input sample withdrawn or changed before it was taken");
+
+  assert property (@(posedge clk) disable iff (!core_judged || !rst_n)
+      out_valid && !out_ready |=> out_valid && $stable(out_data))
+    else fail("output word withdrawn or changed before it was taken");
+
+  assert property (@(posedge clk) disable iff (!core_judged)
+      core_reset_cycles >= CORE_RESET_SETTLE |-> !in_ready && !out_valid)
+    else fail("in_ready or out_valid high during a core reset");
+
+  assert property (@(posedge clk) disable iff (!core_judged || core_reset_cycles > 0)
+      !$isunknown({in_ready, out_valid}) && (!out_valid || !$isunknown(out_data)))
+    else fail("unknown value on the stream outputs");
+
+  // register port protocol
+  always @(posedge reg_clk) begin
+    reg_req_seen <= reg_req;
+    reg_ack_seen <= reg_ack;
+    reg_rdata_seen <= reg_rdata;
+    reg_request_seen <= {reg_write, reg_addr, reg_wdata};
+    if (!reg_rst_n) begin
+      ack_owed <= 1'b0;
+    end else if (reg_req && (!reg_req_seen || reg_reset_cycles > 0)) begin
+      ack_owed <= 1'b1;
+    end else if (reg_ack && !reg_ack_seen) begin
+      ack_owed <= 1'b0;
+    end
+    // the port synchronizer may assert its reset a few edges after a short pulse has already ended
+    if (reg_judged && reg_rst_n && reg_release_cycles >= REG_RESET_SETTLE) begin
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown");
+      end
+      if (reg_ack && !reg_ack_seen && !ack_owed) begin
+        fail("reg_ack rose with no request waiting");
+      end
+      if (reg_ack && !reg_ack_seen && core_reset_reg_cycles >= ACK_WINDOW) begin
+        fail("register request acknowledged by a core in reset");
+      end
+      if (!reg_ack && reg_ack_seen && reg_req_seen) begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+      if (reg_ack && reg_ack_seen && !reg_write && reg_rdata !== reg_rdata_seen) begin
+        fail("reg_rdata changed while reg_ack was high");
+      end
+      if (reg_req && !reg_req_seen && reg_ack) begin
+        fail("reg_req raised while reg_ack was still high");
+      end
+      if (reg_req && reg_req_seen && {reg_write, reg_addr, reg_wdata} != reg_request_seen) begin
+        fail("register request changed while reg_req was high");
+      end
+    end
+  end
+
+  assert property (@(posedge reg_clk) disable iff (!reg_judged)
+      reg_reset_cycles >= REG_RESET_SETTLE |-> !reg_ack)
+    else fail("reg_ack high during a register-port reset");
+
+  // register port host
+  task automatic reg_align();
+    @(negedge reg_clk);
+  endtask
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit acknowledged, input bit hold = 1'b0);
+    int waited;
+    acknowledged = 1'b0;
+    rdata = '0;
+    while (host_busy) begin
+      @(negedge reg_clk);
+    end
+    if (!reg_rst_n) begin
+      return;
+    end
+    host_busy = 1'b1;
+
+    // a short port reset can end before its synchronizer clears reg_ack
+    waited = 0;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited == ACK_TIMEOUT) begin
+        fail("reg_ack stays high with no request");
+        conclude();
+      end
+    end
+
+    reg_addr = addr;
+    reg_write = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    reg_accesses++;
+    waited = 0;
+    while ((reg_rst_n || hold) && !(reg_ack && reg_rst_n)) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited == ACK_TIMEOUT) begin
+        fail($sformatf("no acknowledge for %s of %03h", write ? "write" : "read", addr));
+        conclude();
+      end
+    end
+    if (!reg_rst_n) begin
+      host_busy = 1'b0;
+      return;
+    end
+    acknowledged = 1'b1;
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_rst_n && reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited == ACK_TIMEOUT) begin
+        fail($sformatf("reg_ack stays high after %s of %03h", write ? "write" : "read", addr));
+        conclude();
+      end
+    end
+    host_busy = 1'b0;
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acknowledged;
+    reg_access(1'b1, addr, data, unused, acknowledged);
+    if (!acknowledged) begin
+      fail($sformatf("write of %03h lost", addr));
+    end
+    if (addr[11:9] == 3'b010) begin
+      note_descriptor_write(addr, data);
+    end
+  endtask
+
+  task automatic reg_read_word(input logic [11:0] addr, output logic [31:0] data);
+    bit acknowledged;
+    reg_access(1'b0, addr, '0, data, acknowledged);
+    if (!acknowledged) begin
+      fail($sformatf("read of %03h lost", addr));
+    end
+  endtask
+
+  task automatic reg_read_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    reg_reads_checked++;
+    if (data !== expected) begin
+      fail($sformatf("%s: read of %03h gave %08h, expected %08h", what, addr, data, expected));
+    end
+  endtask
+
+  function automatic logic [11:0] descriptor_addr(int row, int half);
+    return ADDR_DESCRIPTOR + 12'(2 * row + half);
+  endfunction
+
+  // data symbols promised by the descriptors the host writes
+  int promised_symbols;
+
+  function automatic void note_descriptor_write(logic [11:0] addr, logic [31:0] data);
+    if (addr[0] == 1'b0) begin
+      descriptor_low_held = data;
+    end else begin
+      host_descriptor[int'(addr[8:1])] = {data, descriptor_low_held};
+      if (data[31]) begin
+        promised_symbols += int'(descriptor_low_held[11:0]);
+      end
+    end
+  endfunction
+
+  task automatic side_access_start(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                   input bit hold);
+    side_hold = hold;
+    side_write = write;
+    side_addr = addr;
+    side_wdata = data;
+    side_busy = 1'b1;
+    side_acknowledged = 1'b0;
+    fork
+      begin
+        logic [31:0] rdata;
+        bit acknowledged;
+        reg_access(side_write, side_addr, side_wdata, rdata, acknowledged, side_hold);
+        side_rdata = rdata;
+        side_acknowledged = acknowledged;
+        side_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic side_access_wait();
+    wait (!side_busy);
+  endtask
+
+  function automatic logic [63:0] spare_pattern();
+    logic [31:0] high;
+    choice_random = shuffle(choice_random);
+    high = choice_random;
+    choice_random = shuffle(choice_random);
+    return {1'b0, high[30:0], choice_random};
+  endfunction
+
+  // resets
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    wait (core_reset_cycles >= CORE_RESET_SETTLE);
+    core_resets_done++;
+  endtask
+
+  task automatic reg_reset_assert(input bit hold);
+    reg_rst_n = 1'b0;
+    if (!hold) begin
+      reg_req = 1'b0;
+    end
+  endtask
+
+  task automatic reset_release_core(input int low_cycles);
+    wait (core_reset_cycles >= low_cycles);
+    reg_align();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_release_reg(input int low_cycles);
+    wait (reg_reset_cycles >= low_cycles);
+    reg_align();
+    reg_rst_n = 1'b1;
+  endtask
+
+  // reset trials with an access left running
+  bit trial_core_side;
+  bit trial_hold;
+  bit trial_write;
+  int trial_row;
+  logic [63:0] trial_old_word;
+  logic [63:0] trial_new_word;
+
+  task automatic trial_stage(input bit core_side, input int trial, input bit stage_write, input bit hold);
+    trial_core_side = core_side;
+    trial_hold = core_side || hold;
+    trial_write = stage_write && (trial % 2 == 1);
+    trial_row = (trial / 2) % SPARE_ROWS;
+    trial_old_word = spare_word[trial_row];
+    trial_new_word = spare_pattern();
+    reg_align();
+    if (trial_write) begin
+      reg_write_word(descriptor_addr(SPARE_ROW_FIRST + trial_row, 0), trial_new_word[31:0]);
+    end
+  endtask
+
+  task automatic trial_launch();
+    if (trial_write) begin
+      side_access_start(1'b1, descriptor_addr(SPARE_ROW_FIRST + trial_row, 1), trial_new_word[63:32], trial_hold);
+    end else begin
+      side_access_start(1'b0, ADDR_ID, '0, trial_hold);
+    end
+  endtask
+
+  task automatic trial_begin(input bit core_side, input int trial, input bit stage_write, input bit hold = 1'b0);
+    trial_stage(core_side, trial, stage_write, hold);
+    trial_launch();
+  endtask
+
+  task automatic trial_reset_after(input int trial);
+    #(RESET_PHASE_NS[(trial / 2) % RESET_PHASES]);
+    if (trial_core_side) begin
+      rst_n = 1'b0;
+    end else begin
+      reg_reset_assert(trial_hold);
+    end
+  endtask
+
+  task automatic trial_end();
+    logic [31:0] low;
+    logic [31:0] high;
+    side_access_wait();
+    if (trial_hold && !side_acknowledged) begin
+      fail($sformatf("register access held through a %s reset never acknowledged", trial_core_side ? "core" : "register-port"));
+    end
+    if (!trial_write) begin
+      if (side_acknowledged && side_rdata !== ID_VALUE) begin
+        fail($sformatf("read of ID across a %s reset gave %08h", trial_core_side ? "core" : "register-port", side_rdata));
+      end
+      return;
+    end
+    reg_read_word(descriptor_addr(SPARE_ROW_FIRST + trial_row, 0), low);
+    reg_read_word(descriptor_addr(SPARE_ROW_FIRST + trial_row, 1), high);
+    reg_reads_checked += 2;
+    if ({high, low} === trial_new_word) begin
+      spare_word[trial_row] = trial_new_word;
+    end else if (trial_hold && side_acknowledged) begin
+      fail($sformatf("descriptor write held through a %s reset left %016h, expected %016h",
+                     trial_core_side ? "core" : "register-port", {high, low}, trial_new_word));
+      spare_word[trial_row] = {high, low};
+    end else if ({high, low} === trial_old_word && !side_acknowledged) begin
+      spare_word[trial_row] = trial_old_word;
+    end else begin
+      fail($sformatf("descriptor write across a %s reset left %016h (old %016h, new %016h)",
+                     trial_core_side ? "core" : "register-port", {high, low}, trial_old_word, trial_new_word));
+      spare_word[trial_row] = {high, low};
+    end
+  endtask
+
+  function automatic int reg_pulse_cycles(int trial);
+    case (trial % 4)
+      0: return 2;
+      1: return 3;
+      2: return 5;
+      default: return 7;
+    endcase
+  endfunction
+
+  task automatic write_spare_rows();
+    int row;
+    for (row = 0; row < SPARE_ROWS; row++) begin
+      spare_word[row] = spare_pattern();
+      reg_write_word(descriptor_addr(SPARE_ROW_FIRST + row, 0), spare_word[row][31:0]);
+      reg_write_word(descriptor_addr(SPARE_ROW_FIRST + row, 1), spare_word[row][63:32]);
+    end
+  endtask
+
+  task automatic check_spare_rows(input string when);
+    int row;
+    for (row = 0; row < SPARE_ROWS; row++) begin
+      reg_read_expect(descriptor_addr(SPARE_ROW_FIRST + row, 0), spare_word[row][31:0], when);
+      reg_read_expect(descriptor_addr(SPARE_ROW_FIRST + row, 1), spare_word[row][63:32], when);
+    end
+  endtask
+
+  // case stream
+  task automatic wait_accepted(input int count);
+    if (input_limit < count) begin
+      input_limit = count;
+    end
+    wait (accepted_count >= count);
+  endtask
+
+  task automatic wait_quiet();
+    wait (idle_cycles >= QUIET_CYCLES && accepted_count == input_limit);
+  endtask
+
+  task automatic run_event_access(input case_event_t item);
+    if (item.kind == EVENT_WRITE) begin
+      reg_write_word(item.addr, item.data);
+    end else begin
+      reg_read_expect(item.addr, item.data, $sformatf("event read after sample %0d", item.count));
+    end
+  endtask
+
+  task automatic run_core_reset_event(input int count);
+    int trial;
+    trial = reset_trials++;
+    if (side_busy) begin
+      side_access_wait();
+    end
+    wait_accepted(count > 4 + trial % 24 ? count - 4 - trial % 24 : 0);
+    trial_begin(1'b1, trial, 1'b0);
+    wait_accepted(count);
+    core_reset_assert();
+    if (event_cursor + 1 >= case_events.size() || case_events[event_cursor + 1].count != count) begin
+      input_limit = next_limit(count);
+    end
+    reset_release_core(CORE_RESET_SETTLE + 8 + trial % 16);
+  endtask
+
+  task automatic run_reg_reset_event(input int count, input bit quiet_after);
+    int trial;
+    trial = reset_trials++;
+    wait_accepted(count > REG_RESET_LEAD ? count - REG_RESET_LEAD : 0);
+    input_limit = count;
+    trial_begin(1'b0, trial, 1'b1);
+    trial_reset_after(trial);
+    wait (accepted_count >= count);
+    if (quiet_after) begin
+      wait_quiet();
+    end
+    reset_release_reg(reg_pulse_cycles(trial));
+  endtask
+
+  int event_cursor;
+
+  function automatic int next_limit(int count);
+    int i;
+    for (i = event_cursor; i < case_events.size(); i++) begin
+      if (case_events[i].count > count) begin
+        return case_events[i].count;
+      end
+    end
+    return sample_total;
+  endfunction
+
+  task automatic run_case_stream();
+    int count;
+    bit quiet;
+    bit trial_open;
+    event_cursor = 0;
+    while (event_cursor < case_events.size()) begin
+      count = case_events[event_cursor].count;
+      quiet = 1'b0;
+      trial_open = 1'b0;
+      if (case_events[event_cursor].kind == EVENT_REG_RESET) begin
+        run_reg_reset_event(count, event_cursor + 1 < case_events.size()
+                                   && case_events[event_cursor + 1].count == count
+                                   && case_events[event_cursor + 1].kind inside {EVENT_WRITE, EVENT_READ});
+        trial_open = 1'b1;
+        quiet = 1'b1;
+        event_cursor++;
+      end else if (case_events[event_cursor].kind == EVENT_CORE_RESET) begin
+        run_core_reset_event(count);
+        trial_open = 1'b1;
+        quiet = 1'b1;
+        event_cursor++;
+      end else begin
+        wait_accepted(count);
+      end
+      while (event_cursor < case_events.size() && case_events[event_cursor].count == count) begin
+        case (case_events[event_cursor].kind)
+          EVENT_WRITE, EVENT_READ: begin
+            if (!quiet) begin
+              wait_quiet();
+              reg_align();
+              quiet = 1'b1;
+            end
+            if (side_busy) begin
+              side_access_wait();
+            end
+            run_event_access(case_events[event_cursor]);
+          end
+          EVENT_STALL: begin
+            wait (idle_cycles >= case_events[event_cursor].cycles);
+          end
+          EVENT_CORE_RESET: begin
+            if (trial_open) begin
+              trial_end();
+              trial_open = 1'b0;
+            end
+            core_reset_assert();
+            reset_release_core(CORE_RESET_SETTLE + 8);
+            quiet = 1'b1;
+          end
+          default: begin
+            if (trial_open) begin
+              trial_end();
+              trial_open = 1'b0;
+            end
+            trial_begin(1'b0, reset_trials, 1'b1);
+            trial_reset_after(reset_trials);
+            reset_trials++;
+            wait_quiet();
+            reset_release_reg(REG_RESET_SETTLE);
+            trial_open = 1'b1;
+            quiet = 1'b1;
+          end
+        endcase
+        event_cursor++;
+      end
+      if (trial_open) begin
+        trial_end();
+      end
+      input_limit = next_limit(count);
+    end
+    wait_accepted(sample_total);
+  endtask
+
+  // end of case
+  task automatic drain_output();
+    wait_quiet();
+    wait ((core_resets_done == core_reset_events && out_index >= expected_words.size())
+          || output_idle_cycles >= 4 * QUEUE_WORDS + 1000);
+    if (out_index < expected_words.size()) begin
+      fail($sformatf("only %0d of %0d words of the last segment left the block",
+                     out_index - segment_start(core_reset_events), expected_words.size() - segment_start(core_reset_events)));
+    end
+  endtask
+
+  task automatic final_reads();
+    int i;
+    reg_align();
+    for (i = 0; i < final_addr.size(); i++) begin
+      reg_read_expect(final_addr[i], final_value[i], "final read");
+      if (final_addr[i] >= ADDR_ENTRY && final_addr[i] < ADDR_DESCRIPTOR) begin
+        entry_value[int'(final_addr[i])] = final_value[i];
+      end
+    end
+  endtask
+
+  // reads while samples flow
+  task automatic background_read();
+    logic [31:0] data;
+    logic [31:0] pick;
+    int row;
+    int keys[$];
+    choice_random = shuffle(choice_random);
+    pick = choice_random;
+    case (pick % 6)
+      0: begin
+        reg_read_expect(ADDR_ID, ID_VALUE, "ID read while samples flow");
+      end
+      1: begin
+        reg_read_word(ADDR_QUEUE_LEVEL, data);
+        if (data > QUEUE_WORDS) begin
+          fail($sformatf("QUEUE_LEVEL %0d", data));
+        end
+      end
+      2: begin
+        foreach (host_descriptor[key]) begin
+          keys.push_back(key);
+        end
+        if (keys.size() == 0) begin
+          return;
+        end
+        row = keys[(pick / 8) % keys.size()];
+        reg_read_word(descriptor_addr(row, 1), data);
+        reg_reads_checked++;
+        if (data !== host_descriptor[row][63:32] && data !== {1'b0, host_descriptor[row][62:32]}) begin
+          fail($sformatf("descriptor row %0d high half reads %08h while samples flow, written %08h",
+                         row, data, host_descriptor[row][63:32]));
+        end
+      end
+      3: begin
+        reg_read_word(ADDR_ENTRY + 12'((pick / 8) % 320), data);
+      end
+      4: begin
+        reg_read_word(ADDR_RESULT + 12'((pick / 8) % 512), data);
+      end
+      default: begin
+        reg_read_word(ADDR_PREAMBLE + 12'((pick / 8) % 1536), data);
+      end
+    endcase
+  endtask
+
+  task automatic background_reads();
+    int pause;
+    while (stream_running) begin
+      choice_random = shuffle(choice_random);
+      pause = 20 + int'(choice_random % 300);
+      while (pause > 0 && stream_running) begin
+        reg_align();
+        pause--;
+      end
+      if (stream_running) begin
+        background_read();
+      end
+    end
+    background_busy = 1'b0;
+  endtask
+
+  // seed posts checked against the entries left by the case
+  function automatic logic [11:0] entry_addr(int carrier, int word);
+    return ADDR_ENTRY + 12'(32 * carrier + word);
+  endfunction
+
+  function automatic logic [3:0] next_sequence(logic [3:0] seq, logic [3:0] ack);
+    return (seq == ack + 4'd1) ? ack + 4'd2 : ack + 4'd1;
+  endfunction
+
+  function automatic int entry_carriers();
+    int carriers;
+    carriers = 0;
+    foreach (entry_value[addr]) begin
+      if ((addr - int'(ADDR_ENTRY)) / 32 + 1 > carriers) begin
+        carriers = (addr - int'(ADDR_ENTRY)) / 32 + 1;
+      end
+    end
+    return carriers;
+  endfunction
+
+  task automatic stage_seed(output logic [23:0] phase, output logic [23:0] frequency, input bit check);
+    logic [31:0] phase_word;
+    logic [31:0] frequency_word;
+    choice_random = shuffle(choice_random);
+    phase_word = choice_random;
+    choice_random = shuffle(choice_random);
+    frequency_word = choice_random;
+    phase = phase_word[23:0];
+    frequency = frequency_word[23:0];
+    reg_write_word(ADDR_SEED_PHASE, phase_word);
+    reg_write_word(ADDR_SEED_FREQ, frequency_word);
+    if (check) begin
+      reg_read_expect(ADDR_SEED_PHASE, {8'h00, phase}, "SEED_PHASE read back");
+      reg_read_expect(ADDR_SEED_FREQ, {{8{frequency[23]}}, frequency}, "SEED_FREQ read back");
+    end
+  endtask
+
+  task automatic check_quiet_seed_posts();
+    int carriers;
+    int carrier;
+    int word;
+    logic [23:0] phase;
+    logic [23:0] frequency;
+    carriers = entry_carriers();
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      if (!entry_value.exists(int'(entry_addr(carrier, WORD_SEQ))) || !entry_value.exists(int'(entry_addr(carrier, WORD_ACK)))) begin
+        fail($sformatf("entries.txt lacks seq or ack of carrier %0d", carrier));
+        return;
+      end
+      stage_seed(phase, frequency, 1'b1);
+      reg_write_word(ADDR_SEED_POST, 32'(carrier));
+      entry_value[int'(entry_addr(carrier, WORD_SEED_PHASE))] = {8'h00, phase};
+      entry_value[int'(entry_addr(carrier, WORD_SEED_FREQ))] = {{8{frequency[23]}}, frequency};
+      entry_value[int'(entry_addr(carrier, WORD_SEQ))] = {28'h0, next_sequence(entry_value[int'(entry_addr(carrier, WORD_SEQ))][3:0],
+                                                                            entry_value[int'(entry_addr(carrier, WORD_ACK))][3:0])};
+      for (word = 0; word < 32; word++) begin
+        if (entry_value.exists(int'(entry_addr(carrier, word)))) begin
+          reg_read_expect(entry_addr(carrier, word), entry_value[int'(entry_addr(carrier, word))], "entry after a seed post with no samples");
+        end
+      end
+    end
+
+    // a post to a carrier that does not exist changes nothing
+    reg_write_word(ADDR_SEED_POST, 32'hF);
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      reg_read_expect(entry_addr(carrier, WORD_SEQ), entry_value[int'(entry_addr(carrier, WORD_SEQ))], "seq after a post to no carrier");
+    end
+  endtask
+
+  task automatic check_seed_posts_in_traffic();
+    int carriers;
+    int carrier;
+    int replay;
+    int i;
+    logic [23:0] phase;
+    logic [23:0] frequency;
+    logic [23:0] last_phase [16];
+    logic [23:0] last_frequency [16];
+    bit posted [16];
+    logic [31:0] seq;
+    logic [31:0] ack;
+    carriers = entry_carriers();
+    replay = 160 * carriers;
+    if (carriers == 0 || sample_total < replay || sample_total + replay > SAMPLE_LIMIT) begin
+      fail("no room to replay samples for the seed posts");
+      return;
+    end
+    foreach (posted[c]) begin
+      posted[c] = 1'b0;
+    end
+
+    // park every ring on a cleared row so that the replayed samples start no burst
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      reg_write_word(descriptor_addr(16 * carrier + int'(entry_value[int'(entry_addr(carrier, WORD_DESC))][3:0]), 0), '0);
+      reg_write_word(descriptor_addr(16 * carrier + int'(entry_value[int'(entry_addr(carrier, WORD_DESC))][3:0]), 1), '0);
+    end
+
+    for (i = 0; i < replay; i++) begin
+      sample_word[sample_total + i] = sample_word[i];
+    end
+    input_limit = sample_total + replay;
+    while (accepted_count < sample_total + replay * 3 / 4) begin
+      choice_random = shuffle(choice_random);
+      repeat (1 + choice_random % 12) reg_align();
+      carrier = int'(choice_random / 32) % carriers;
+      stage_seed(phase, frequency, 1'b0);
+      reg_write_word(ADDR_SEED_POST, 32'(carrier));
+      last_phase[carrier] = phase;
+      last_frequency[carrier] = frequency;
+      posted[carrier] = 1'b1;
+    end
+    wait_accepted(sample_total + replay);
+    wait_quiet();
+    reg_align();
+
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      if (posted[carrier]) begin
+        reg_read_expect(entry_addr(carrier, WORD_SEED_PHASE), {8'h00, last_phase[carrier]}, "seed phase posted while samples flow");
+        reg_read_expect(entry_addr(carrier, WORD_SEED_FREQ), {{8{last_frequency[carrier][23]}}, last_frequency[carrier]},
+                        "seed frequency posted while samples flow");
+        reg_read_word(entry_addr(carrier, WORD_SEQ), seq);
+        reg_read_word(entry_addr(carrier, WORD_ACK), ack);
+        if (seq !== ack) begin
+          fail($sformatf("carrier %0d never took its seed: seq %0d, ack %0d", carrier, seq, ack));
+        end
+      end
+    end
+  endtask
+
+  // test-specific parts
+  task automatic check_backpressure_level();
+    logic [31:0] level;
+    wait (ready_low_cycles >= QUIET_CYCLES || accepted_count >= sample_total);
+    if (ready_low_cycles < QUIET_CYCLES) begin
+      fail("the queue never filled enough to lower in_ready");
+      ready_mode = READY_RANDOM;
+      level_check_busy = 1'b0;
+      return;
+    end
+    reg_align();
+    reg_read_word(ADDR_QUEUE_LEVEL, level);
+    reg_reads_checked++;
+    $display("QUEUE_LEVEL %0d with the input held back", level);
+    if (level > QUEUE_WORDS || level < QUEUE_WORDS * 3 / 4) begin
+      fail($sformatf("QUEUE_LEVEL %0d while the queue holds back the input", level));
+    end
+    ready_mode = READY_RANDOM;
+    level_check_busy = 1'b0;
+  endtask
+
+  task automatic check_final_level();
+    logic [31:0] level;
+    int waiting;
+    ready_mode = READY_BLOCKED;
+    wait_quiet();
+    wait (output_idle_cycles >= QUIET_CYCLES);
+    reg_align();
+    reg_read_word(ADDR_QUEUE_LEVEL, level);
+    reg_reads_checked++;
+    waiting = expected_words.size() - out_index;
+    if (level != waiting) begin
+      fail($sformatf("QUEUE_LEVEL %0d with %0d words still to leave", level, waiting));
+    end
+    ready_mode = READY_RANDOM;
+  endtask
+
+  task automatic core_reset_sweep();
+    int trial;
+    int phase;
+    logic [11:0] probe_addr;
+    for (phase = 0; phase < 2 * RESET_PHASES; phase++) begin
+      trial = phase;
+      trial_begin(1'b1, trial, 1'b1);
+      trial_reset_after(trial);
+      wait (core_reset_cycles >= CORE_RESET_SETTLE);
+      core_resets_done++;
+      reset_release_core(CORE_RESET_SETTLE + 2 + trial % 5 * 6);
+      if (!side_busy) begin
+        if (trial % 2 == 0) begin
+          reg_read_expect(ADDR_STATUS, '0, "STATUS after a core reset");
+        end else begin
+          probe_addr = ADDR_ENTRY + 12'(32 * (trial % 10) + (trial % 6));
+          reg_read_expect(probe_addr, '0, "register-file field after a core reset");
+        end
+      end
+      trial_end();
+    end
+
+    // accesses raised well inside a long reset must wait for its end
+    for (phase = 0; phase < 4; phase++) begin
+      trial = phase;
+      trial_stage(1'b1, trial, 1'b1, 1'b1);
+      rst_n = 1'b0;
+      wait (core_reset_cycles >= CORE_RESET_SETTLE);
+      core_resets_done++;
+      repeat (2 + 3 * phase) reg_align();
+      trial_launch();
+      reset_release_core(core_reset_cycles + 40);
+      trial_end();
+    end
+    check_spare_rows("descriptor kept through core resets");
+  endtask
+
+  task automatic reg_reset_sweep();
+    int trial;
+    int phase;
+    for (phase = 0; phase < 4 * RESET_PHASES; phase++) begin
+      trial = phase;
+      trial_begin(1'b0, trial, 1'b1, phase >= 2 * RESET_PHASES);
+      trial_reset_after(trial);
+      reset_release_reg(reg_pulse_cycles(trial));
+      if (!trial_hold && trial_write) begin
+        reg_read_expect(ADDR_ID, ID_VALUE, "ID after a register-port reset");
+      end else if (!trial_hold) begin
+        reg_read_expect(descriptor_addr(SPARE_ROW_FIRST + trial_row, 1), spare_word[trial_row][63:32],
+                        "descriptor after a register-port reset");
+      end
+      trial_end();
+    end
+    check_spare_rows("descriptor kept through register-port resets");
+  endtask
+
+  task automatic report_workload();
+    real msym_per_s;
+    if (!window_done) begin
+      fail("throughput window never closed");
+      return;
+    end
+    msym_per_s = real'(window_samples) / 2.0 / (real'(window_cycles) * clk_period_ns / 1000.0);
+    $display("measured %0d samples in %0d cycles", window_samples, window_cycles);
+    $display("FIGURE msym_per_s %0.2f", msym_per_s);
+    $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_end_ns);
+    $display("FIGURE data_symbols %0d", delivered_total);
+    if (delivered_total != promised_symbols) begin
+      fail($sformatf("%0d data symbols delivered, the descriptors ask for %0d", delivered_total, promised_symbols));
+    end
+  endtask
+
+  task automatic watchdog();
+    #(clk_period_ns * (4.0 * sample_total + 100000.0) + 1000.0 * (case_events.size() + final_addr.size() + 400));
+    fail("watchdog expired");
+    conclude();
+  endtask
+
+  initial begin
+    errors = 0;
+    reg_accesses = 0;
+    reg_reads_checked = 0;
+    sample_total = 0;
+    event_cursor = 0;
+    host_busy = 1'b0;
+    level_check_busy = 1'b0;
+    stream_running = 1'b0;
+    background_busy = 1'b0;
+    accepted_count = 0;
+    input_limit = 0;
+    idle_cycles = 0;
+    stuck_cycles = 0;
+    ready_low_cycles = 0;
+    out_index = 0;
+    delivered_total = 0;
+    monitor_segment = 0;
+    core_resets_done = 0;
+    output_idle_cycles = 0;
+    case_done = 1'b0;
+    core_reset_cycles = 0;
+    reg_reset_cycles = 0;
+    core_reset_reg_cycles = 0;
+    reg_release_cycles = 0;
+    core_judged = 1'b0;
+    reg_judged = 1'b0;
+    ack_owed = 1'b0;
+    reg_req_seen = 1'b0;
+    reg_ack_seen = 1'b0;
+    reg_rdata_seen = '0;
+    reg_request_seen = '0;
+    reset_trials = 0;
+    descriptor_low_held = '0;
+    promised_symbols = 0;
+    window_armed = 1'b0;
+    window_open = 1'b0;
+    window_done = 1'b0;
+    window_cycles = 0;
+    window_samples = 0;
+    window_start = 0;
+    window_end = 0;
+    window_start_ns = 0.0;
+    window_end_ns = 0.0;
+    side_busy = 1'b0;
+    side_acknowledged = 1'b0;
+    side_rdata = '0;
+    foreach (spare_word[row]) begin
+      spare_word[row] = '0;
+    end
+
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_i = '0;
+    in_q = '0;
+    in_carrier = '0;
+    in_frame = 1'b0;
+    out_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    // test settings
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 7.5;
+    end
+    // a little off 20 ns so that the reg_clk edges drift across every phase of clk
+    reg_clk_period_ns = 20.012;
+    input_random = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    ready_random = 32'h6C07_8965 ^ (32'(seed) * 32'h85EB_CA6B);
+    choice_random = 32'h1B87_3593 ^ (32'(seed) * 32'hC2B2_AE35);
+    case_name = test_name;
+    bubble_percent = 25;
+    ready_percent = 80;
+    ready_mode = READY_RANDOM;
+    measure_throughput = 1'b0;
+    case (test_name)
+      "workload": begin
+        bubble_percent = 0;
+        ready_mode = READY_ALWAYS;
+        measure_throughput = 1'b1;
+      end
+      "backpressure": begin
+        case_name = "workload";
+        ready_mode = READY_BLOCKED;
+      end
+      "drift_pos", "drift_neg": begin
+        bubble_percent = 5;
+      end
+      "core_reset", "reg_reset", "regs", "frame", "tags": begin
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        conclude();
+      end
+    endcase
+    $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, clk_period_ns, reg_clk_period_ns);
+
+    load_case();
+    if (errors > 0) begin
+      conclude();
+    end
+
+    fork
+      watchdog();
+      forever begin
+        #(clk_period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        // start reg_clk away from any clk edge
+        #(2.9 + 0.37 * (seed % 7));
+        forever begin
+          #(reg_clk_period_ns / 2.0);
+          reg_clk = ~reg_clk;
+        end
+      end
+    join_none
+
+    // power-on reset of both sides
+    wait (core_reset_cycles >= 16 && reg_reset_cycles >= 6);
+    reg_align();
+    reg_rst_n = 1'b1;
+    #(3.1 * clk_period_ns);
+    rst_n = 1'b1;
+    repeat (8) reg_align();
+
+    if (test_name == "core_reset" || test_name == "reg_reset") begin
+      write_spare_rows();
+    end
+    foreach (descriptor_rows[i]) begin
+      reg_write_word(descriptor_addr(descriptor_rows[i], 0), descriptor_words[i][31:0]);
+      reg_write_word(descriptor_addr(descriptor_rows[i], 1), descriptor_words[i][63:32]);
+    end
+
+    if (measure_throughput) begin
+      window_start = sample_total / 16;
+      window_end = next_limit(window_start);
+      if (window_end - window_start < 1024) begin
+        fail($sformatf("only %0d samples between events to measure throughput", window_end - window_start));
+      end
+      window_armed = 1'b1;
+    end
+
+    if (test_name == "backpressure") begin
+      level_check_busy = 1'b1;
+      fork
+        check_backpressure_level();
+      join_none
+    end
+    if (core_reset_events == 0 && test_name != "workload" && test_name != "reg_reset") begin
+      stream_running = 1'b1;
+      background_busy = 1'b1;
+      fork
+        background_reads();
+      join_none
+    end
+    run_case_stream();
+    stream_running = 1'b0;
+    wait (!level_check_busy && !background_busy);
+    if (test_name == "backpressure" || test_name == "regs") begin
+      check_final_level();
+    end
+    drain_output();
+    final_reads();
+    case_done = 1'b1;
+    check_quiet_seed_posts();
+
+    case (test_name)
+      "workload": report_workload();
+      "core_reset": core_reset_sweep();
+      "reg_reset": reg_reset_sweep();
+      "regs": check_seed_posts_in_traffic();
+      default: begin
+      end
+    endcase
+
+    repeat (QUIET_CYCLES) @(posedge clk);
+    conclude();
+  end
+
+endmodule
