@@ -193,6 +193,15 @@ module ctr_regfile
   assign write_select[1] = carrier_write;
   assign write_select[2] = control_write;
 
+  // the checker arms at the first reset, so that a random start is not reported
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      armed <= 1'b1;
+    end
+  end
+
   // the reset is compared with 1 so that a four-state start, before the reset reaches the
   // register file, is not reported
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,7 +212,7 @@ module ctr_regfile
           update_age[p][c] <= 0;
         end
       end
-    end else begin
+    end else if (armed) begin
       assert (!wr0_en || wr0_carrier < CARRIER_BITS'(CARRIERS))
         else $error("port 0 writes carrier %0d, outside the register file", wr0_carrier);
       assert (!wr1_en || wr1_carrier < CARRIER_BITS'(CARRIERS))
