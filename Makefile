@@ -5,7 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: test ci cases cases-check sweep lock bench function
+.PHONY: test ci cases cases-check sweep lock bench function picture
 
 # reference model
 cases:
@@ -25,7 +25,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# the README's picture, scaled from the flow's
+picture:
+	convert $(FLOW_DIR)/placed.png -resize 1200x doc/images/snowcap_ctr_placed.png
 
 # every landing
 test: ci
