@@ -1,10 +1,13 @@
 include = "signoff/snowcap_ctr.limits.toml"
 design = "design.json"
 
+[vars]
+run = "main"
+
 [files]
-synth = "build/flow/main/synth.v"
-def = "build/flow/main/final.def"
-gds = "build/flow/main/final.gds"
+synth = "build/flow/$run/synth.v"
+def = "build/flow/$run/final.def"
+gds = "build/flow/$run/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +31,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins; each enters only its own domain's three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_request", "u_reg_port.core_ack", "u_reg_port.core_idle"]
+reason = "the register port's request, acknowledge and core idle level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_address", "u_reg_port.held_write", "u_reg_port.held_wdata"]
+reason = "held stable on reg_clk while the request is high, and taken into the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_read_data"]
+reason = "held stable in the core while the acknowledge is high, and taken into reg_rdata only after the synchronized acknowledge"
