@@ -23,6 +23,7 @@ module ctr_burst_control
   output logic                    descriptor_write,
   output logic [7:0]              descriptor_address,
   output logic [63:0]             descriptor_write_data,
+  output logic                    descriptor_busy,
   input  logic [63:0]             descriptor_read_data,
 
   input  logic                    clamp,
@@ -268,6 +269,19 @@ module ctr_burst_control
     write_data <= {1'b0, descriptor_read_data[62:0]};
   end
 
+  // a host write to the row between the fetch's read and its write-back would be lost, so the
+  // memory stays busy for the register port over that whole window
+  logic [2:1] fetch_in_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_in_flight <= '0;
+    end else begin
+      fetch_in_flight <= {fetch_in_flight[1], read_request};
+    end
+  end
+
+  assign descriptor_busy = read_request || (|fetch_in_flight) || write_pending;
   assign descriptor_enable = read_request || write_pending;
   assign descriptor_write = !read_request;
   assign descriptor_address = read_request ? read_address : write_address;

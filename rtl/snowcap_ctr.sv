@@ -219,6 +219,7 @@ module snowcap_ctr
   logic [5:0]              acquire_index;
   logic                    descriptor_enable;
   logic                    descriptor_write;
+  logic                    descriptor_busy;
   logic [7:0]              descriptor_address;
   logic [63:0]             descriptor_write_data;
   logic [63:0]             descriptor_read_data;
@@ -250,6 +251,7 @@ module snowcap_ctr
     .descriptor_write(descriptor_write),
     .descriptor_address(descriptor_address),
     .descriptor_write_data(descriptor_write_data),
+    .descriptor_busy(descriptor_busy),
     .descriptor_read_data(descriptor_read_data),
     .clamp(clamp),
     .timing_lock(timing_lock),
@@ -401,7 +403,7 @@ module snowcap_ctr
 
   always_comb begin
     case (mem_select)
-      3'd0: core_memory_busy = descriptor_enable;
+      3'd0: core_memory_busy = descriptor_busy;
       3'd1: core_memory_busy = result_enable;
       3'd2: core_memory_busy = capture_write && capture_memory == 2'd0;
       3'd3: core_memory_busy = capture_write && capture_memory == 2'd1;
