@@ -18,7 +18,7 @@ from ctr_model.channel import Channel
 from ctr_model.core import (DESCRIPTOR_BASE, ENTRY_BASE, PREAMBLE_BASE, REGISTER_CONFIG,
                             REGISTER_ID, REGISTER_QUEUE_LEVEL, REGISTER_SEED_FREQ,
                             REGISTER_SEED_PHASE, REGISTER_SEED_POST, REGISTER_STATUS,
-                            RESULT_BASE, Core, descriptor_word)
+                            RESULT_BASE, Core, UndefinedMemory, descriptor_word)
 from ctr_model.plan import place_bursts
 from ctr_model.regfile import FIELDS
 
@@ -35,6 +35,12 @@ SHARED_CONSTANTS = [
 ]
 
 WORD = {name: word for word, name, _, _ in FIELDS}
+
+# A flow access starts once sample N is accepted, and the testbench takes no sample past
+# N + FLOW_WINDOW until it is answered. Slots of samples back to N - FLOW_MARGIN may still be
+# in flight when it lands, so its outcome must hold over that whole span.
+FLOW_WINDOW = 256
+FLOW_MARGIN = 40
 
 
 def entry_address(carrier, name):
@@ -64,6 +70,8 @@ class Case:
     def __init__(self, name, seed, rounds, first_tag=0, snr_db=22.0, gain_db=2.0):
         self.name = name
         self.rng = np.random.default_rng(seed)
+        # accesses made while samples flow draw from their own generator, so the stream stays put
+        self.flow_rng = np.random.default_rng([seed, 1])
         self.channel = Channel(rounds * k.POSITIONS, self.rng, first_tag)
         self.snr_db = snr_db
         self.gain_db = gain_db
@@ -141,6 +149,107 @@ class Case:
         self.write(sample, REGISTER_SEED_FREQ, frequency & 0xFFFFFF)
         self.write(sample, REGISTER_SEED_POST, carrier)
 
+    # register accesses while samples flow
+
+    def flow_write(self, sample, address, data):
+        self.events[sample].append(('flow_write', address, data & 0xFFFFFFFF))
+
+    def flow_read(self, sample, address):
+        self.events[sample].append(('flow_read', address))
+
+    def flow_post_seed(self, sample, carrier, phase, frequency):
+        self.flow_write(sample, REGISTER_SEED_PHASE, phase & 0xFFFFFF)
+        self.flow_write(sample, REGISTER_SEED_FREQ, frequency & 0xFFFFFF)
+        self.flow_write(sample, REGISTER_SEED_POST, carrier)
+
+    def flow_write_descriptor(self, sample, row, word):
+        self.flow_write(sample, DESCRIPTOR_BASE + 2 * row, word & 0xFFFFFFFF)
+        self.flow_write(sample, DESCRIPTOR_BASE + 2 * row + 1, word >> 32)
+
+    def captures(self, carrier):
+        """First and last sample of every preamble capture of a carrier."""
+        slots = [slot[0] for slot in self.channel.slots(carrier)]
+        spans = []
+        for burst in self.channel.bursts:
+            if burst.carrier == carrier:
+                first = slots.index(burst.start_sample)
+                spans.append((burst.start_sample, slots[first + k.PREAMBLE_SYMBOLS - 1]))
+        return spans
+
+    def quiet(self, carrier, first, last):
+        """No burst of the carrier is fetched or under way from sample first to sample last."""
+        return all(last < burst.fetch_sample or first > burst.end_sample
+                   for burst in self.channel.bursts if burst.carrier == carrier)
+
+    def settled(self, carrier, first, last):
+        """The carrier's preamble rows are complete by sample first and unchanged up to last."""
+        spans = self.captures(carrier)
+        return (any(end < first for _, end in spans)
+                and not any(start <= last and end >= first for start, end in spans))
+
+    def flow_traffic(self, first, last, spacing, posts=0):
+        """Groups of flow accesses every spacing samples: reads of settled preamble rows, made
+        while another carrier of the same memory captures, entry reads of quiet carriers and a few
+        seed posts to them, and a descriptor row beyond every burst written and read back."""
+        posted = {}
+        confirmed = set()
+        rewritten = []
+        read_back = -10 ** 9
+        for count in range(first, last, spacing):
+            span = (count - FLOW_MARGIN, count + FLOW_WINDOW)
+            if any(not event[0].startswith('flow') for other in range(span[0], span[1] + 1)
+                   for event in self.events.get(other, [])):
+                continue
+
+            # the last ring row of each carrier lies beyond the rows its bursts use
+            if rewritten:
+                row, written = rewritten[0]
+                if written < span[0] - FLOW_WINDOW:
+                    rewritten.clear()
+                    read_back = count
+                    self.flow_read(count, DESCRIPTOR_BASE + 2 * row)
+                    self.flow_read(count, DESCRIPTOR_BASE + 2 * row + 1)
+            elif read_back < span[0] - FLOW_WINDOW:
+                row = descriptor_row(int(self.flow_rng.integers(0, k.CARRIERS)), k.DESCRIPTORS_PER_CARRIER - 1)
+                self.flow_write_descriptor(count, row, int(self.flow_rng.integers(0, 1 << 62)) << 1 | 1)
+                rewritten.append((row, count))
+
+            # settled preamble rows
+            busy = [memory for memory in range(3)
+                    if any(not self.settled(carrier, *span) and not self.quiet(carrier, *span)
+                           for carrier in range(4 * memory, min(4 * memory + 4, k.CARRIERS)))]
+            memories = busy or list(range(3))
+            memory = memories[int(self.flow_rng.integers(0, len(memories)))]
+            ready = [carrier for carrier in range(k.CARRIERS)
+                     if carrier >> 2 == memory and self.settled(carrier, *span)]
+            if not ready:
+                ready = [carrier for carrier in range(k.CARRIERS) if self.settled(carrier, *span)]
+            for carrier in ready[:2]:
+                row = (carrier & 3) * 64 + int(self.flow_rng.integers(0, k.PREAMBLE_SYMBOLS))
+                address = PREAMBLE_BASE + 2 * (256 * (carrier >> 2) + row)
+                self.flow_read(count, address)
+                self.flow_read(count, address + 1)
+
+            # entries of quiet carriers
+            calm = [carrier for carrier in range(k.CARRIERS)
+                    if self.quiet(carrier, span[0], span[1] + 2 * FLOW_WINDOW)
+                    and posted.get(carrier, -10 ** 9) < span[0] - FLOW_WINDOW - 2 * k.POSITIONS]
+            if not calm:
+                continue
+            carrier = calm[int(self.flow_rng.integers(0, len(calm)))]
+            if carrier in posted and carrier not in confirmed:
+                confirmed.add(carrier)
+                for name in ('seed_phase', 'seed_freq', 'seq', 'ack', 'phase', 'freq'):
+                    self.flow_read(count, entry_address(carrier, name))
+            elif posts and carrier not in posted:
+                posts -= 1
+                posted[carrier] = count
+                self.flow_post_seed(count, carrier, int(self.flow_rng.integers(0, 1 << 24)),
+                                    int(self.flow_rng.integers(-(1 << 23), 1 << 23)))
+            else:
+                name = FIELDS[int(self.flow_rng.integers(0, len(FIELDS)))][1]
+                self.flow_read(count, entry_address(carrier, name))
+
     # model run
 
     def run(self):
@@ -153,6 +262,7 @@ class Case:
             core.write(DESCRIPTOR_BASE + 2 * row + 1, word >> 32)
 
         lines = []
+        checks, fetch_free = self.flow_checks(len(stream))
 
         def apply(count):
             for event in self.events.get(count, []):
@@ -164,16 +274,26 @@ class Case:
                     lines.append(f'{count} read {event[1]:03x} {core.read(event[1]):08x}')
                 elif kind == 'stall':
                     lines.append(f'{count} stall {event[1]}')
+                elif kind == 'flow_write':
+                    core.write(event[1], event[2])
+                    lines.append(f'{count} flow_write {event[1]:03x} {event[2]:08x}')
+                elif kind == 'flow_read':
+                    lines.append(f'{count} flow_read {event[1]:03x} {core.read(event[1]):08x}')
                 elif kind == 'core_reset':
                     core.core_reset()
                     lines.append(f'{count} core_reset')
                 else:
                     lines.append(f'{count} reg_reset')
+            for check in checks.get(count, []):
+                check(core, count)
 
         apply(0)
         for index, sample in enumerate(stream):
             core.accept(*sample)
             apply(index + 1)
+        for row, first, last, count in fetch_free:
+            if any(first <= stamp <= last for stamp in core.descriptors.read_at.get(row, [])):
+                raise ValueError(f'{self.name}: descriptor row {row} written at {count} is fetched in its window')
         unused = [count for count in self.events if count > len(stream)]
         if unused:
             raise ValueError(f'{self.name}: events after the last sample at {unused}')
@@ -190,8 +310,68 @@ class Case:
                             for address in (RESULT_BASE + 2 * row, RESULT_BASE + 2 * row + 1)],
             'entries.txt': [f'{entry_address(carrier, name):03x} {core.read(entry_address(carrier, name)):08x}'
                             for carrier in range(k.CARRIERS) for _, name, _, _ in FIELDS],
+            'preambles.txt': [f'{address:03x} {core.read(address):08x}'
+                              for memory, preamble in enumerate(core.preambles) for row in sorted(preamble.rows)
+                              for address in (PREAMBLE_BASE + 2 * (256 * memory + row),
+                                              PREAMBLE_BASE + 2 * (256 * memory + row) + 1)],
         }
         return core, files
+
+    def flow_checks(self, total):
+        """Checks, by sample count, that each flow access has one outcome over its whole window.
+
+        A flow read must return the same value at every count of the window. A seed post goes
+        to a carrier that stays idle or waiting through the window and the slot after it, with
+        no seed pending before the post. A descriptor row written while samples flow must not
+        be fetched in its window.
+        """
+        checks = defaultdict(list)
+        fetch_free = []
+        for count, events in sorted(self.events.items()):
+            for event in events:
+                if not event[0].startswith('flow'):
+                    continue
+                first = max(0, count - FLOW_MARGIN)
+                last = min(total, count + FLOW_WINDOW)
+                for other in range(first, last + 1):
+                    if any(not item[0].startswith('flow') for item in self.events.get(other, [])):
+                        raise ValueError(f'{self.name}: event at {other} inside the window of '
+                                         f'the flow access at {count}')
+                if event[0] == 'flow_read':
+                    check = self.same_value(event[1], count)
+                    for other in range(first, last + 1):
+                        checks[other].append(check)
+                elif event[1] == REGISTER_SEED_POST:
+                    check = self.seed_quiet(event[2] & 15, count)
+                    for other in range(first, min(total, last + k.POSITIONS) + 1):
+                        checks[other].append(check)
+                elif DESCRIPTOR_BASE <= event[1] < RESULT_BASE:
+                    fetch_free.append(((event[1] - DESCRIPTOR_BASE) // 2, first, last + FLOW_MARGIN, count))
+        return checks, fetch_free
+
+    def same_value(self, address, at):
+        seen = set()
+
+        def check(core, count):
+            try:
+                seen.add(core.read(address))
+            except UndefinedMemory:
+                raise ValueError(f'{self.name}: flow read of {address:03x} at {at} '
+                                 f'finds nothing written at {count}') from None
+            if len(seen) > 1:
+                raise ValueError(f'{self.name}: flow read of {address:03x} at {at} changes at {count}')
+        return check
+
+    def seed_quiet(self, carrier, at):
+        def check(core, count):
+            entry = core.entries[carrier]
+            if entry.control['state'] not in (k.STATE_IDLE, k.STATE_WAIT):
+                raise ValueError(f'{self.name}: carrier {carrier} busy at {count} '
+                                 f'around its flow seed post at {at}')
+            if count < at and entry.control['seq'] != entry.carrier['ack']:
+                raise ValueError(f'{self.name}: carrier {carrier} has a seed pending at {count} '
+                                 f'before its flow seed post at {at}')
+        return check
 
     def check_plan(self, core):
         """Every burst starts and ends in the slots it was placed in, and decodes."""
@@ -225,6 +405,7 @@ def workload():
         bursts = case.fill(carrier, (30, 110), (0, 10), case.channel.count - 4 * k.POSITIONS)
         case.describe(carrier, bursts)
     case.read(case.channel.count, REGISTER_STATUS)
+    case.flow_traffic(12 * k.POSITIONS, case.channel.count - FLOW_WINDOW - 1, 200)
     return case
 
 
@@ -252,6 +433,13 @@ def core_reset():
         reset += k.POSITIONS
     case.channel.add_reset(reset)
     case.frame(reset + 9 * k.POSITIONS + 5)
+
+    # carrier 9 is twelve symbols into a preamble when the reset comes
+    fetch = before[9][-1].end_sample + 1
+    gap = (reset - fetch) // k.POSITIONS - 13
+    before[9] += case.bursts(9, [(40, 0, gap)], fetch_sample=fetch)
+    if not before[9][-1].start_sample < reset < before[9][-1].start_sample + k.PREAMBLE_SYMBOLS * k.POSITIONS:
+        raise ValueError('core_reset: carrier 9 is not in its preamble at the reset')
     slot_4 = max(slot[0] for slot in case.channel.slots(4) if slot[0] < reset)
 
     for carrier, bursts in before.items():
@@ -263,7 +451,7 @@ def core_reset():
     after = {}
     for carrier in range(k.CARRIERS):
         gap = 4
-        if carrier in long_carriers:
+        if carrier in long_carriers or carrier == 9:
             gap = (before[carrier][-1].end_sample - reset) // k.POSITIONS + 12
         requests = [(int(case.rng.integers(30, 80)), int(case.rng.integers(0, 2)), gap)]
         if carrier == 1:
@@ -418,7 +606,15 @@ def regs():
     case.read(done.end_sample + 3 * k.POSITIONS, RESULT_BASE + 2 * result_row)
     case.read(done.end_sample + 3 * k.POSITIONS, RESULT_BASE + 2 * result_row + 1)
 
+    # seed posts in mid-preamble, whose update must carry the acquisition sums through
+    for carrier, index in ((1, 9), (7, 21), (9, 28)):
+        burst = placed[carrier][0]
+        at = burst.start_sample + index * k.POSITIONS + 3
+        case.post_seed(at, carrier, 0x5A5A5A + 0x10101 * carrier, 0x7FF - carrier)
+        case.read_entry(at, carrier, 'acq_sum_a', 'acq_sum_d', 'seed_phase', 'seq', 'ack')
+
     case.stall(4321, 25)
+    case.flow_traffic(12 * k.POSITIONS, case.channel.count - FLOW_WINDOW - 1, 160, posts=4)
     return case
 
 
@@ -444,6 +640,7 @@ def frame():
     case.read(10, REGISTER_STATUS)
     case.read(case.sample_at(31, 0) + 1, REGISTER_STATUS)
     case.read_entry(case.sample_at(20, 0), 0, 'state', 'start', 'count')
+    case.flow_traffic(12 * k.POSITIONS, case.channel.count - FLOW_WINDOW - 1, 180, posts=4)
     return case
 
 
@@ -459,6 +656,7 @@ def tags():
     case.write(wrong + 40, REGISTER_STATUS, 1)
     case.read(wrong + 40, REGISTER_STATUS)
     case.read(case.channel.count, REGISTER_STATUS)
+    case.flow_traffic(12 * k.POSITIONS, case.channel.count - FLOW_WINDOW - 1, 180)
     return case
 
 

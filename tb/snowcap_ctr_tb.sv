@@ -24,6 +24,8 @@ module snowcap_ctr_tb;
   localparam int QUEUE_WORDS = 512;
   localparam int SAMPLE_LIMIT = 1 << 18;
   localparam int QUIET_CYCLES = 64;
+  localparam int FLOW_WINDOW = 256;
+  localparam int RESET_POST_TRIALS = 10;
   parameter int ERROR_LIMIT = 10;
 
   // burst control never reads rows at or above 16 * 12, so these are free for reset trials
@@ -43,6 +45,8 @@ module snowcap_ctr_tb;
   localparam logic [2:0] EVENT_STALL = 3'd2;
   localparam logic [2:0] EVENT_CORE_RESET = 3'd3;
   localparam logic [2:0] EVENT_REG_RESET = 3'd4;
+  localparam logic [2:0] EVENT_FLOW_WRITE = 3'd5;
+  localparam logic [2:0] EVENT_FLOW_READ = 3'd6;
 
   localparam logic [1:0] READY_ALWAYS = 2'd0;
   localparam logic [1:0] READY_RANDOM = 2'd1;
@@ -125,6 +129,7 @@ module snowcap_ctr_tb;
   logic [31:0] sample_word [SAMPLE_LIMIT];
   int sample_total;
   case_event_t case_events[$];
+  case_event_t flow_events[$];
   int descriptor_rows[$];
   logic [63:0] descriptor_words[$];
   logic [31:0] expected_words[$];
@@ -171,6 +176,8 @@ module snowcap_ctr_tb;
   bit background_busy;
   bit host_busy;
   bit level_check_busy;
+  bit flow_busy;
+  int flow_hold;
 
   // throughput window
   int window_start;
@@ -321,8 +328,13 @@ module snowcap_ctr_tb;
         fail($sformatf("events.txt: cannot read '%s'", line));
         continue;
       end
-      if (kind == "write" || kind == "read") begin
-        item.kind = (kind == "write") ? EVENT_WRITE : EVENT_READ;
+      if (kind == "write" || kind == "read" || kind == "flow_write" || kind == "flow_read") begin
+        case (kind)
+          "write": item.kind = EVENT_WRITE;
+          "read": item.kind = EVENT_READ;
+          "flow_write": item.kind = EVENT_FLOW_WRITE;
+          default: item.kind = EVENT_FLOW_READ;
+        endcase
         fields = $sscanf(line, "%d %s %h %h", count, kind, addr, data);
         if (fields != 4) begin
           fail($sformatf("events.txt: cannot read '%s'", line));
@@ -345,11 +357,18 @@ module snowcap_ctr_tb;
         fail($sformatf("events.txt: unknown event '%s'", kind));
         continue;
       end
-      if (case_events.size() > 0 && item.count < case_events[$].count) begin
-        fail($sformatf("events.txt: event at %0d comes after one at %0d", item.count, case_events[$].count));
-      end
       if (item.count > sample_total) begin
         fail($sformatf("events.txt: event at %0d is beyond the last sample", item.count));
+      end
+      if (item.kind inside {EVENT_FLOW_WRITE, EVENT_FLOW_READ}) begin
+        if (flow_events.size() > 0 && item.count < flow_events[$].count) begin
+          fail($sformatf("events.txt: flow access at %0d comes after one at %0d", item.count, flow_events[$].count));
+        end
+        flow_events.push_back(item);
+        continue;
+      end
+      if (case_events.size() > 0 && item.count < case_events[$].count) begin
+        fail($sformatf("events.txt: event at %0d comes after one at %0d", item.count, case_events[$].count));
       end
       case_events.push_back(item);
     end
@@ -420,9 +439,10 @@ module snowcap_ctr_tb;
     load_symbols();
     load_final_reads("results.txt");
     load_final_reads("entries.txt");
-    $display("case %s: %0d samples, %0d descriptors, %0d events, %0d words in %0d segments, %0d final reads",
-             case_name, sample_total, descriptor_rows.size(), case_events.size(), expected_words.size(),
-             core_reset_events + 1, final_addr.size());
+    load_final_reads("preambles.txt");
+    $display("case %s: %0d samples, %0d descriptors, %0d events, %0d flow accesses, %0d words in %0d segments, %0d final reads",
+             case_name, sample_total, descriptor_rows.size(), case_events.size(), flow_events.size(),
+             expected_words.size(), core_reset_events + 1, final_addr.size());
   endtask
 
   function automatic int segment_end(int segment);
@@ -455,7 +475,7 @@ module snowcap_ctr_tb;
     draw = shuffle(input_random);
     input_random <= draw;
     if (!in_valid || in_ready) begin
-      if (next_index < input_limit && draw % 100 >= bubble_percent) begin
+      if (next_index < input_limit && next_index < flow_hold && draw % 100 >= bubble_percent) begin
         in_valid <= 1'b1;
         in_frame <= sample_word[next_index][28];
         in_carrier <= sample_word[next_index][27:24];
@@ -1030,6 +1050,31 @@ module snowcap_ctr_tb;
     wait_accepted(sample_total);
   endtask
 
+  // accesses while samples flow, each group answered before the input passes its window
+  task automatic run_flow_accesses();
+    int cursor;
+    int count;
+    case_event_t item;
+    cursor = 0;
+    while (cursor < flow_events.size()) begin
+      count = flow_events[cursor].count;
+      wait (accepted_count >= count);
+      flow_hold = count + FLOW_WINDOW;
+      while (cursor < flow_events.size() && flow_events[cursor].count == count) begin
+        item = flow_events[cursor];
+        reg_align();
+        if (item.kind == EVENT_FLOW_WRITE) begin
+          reg_write_word(item.addr, item.data);
+        end else begin
+          reg_read_expect(item.addr, item.data, $sformatf("read after sample %0d while samples flow", count));
+        end
+        cursor++;
+      end
+      flow_hold = SAMPLE_LIMIT;
+    end
+    flow_busy = 1'b0;
+  endtask
+
   // end of case
   task automatic drain_output();
     wait_quiet();
@@ -1242,6 +1287,65 @@ module snowcap_ctr_tb;
     end
   endtask
 
+  // seed posts that meet the first slot after a core reset, whose port-2 update is still in flight
+  task automatic stream_positions(input int first, input int length, input int carriers);
+    int i;
+    for (i = 0; i < length; i++) begin
+      sample_word[accepted_count + i] = {4'h0, 4'((first + i) % carriers), 24'h0};
+    end
+    input_limit = accepted_count + length;
+  endtask
+
+  task automatic check_posts_after_reset();
+    int carriers;
+    int positions;
+    int trial;
+    int carrier;
+    int next_carrier;
+    int start;
+    logic [23:0] phase;
+    logic [23:0] frequency;
+    carriers = entry_carriers();
+    positions = 2 * carriers;
+    if (carriers < 2) begin
+      fail("entries.txt names too few carriers for the seed posts after a core reset");
+      return;
+    end
+
+    // park the first ring row of every carrier, where burst control starts after a reset
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      reg_write_word(descriptor_addr(16 * carrier, 0), '0);
+      reg_write_word(descriptor_addr(16 * carrier, 1), '0);
+    end
+
+    // the first slot after a reset belongs to the carrier whose slot was written back last
+    // before it, and only carriers below CARRIERS / 2 can have the first slot
+    carrier = 0;
+    stream_positions(0, 2, carriers);
+    wait_quiet();
+    for (trial = 0; trial < RESET_POST_TRIALS; trial++) begin
+      next_carrier = (carrier + 2) % (carriers / 2);
+      core_reset_assert();
+      reset_release_core(CORE_RESET_SETTLE + 8 + trial % 7);
+      repeat (4) reg_align();
+      stage_seed(phase, frequency, 1'b0);
+
+      start = accepted_count;
+      stream_positions(2 * carrier, 2 * positions + 2 + (2 * (next_carrier - carrier) + positions) % positions, carriers);
+      wait (accepted_count >= start + 2 + trial % 3);
+      reg_align();
+      reg_write_word(ADDR_SEED_POST, 32'(carrier));
+      wait_quiet();
+      reg_align();
+      reg_read_expect(entry_addr(carrier, WORD_SEED_PHASE), {8'h00, phase}, "seed phase posted in the first slot after a core reset");
+      reg_read_expect(entry_addr(carrier, WORD_SEED_FREQ), {{8{frequency[23]}}, frequency},
+                      "seed frequency posted in the first slot after a core reset");
+      reg_read_expect(entry_addr(carrier, WORD_SEQ), 32'd1, "seq after a seed post in the first slot after a core reset");
+      reg_read_expect(entry_addr(carrier, WORD_ACK), 32'd1, "ack after a seed post in the first slot after a core reset");
+      carrier = next_carrier;
+    end
+  endtask
+
   // test-specific parts
   task automatic check_backpressure_level();
     logic [31:0] level;
@@ -1366,6 +1470,8 @@ module snowcap_ctr_tb;
     event_cursor = 0;
     host_busy = 1'b0;
     level_check_busy = 1'b0;
+    flow_busy = 1'b0;
+    flow_hold = SAMPLE_LIMIT;
     stream_running = 1'b0;
     background_busy = 1'b0;
     accepted_count = 0;
@@ -1528,7 +1634,14 @@ module snowcap_ctr_tb;
         background_reads();
       join_none
     end
+    if (flow_events.size() > 0) begin
+      flow_busy = 1'b1;
+      fork
+        run_flow_accesses();
+      join_none
+    end
     run_case_stream();
+    wait (!flow_busy);
     stream_running = 1'b0;
     wait (!level_check_busy && !background_busy);
     if (test_name == "backpressure" || test_name == "regs") begin
@@ -1541,7 +1654,10 @@ module snowcap_ctr_tb;
 
     case (test_name)
       "workload": report_workload();
-      "core_reset": core_reset_sweep();
+      "core_reset": begin
+        core_reset_sweep();
+        check_posts_after_reset();
+      end
       "reg_reset": reg_reset_sweep();
       "regs": check_seed_posts_in_traffic();
       default: begin

@@ -29,16 +29,20 @@ class UndefinedMemory(Exception):
 
 
 class Memory:
-    """A macro whose rows are undefined until written. Each write keeps its sample count."""
+    """A macro whose rows are undefined until written. Each write keeps its sample count,
+    and each core read its sample count in read_at."""
 
     def __init__(self, name):
         self.name = name
         self.rows = {}
         self.written_at = {}
+        self.read_at = {}
 
-    def read(self, row):
+    def read(self, row, stamp=None):
         if row not in self.rows:
             raise UndefinedMemory(f'{self.name} row {row} read before any write')
+        if stamp is not None:
+            self.read_at.setdefault(row, []).append(stamp)
         return self.rows[row]
 
     def write(self, row, value, stamp=None):
@@ -225,7 +229,7 @@ class Core:
 
     def fetch_descriptor(self, carrier, control):
         row = carrier * k.DESCRIPTORS_PER_CARRIER + control['desc']
-        word = self.descriptors.read(row)
+        word = self.descriptors.read(row, self.accepted)
         if not word & VALID_BIT:
             return
         control['mod8'] = (word >> 62) & 1
