@@ -17,6 +17,11 @@ sdc = ["constraints/snowcap_ctr.func.sdc"]
 name = "shift"
 sdc = ["constraints/snowcap_ctr.shift.sdc"]
 
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
