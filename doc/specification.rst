@@ -968,6 +968,37 @@ same calculation.
 The core area is (0.80 + 0.50)/0.52 = 2.50 mm2, which at 4:1 gives a core of
 about 3,160 um by 790 um.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen. The outline below is fixed from the frozen design's
+synthesis at ten carriers (48,578 cells, 0.938 mm2, or 1.111 mm2 with every
+flop at its scan flop's area) and the macros' 0.498 mm2, at 52% and 4:1,
+rounded to whole sites and rows. The estimate above was about 40% low in cell
+area, mostly in the converter (about 7,000 cells) and the register file's
+multiplexers.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Area
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Core
+     - 3517.92
+     - 880.74
+     - 3.098
+   * - Die, with margins of 10.08 um and 11.34 um
+     - 3538.08
+     - 903.42
+     - 3.196
+
+The band between the macro strips is 880.74 - 2 x 118.78 - 2 x 20 = 603.2 um
+high with the 20 um keep-outs. From the freeze on, a change of the RTL needs a
+reason from a report, a review or a failing test.
+
 Macro strips
 ~~~~~~~~~~~~
 

@@ -57,3 +57,14 @@ reason = "held stable on reg_clk while the request is high, and taken into the c
 scheme = "qualified"
 from = ["u_reg_port.core_read_data"]
 reason = "held stable in the core while the acknowledge is high, and taken into reg_rdata only after the synchronized acknowledge"
+
+# outline fixed at RTL freeze
+[[goal]]
+figure = "core_width_um"
+min = 3517.9
+max = 3518.0
+
+[[goal]]
+figure = "core_height_um"
+min = 880.7
+max = 880.8
