@@ -10,3 +10,7 @@ THREADS := 4
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 EQUIV_RUN = python3 tools/equiv.py --threads $(THREADS)
+
+# hook scripts that the layout sources where a step can use the tool's own commands
+export FLOW_HOOKS := tools/hooks
+FLOW_HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
