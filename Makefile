@@ -5,7 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: test ci cases cases-check sweep lock bench function picture
+.PHONY: test ci cases cases-check sweep lock bench function picture signoff
 
 # reference model
 cases:
@@ -30,6 +30,15 @@ function:
 # the README's picture, scaled from the flow's
 picture:
 	convert $(FLOW_DIR)/placed.png -resize 1200x doc/images/snowcap_ctr_placed.png
+
+# the routed design from a clean checkout: the whole sign-off run, then the project's own checks
+signoff:
+	$(MAKE) flow-signoff; verdict=$$?; \
+	$(MAKE) -k checks CHECKS_NETLIST=$(FLOW_DIR)/final.v CHECKS_DB=$(FLOW_DIR)/final.odb \
+	  CHECKS_SPEF=$(FLOW_DIR)/final.spef > $(FLOW_DIR)/checks.log 2>&1; checks=$$?; \
+	grep -E '^(pass|FAIL)' $(FLOW_DIR)/checks.log; \
+	$(MAKE) flow-check FLOW_CHECK_DEF=$(FLOW_DIR)/final.def; floorplan=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$floorplan -eq 0
 
 # every landing
 test: ci

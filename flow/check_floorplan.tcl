@@ -230,11 +230,11 @@ if {$region eq "NULL"} {
   }
 }
 
-# scan chains, traced from scan_in to scan_out through buffers and inverters, which repairs
-# may share with the functional fanout of a flop
+# scan chains, traced from scan_in to scan_out through buffers, delay cells and inverters,
+# which repairs may share with the functional fanout of a flop
 proc repeater_output {inst} {
   set name [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $name]} { return [list [$inst findITerm X] 0] }
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} { return [list [$inst findITerm X] 0] }
   if {[string match sg13g2_inv_* $name]} { return [list [$inst findITerm Y] 1] }
   return {}
 }

@@ -4,8 +4,9 @@ FLOW_TOP := snowcap_ctr
 FLOW_SDC := constraints/snowcap_ctr.func.sdc
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/setup.tcl flow/settings.tcl flow/views.tcl $(FLOW_CONSTRAINTS)
+FLOW_SETUP := flow/setup.tcl flow/settings.tcl flow/views.tcl $(FLOW_CONSTRAINTS) $(FLOW_HOOK_FILES)
 OPENROAD ?= openroad
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export FLOW_RUN_DIR := $(FLOW_DIR)
 
 # a failing step prints the end of its log
@@ -13,32 +14,96 @@ define flow_step
 $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
 endef
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-global flow-place flow-check flow-picture flow-equiv flow-early flow-ci flow
+# A stage depends on the stamp of its inputs, which holds the settings given in $(2) and the
+# sha256 of each file in $(1), and is rewritten only when these change. Make then follows the
+# content of the inputs, not their dates, which a fresh checkout renews.
+define flow_stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
 
-flow: flow-check flow-picture
+.PHONY: flow-synth flow-floorplan flow-scan flow-global flow-place flow-cts flow-grt flow-route \
+  flow-gds flow-check flow-picture flow-layout-picture flow-equiv flow-early flow-ci flow flow-signoff \
+  flow-stamps
+
+flow: flow-gds flow-layout-picture
 
 flow-synth: $(FLOW_DIR)/synth.v
 flow-floorplan: $(FLOW_DIR)/floorplan.odb
 flow-scan: $(FLOW_DIR)/scan.odb
 flow-global: $(FLOW_DIR)/global.odb
 flow-place: $(FLOW_DIR)/placed.odb
+flow-cts: $(FLOW_DIR)/cts.odb
+flow-grt: $(FLOW_DIR)/grt.odb
+flow-route: $(FLOW_DIR)/final.odb
+flow-gds: $(FLOW_DIR)/final.gds
 flow-picture: $(FLOW_DIR)/placed.png
+flow-layout-picture: $(FLOW_DIR)/final.png
 
-$(FLOW_DIR)/synth.v: $(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl flow/views.tcl
-	mkdir -p $(FLOW_DIR)
+# input stamps
+flow-stamps:
+
+$(FLOW_DIR)/synth.inputs: flow-stamps
+	$(call flow_stamp,$(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl flow/settings.tcl flow/views.tcl,$(SYNTH_RUN) $(FLOW_TOP) $(FLOW_SDC))
+
+$(FLOW_DIR)/floorplan.inputs: flow-stamps
+	$(call flow_stamp,flow/floorplan.tcl $(FLOW_SETUP),$(PNR_RUN))
+
+$(FLOW_DIR)/scan.inputs: flow-stamps
+	$(call flow_stamp,flow/scan_swap.tcl $(FLOW_SETUP),$(PNR_RUN))
+
+$(FLOW_DIR)/global.inputs: flow-stamps
+	$(call flow_stamp,flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_SETUP),$(PNR_RUN))
+
+$(FLOW_DIR)/placed.inputs: flow-stamps
+	$(call flow_stamp,flow/place.tcl $(FLOW_SETUP),$(PNR_RUN))
+
+$(FLOW_DIR)/cts.inputs: flow-stamps
+	$(call flow_stamp,flow/cts.tcl $(FLOW_SETUP),$(PNR_RUN))
+
+$(FLOW_DIR)/grt.inputs: flow-stamps
+	$(call flow_stamp,flow/grt.tcl $(FLOW_SETUP),$(PNR_RUN))
+
+$(FLOW_DIR)/final.inputs: flow-stamps
+	$(call flow_stamp,flow/route.tcl $(FLOW_SETUP),$(PNR_RUN))
+
+$(FLOW_DIR)/gds.inputs: flow-stamps
+	$(call flow_stamp,flow/gds_merge.py flow/views.tcl,$(LAYOUT_PYTHON))
+
+$(FLOW_DIR)/picture.inputs: flow-stamps
+	$(call flow_stamp,flow/picture.tcl flow/views.tcl,$(OPENROAD))
+
+# stages
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	$(call flow_step,$(SYNTH_RUN) $(FLOW_DIR) $(FLOW_TOP) $(FLOW_SDC) $(THREADS) $(FLOW_RTL),$(FLOW_DIR)/synth.log)
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_SETUP)
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs $(FLOW_DIR)/synth.v
 	$(call flow_step,$(PNR_RUN) flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_SETUP)
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs $(FLOW_DIR)/floorplan.odb
 	$(call flow_step,$(PNR_RUN) flow/scan_swap.tcl,$(FLOW_DIR)/scan.log)
 
-$(FLOW_DIR)/global.odb: $(FLOW_DIR)/scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
+$(FLOW_DIR)/global.odb: $(FLOW_DIR)/global.inputs $(FLOW_DIR)/scan.odb
 	$(call flow_step,$(PNR_RUN) flow/place_global.tcl,$(FLOW_DIR)/global.log)
 
-$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/global.odb flow/place.tcl $(FLOW_SETUP)
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.inputs $(FLOW_DIR)/global.odb
 	$(call flow_step,$(PNR_RUN) flow/place.tcl,$(FLOW_DIR)/place.log)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs $(FLOW_DIR)/placed.odb
+	$(call flow_step,$(PNR_RUN) flow/cts.tcl,$(FLOW_DIR)/cts.log)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs $(FLOW_DIR)/cts.odb
+	$(call flow_step,$(PNR_RUN) flow/grt.tcl,$(FLOW_DIR)/grt.log)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/grt.odb
+	$(call flow_step,$(PNR_RUN) flow/route.tcl,$(FLOW_DIR)/route.log)
+
+# the routed design with the drawn cells and memories, pins also on the drawing layers
+FLOW_GDS_RUN = $(LAYOUT_PYTHON) flow/gds_merge.py --def $(FLOW_DIR)/final.def --top $(FLOW_TOP) \
+  --output $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs $(FLOW_DIR)/final.odb
+	$(call flow_step,$(FLOW_GDS_RUN),$(FLOW_DIR)/gds.log)
 
 # floorplan and scan targets on the placed design
 FLOW_CHECK_DEF ?= $(FLOW_DIR)/placed.def
@@ -46,10 +111,14 @@ flow-check: $(FLOW_DIR)/placed.odb
 	$(call flow_step,CHECK_DEF=$(FLOW_CHECK_DEF) $(PNR_RUN) flow/check_floorplan.tcl,$(FLOW_DIR)/check.log)
 	grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/check.log
 
-FLOW_PICTURE_RUN = PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_IMAGE=$(FLOW_DIR)/placed.png \
+FLOW_PICTURE_RUN = PICTURE_DEF=$< PICTURE_IMAGE=$@ \
   QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb flow/picture.tcl
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def $(FLOW_DIR)/picture.inputs
 	$(call flow_step,$(FLOW_PICTURE_RUN),$(FLOW_DIR)/picture.log)
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/picture.inputs
+	$(call flow_step,$(FLOW_PICTURE_RUN),$(FLOW_DIR)/layout_picture.log)
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.odb
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 
 # placed netlist against the RTL
 FLOW_EQUIV_NETLIST ?= $(FLOW_DIR)/placed.v
@@ -63,3 +132,7 @@ flow-early: $(FLOW_DIR)/placed.odb
 # on every landing: the flow through detailed placement, since the keep-outs hold only on
 # legal rows, then the floorplan check, equivalence of its netlist and the early sign-off
 flow-ci: flow-check flow-equiv flow-early
+
+# the whole sign-off on this run's layout, built first from the checkout
+flow-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/synth.v
+	signoff run signoff/snowcap_ctr.toml -D run=$(FLOW_RUN) -j $(THREADS)

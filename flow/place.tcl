@@ -2,6 +2,42 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $run_dir/global.odb
 read_constraints
+keep_memory_outputs
+
+# Each memory's read data goes straight into its read register on a net kept as wired, so
+# the registers are set beside the read data pins, just past the keep-out, and held there
+# once legal. Below the preamble memories that spot lies in the register file region, which
+# fences out other cells, so the registers placed there join its group.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set region [$block findRegion regfile]
+set region_box [lindex [$region getBoundaries] 0]
+set region_group [lindex [$region getGroups] 0]
+set read_registers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    foreach sink [[$iterm getNet] getITerms] {
+      set register [$sink getInst]
+      if {![$sink isInputSignal] || [[$register getMaster] getName] ni [dict values $scan_twins]} continue
+      set x [expr {[$pin_box xCenter] - [[$register getMaster] getWidth] / 2}]
+      if {[$pin_box yCenter] < [$macro_box yCenter]} {
+        set y [expr {[$macro_box yMin] - round($macro_halo * $dbu) - [[$register getMaster] getHeight]}]
+      } else {
+        set y [expr {[$macro_box yMax] + round($macro_halo * $dbu)}]
+      }
+      $register setLocation $x $y
+      if {$x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax]} {
+        $region_group addInst $register
+      }
+      lappend read_registers $register
+    }
+  }
+}
+puts "memory read registers: [llength $read_registers] set beside their pins"
 
 # electrical repair, port buffers and the scan enable tree
 estimate_parasitics -placement
@@ -12,6 +48,9 @@ repair_design
 
 # legal rows, then setup repair against ideal clocks
 detailed_placement
+foreach register $read_registers {
+  $register setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
@@ -25,14 +64,6 @@ check_constrained $run_dir/placed_unconstrained.txt
 
 # timing at the slow corner, hold at the fast one, clocks still ideal
 estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $run_dir/placed_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $run_dir/placed_hold.txt
-set summary [open $run_dir/placed_timing.txt w]
-puts $summary [format "setup_wns_ns %.3f" [worst_slack -max -corner slow]]
-puts $summary [format "setup_tns_ns %.3f" [total_negative_slack -max -corner slow]]
-puts $summary [format "hold_wns_ns %.3f" [worst_slack -min -corner fast]]
-puts $summary [format "hold_tns_ns %.3f" [total_negative_slack -min -corner fast]]
-close $summary
-report_design_area
+report_stage placed
 
 save_stage placed

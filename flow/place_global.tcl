@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $run_dir/scan.odb
 read_constraints
+keep_memory_outputs
 
 # first placement, by wire length, for the pins and the scan order; the synthesis buffers
 # go first, since they were chosen before the cells had places

@@ -45,3 +45,24 @@ set scan_chains_port 1
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_slew_limit 0.2
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks.
+set tree_cluster_size 8
+set tree_cluster_diameter 100
+# The clock enters at the west edge of a core 3.5 mm long, and a trunk buffered every
+# 300 um reaches the east end in half the delay of the default spacing.
+set tree_buffer_distance 300
+set hold_margin 0.05
+# The memories' clock pins get 0.1 ns of hold uncertainty in the layout, against 0.05 ns in
+# the constraints, so that paths into them keep 0.1 ns of hold slack. Less has failed at
+# sign-off on this kit's memories.
+set memory_hold_uncertainty 0.1
+
+# routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+# plain fill only, since decap cells break Metal1 spacing (M1.b)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,6 +12,15 @@ foreach library $fast_libs {
   read_liberty -corner fast $library
 }
 
+# The tool's own commands, where a step can use them, lie in hook scripts outside the flow.
+proc hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set script [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $script]} {
+    uplevel #0 [list source $script]
+  }
+}
+
 proc read_physical_views {} {
   global tech_lef cell_lefs
   read_lef $tech_lef
@@ -52,7 +61,38 @@ proc read_constraints {} {
   set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 
+  # Sign-off holds clock pins to 150 ps of slew at the typical corner, which is about 230 ps at
+  # the slow one. The tree and its repairs aim at the slow corner's setting.
+  set_max_transition -clock_path $::clock_slew_limit [all_clocks]
+
+  # hold uncertainty at the memories' clock pins
+  set memory_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend memory_clock_pins [get_pins [$inst getName]/A_CLK]
+    }
+  }
+  set_clock_uncertainty -hold $::memory_hold_uncertainty $memory_clock_pins
+
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform/setRC.tcl
+  hook parasitics
+}
+
+# The platform's Liberty gives the memories' read data a capacitance limit of 6.4e-14 pF, which
+# no wire meets, so repair would put a buffer between each macro and its read register. Those
+# nets are kept as wired.
+proc keep_memory_outputs {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
 }
 
 # every endpoint timed
@@ -77,6 +117,20 @@ proc check_supplies {} {
   if {[llength $open]} {
     error "[llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
   }
+}
+
+# slow-corner setup, fast-corner hold and the summary of a stage
+proc report_stage {name} {
+  global run_dir
+  report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $run_dir/${name}_setup.txt
+  report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $run_dir/${name}_hold.txt
+  set summary [open $run_dir/${name}_timing.txt w]
+  puts $summary [format "setup_wns_ns %.3f" [worst_slack -max -corner slow]]
+  puts $summary [format "setup_tns_ns %.3f" [total_negative_slack -max -corner slow]]
+  puts $summary [format "hold_wns_ns %.3f" [worst_slack -min -corner fast]]
+  puts $summary [format "hold_tns_ns %.3f" [total_negative_slack -min -corner fast]]
+  close $summary
+  report_design_area
 }
 
 proc save_stage {name} {
