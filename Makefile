@@ -27,9 +27,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# the README's picture, scaled from the flow's
+# the README's pictures, scaled from the flow's
 picture:
 	convert $(FLOW_DIR)/placed.png -resize 1200x doc/images/snowcap_ctr_placed.png
+	convert $(FLOW_DIR)/final.png -resize 1200x doc/images/snowcap_ctr_routed.png
 
 # the routed design from a clean checkout: the whole sign-off run, then the project's own checks
 signoff:

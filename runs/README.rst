@@ -1,9 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the named commit. Setup is at the slow
+Each row is one run of the flow, from a clean checkout of the named commit unless the commit
+column says otherwise. Setup is at the slow
 corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty. Hold is at the fast corner, and
-before a clock tree it is given for information only, because hold repair follows the tree. Cell
+before a clock tree it is given for information only, because hold repair follows the tree.
+Up to route5 the timing is the flow's own after extraction, and for rel it is sign-off's.
+Overflow counts global-route edges over their adjusted capacity, all of which still had free
+tracks. Cell
 area counts standard cells without the macros (0.498 mm2).
 
 .. list-table::
@@ -49,3 +53,73 @@ area counts standard cells without the macros (0.498 mm2).
      - not routed
      - 0.936 synthesized, 1.164 placed with scan flops and repair
      - `ci1 <ci1.rst>`_
+   * - route1
+     - working tree before 983c561
+     - detailed routing, stopped
+     - -0.900
+     - -20.97
+     - -0.146
+     - 8619 edges
+     - 151 when stopped
+     - 1.35
+     - `route <route.rst>`_
+   * - route2
+     - working tree before 983c561
+     - GDS
+     - +1.227
+     - 0.000
+     - -0.314
+     - 30 edges
+     - 0
+     - 1.224
+     - `route <route.rst>`_
+   * - route3
+     - working tree before 983c561
+     - GDS
+     - +0.316
+     - 0.000
+     - +0.052
+     - 287 edges
+     - 0
+     - 1.225
+     - `route <route.rst>`_
+   * - route4
+     - working tree before 983c561
+     - GDS, whole sign-off (electrical failed)
+     - +0.982
+     - 0.000
+     - +0.054
+     - 18 edges
+     - 0
+     - 1.216
+     - `route <route.rst>`_
+   * - route5
+     - working tree equal to 983c561
+     - GDS
+     - +0.851
+     - 0.000
+     - +0.098
+     - 86 edges
+     - 0
+     - 1.215
+     - `route <route.rst>`_
+   * - ci2
+     - 983c561
+     - placement (CI)
+     - +1.054
+     - 0.000
+     - -0.281 (no tree)
+     - not routed
+     - not routed
+     - 0.938 synthesized
+     - this table
+   * - rel
+     - 983c561
+     - GDS, whole sign-off
+     - +0.435 (sign-off)
+     - 0.000
+     - +0.081 (sign-off)
+     - 86 edges
+     - 0
+     - 1.215
+     - `rel <rel.rst>`_

@@ -61,6 +61,10 @@ The floorplan check passed on the placed design::
    pass region: 10911 register file cells inside
    pass scan: 8 chains hold all 11915 flops
 
+The placed layout (``make flow-picture picture``):
+
+.. image:: ../doc/images/snowcap_ctr_placed.png
+
 Timing after placement
 ----------------------
 
