@@ -35,7 +35,7 @@ RTL. Records are in [runs/](runs/README.rst).
 | Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass | rel |
 | Sustained workload | 66.5 Msym/s | 66.67 Msym/s, 2,335 data symbols delivered bit-exact | rel |
 | Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, asserted on every read and write-back | rel |
-| Cells | about 32,000, ceiling 64,000 | 48,578 at ten carriers (11: 49,868, 12: 50,611) | rel, count11, count12 |
+| Cells | about 32,000, ceiling 64,000 | 48,578 at ten carriers (11: 49,868, 12: 50,611, both at fe7a3c6) | rel, count11, count12 |
 | Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (51.9% at the floorplan), die 3538.08 x 903.42 um | rel |
 | Edges | channelizer north, decoder south, register port and clocks west | 168 pins on their edges | rel |
 | Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | rel |
