@@ -5,11 +5,10 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
-include eco/eco.mk
 include flow/eco.mk
 
-.PHONY: test ci cases cases-check sweep lock bench function function-both picture signoff \
-  signoff-1-0 signoff-1-1
+.PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
+  releases-1
 
 # reference model
 cases:
@@ -21,70 +20,78 @@ cases-check:
 sweep:
 	$(PYTHON) model/sweep_rect_to_polar.py --jobs $(THREADS)
 
+# The testbench, held as release 1.1 left it, reads its cases from the folder where release
+# 1.1's patched copy kept them, so every run that simulates the bench gets a copy there.
+BENCH_DATA := build/eco/src/tests/cases
+bench-data:
+	mkdir -p $(BENCH_DATA)
+	rsync -a --delete tests/cases/ $(BENCH_DATA)/
+
 # sign-off groups used while working
 lock:
 	signoff lock
 
-bench:
+bench: bench-data
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
-function:
+function: bench-data
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Release 1.0's twelve runs on this RTL. The bench takes twelve runs at most, and release 1.1
+# swapped four of 1.0's (drift_pos, drift_neg, tags, seed_race) for its own.
+BENCH_1_0_DESIGN := build/bench_1_0/design.json
+$(BENCH_1_0_DESIGN): design.json scripts/bench_1_0.py
+	$(PYTHON) scripts/bench_1_0.py --output $@
+
+bench-1-0: $(BENCH_1_0_DESIGN) bench-data
+	signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_1_0_DESIGN) --only lock,design,bench -j $(THREADS) \
+	  --out build/signoff/bench_1_0
 
 # the README's pictures, scaled from the flow's
 picture:
 	convert $(FLOW_DIR)/placed.png -resize 1200x doc/images/snowcap_ctr_placed.png
 	convert $(FLOW_DIR)/final.png -resize 1200x doc/images/snowcap_ctr_routed.png
 
-# The routed designs from a clean checkout: release 1.0's layout and views, then release 1.1's
-# ECO on that layout and its views. The two sign-off runs, each with the project's own checks
-# on its layout, then go side by side, and release 1.0's bench also runs on the patched RTL.
-# Each side writes its results to a status file, so that one failing does not stop the other.
+# The routed design from a clean checkout, its views, the whole sign-off and the project's own
+# checks on its layout, and release 1.0's runs on this RTL. Each item writes its status to a
+# file, so that one failing does not stop the others.
 SIGNOFF_STATUS := build/signoff_status
-SIGNOFF_ITEMS := views_1_0 signoff_1_0 checks_1_0 floorplan_1_0 views_1_1 signoff_1_1 checks_1_1 \
-  floorplan_1_1 bench_1_0_on_1_1
+SIGNOFF_ITEMS := views signoff checks floorplan bench_1_0
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) views; echo $$? > $(SIGNOFF_STATUS)/views_1_0
-	$(MAKE) eco eco-views eco-src; echo $$? > $(SIGNOFF_STATUS)/views_1_1
-	$(MAKE) -j 2 signoff-1-0 signoff-1-1
+	$(MAKE) views bench-data; echo $$? > $(SIGNOFF_STATUS)/views
+	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(SIGNOFF_STATUS)/signoff
+	$(MAKE) -k checks checks-views CHECKS_NETLIST=$(FLOW_DIR)/final.v CHECKS_DB=$(FLOW_DIR)/final.odb \
+	  CHECKS_SPEF=$(FLOW_DIR)/final.spef > $(FLOW_DIR)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks
+	grep -E '^(pass|FAIL)' $(FLOW_DIR)/checks.log || true
+	CHECK_DEF=$(FLOW_DIR)/final.def $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/check.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/floorplan
+	grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/check.log || true
+	$(MAKE) bench-1-0; echo $$? > $(SIGNOFF_STATUS)/bench_1_0
 	@failed=0; for item in $(SIGNOFF_ITEMS); do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$item 2>/dev/null || echo missing); \
 	  echo "$$item: $$status"; test "$$status" = 0 || failed=1; done; test $$failed -eq 0
 
-# The two sides call sign-off and the checks without make's prerequisites, which the first
-# steps have built, so that they do not renew the same input stamps at once.
-signoff-1-0:
-	signoff run signoff/snowcap_ctr.toml -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	  echo $$? > $(SIGNOFF_STATUS)/signoff_1_0
-	$(MAKE) -k checks checks-views CHECKS_NETLIST=$(FLOW_DIR)/final.v CHECKS_DB=$(FLOW_DIR)/final.odb \
-	  CHECKS_SPEF=$(FLOW_DIR)/final.spef > $(FLOW_DIR)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks_1_0
-	grep -E '^(pass|FAIL)' $(FLOW_DIR)/checks.log || true
-	CHECK_DEF=$(FLOW_DIR)/final.def $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/check.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/floorplan_1_0
-	grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/check.log || true
-
-signoff-1-1:
-	signoff run $(ECO_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	  echo $$? > $(SIGNOFF_STATUS)/signoff_1_1
-	$(MAKE) -k checks checks-views CHECKS_DIR=build/eco/checks CHECKS_NETLIST=$(ECO_DIR)/final.v \
-	  CHECKS_DB=$(ECO_DIR)/final.odb CHECKS_SPEF=$(ECO_DIR)/final.spef CHECKS_RTL=$(ECO_SRC)/rtl \
-	  VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_VIEWS_DB=$(ECO_DIR)/final.odb > build/eco/checks.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/checks_1_1
-	grep -E '^(pass|FAIL)' build/eco/checks.log || true
-	mkdir -p build/eco/checks
-	CHECK_DEF=$(ECO_DIR)/final.def $(PNR_RUN) flow/check_floorplan.tcl > build/eco/checks/floorplan_check.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/floorplan_1_1
-	grep -E '^(pass|FAIL|floorplan check)' build/eco/checks/floorplan_check.log || true
-	signoff run $(ECO_CONFIG) -D bench=design_1_0_bench --only lock,design,bench -j $(THREADS) \
-	  --out build/signoff/eco_bench_1_0; echo $$? > $(SIGNOFF_STATUS)/bench_1_0_on_1_1
+# Releases 1.0 and 1.1, rebuilt and signed off at their release commit in a worktree of their
+# own. Release 1.1 is release 1.0's layout with an ECO, so one commit builds both. The routed
+# DEF and GDS of each are then compared with the release run's (runs/releases_1.sha256).
+RELEASES_1_COMMIT := da23b42
+RELEASES_1_TREE := build/releases_1
+RELEASES_1_LOG := build/releases_1.log
+releases-1:
+	rm -rf $(RELEASES_1_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASES_1_TREE) $(RELEASES_1_COMMIT)
+	mkdir -p $(RELEASES_1_TREE)/build
+	$(MAKE) -C $(RELEASES_1_TREE) signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  > $(RELEASES_1_LOG) 2>&1; echo "make signoff at $(RELEASES_1_COMMIT): exit $$?" >> $(RELEASES_1_LOG)
+	grep -E '^SIGNOFF|^make signoff at|: [0-9]+$$' $(RELEASES_1_LOG)
+	cd $(RELEASES_1_TREE) && sha256sum -c $(CURDIR)/runs/releases_1.sha256
+	grep -q 'make signoff at $(RELEASES_1_COMMIT): exit 0' $(RELEASES_1_LOG)
 
 # every landing
 test: ci
 
-ci: cases-check sweep function-both eco-grant-1-0 flow-ci
-
-# the function checks of release 1.0 and of the ECO configuration side by side
-function-both:
-	$(MAKE) -j 2 function eco-function
+ci: cases-check sweep function flow-ci

@@ -32,21 +32,21 @@
     "top": "snowcap_ctr_tb",
     "files": ["tb/snowcap_ctr_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "build/eco/src/tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=drift_pos",
-      "+test=drift_neg",
       "+test=regs",
       "+test=frame",
-      "+test=tags",
-      "+test=seed_race",
       "+test=desc_race",
-      "+test=desc_idle"
+      "+test=desc_idle",
+      "+test=result_clear",
+      "+test=result_poll",
+      "+test=reset_clear",
+      "+test=grant_block"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
-# Release 1.1: the functional patch on release 1.0's routed database. Every unchanged cell keeps
-# its place, fill makes room only where a new cell goes, and only the nets whose pins changed
-# are routed again. A database is written after each step.
+# A functional patch on a routed database. Every unchanged cell keeps its place, fill makes
+# room only where a new cell goes, and only the nets whose pins changed are routed again. A
+# database is written after each step.
 source [file join [file dirname [info script]] setup.tcl]
 
 set start_db $env(ECO_START_DB)
@@ -16,7 +16,7 @@ set db [ord::get_db]
 set fill_masters $fill_cells
 set decap_masters [dict keys $decap_cells]
 
-# the release's cells and their places
+# the start layout's cells and their places
 set start_places [dict create]
 foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
@@ -106,7 +106,7 @@ foreach name [lsort -unique $::eco_nets] {
 puts "patch: [llength $::eco_new_cells] cells added, [llength $::eco_removed_cells] removed, [llength $touched] nets touched"
 write_db $run_dir/patched.odb
 
-# placement: the release's cells are locked, and each new cell goes near the cells it connects
+# placement: the start layout's cells are locked, and each new cell goes near the cells it connects
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -322,7 +322,7 @@ write_db $run_dir/grt.odb
 detailed_route -output_drc $run_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $run_dir/route_antennas.txt
 
-# moved cells: none of the release's may move
+# moved cells: none of the start layout's may move
 set moved {}
 set kept 0
 foreach inst [$block getInsts] {
@@ -333,7 +333,7 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
 }
-puts "release cells kept: $kept, moved: [llength $moved]"
+puts "start cells kept: $kept, moved: [llength $moved]"
 
 set out [open $summary_file w]
 puts $out "cells_added [llength $::eco_new_cells]"

@@ -130,7 +130,7 @@ flow-equiv: $(FLOW_DIR)/placed.odb
 	$(EQUIV_RUN) --run-dir $(FLOW_DIR) --top $(FLOW_TOP) --netlist $(FLOW_EQUIV_NETLIST) $(FLOW_RTL)
 
 # constraints and taps of the placed design in every mode
-flow-early: $(FLOW_DIR)/placed.odb
+flow-early: $(FLOW_DIR)/placed.odb bench-data
 	signoff run signoff/snowcap_ctr.toml --early $(FLOW_DIR)/placed.def
 
 # on every landing: the flow through detailed placement, since the keep-outs hold only on
@@ -141,5 +141,5 @@ flow-ci: flow-check flow-equiv flow-early
 # for a release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-flow-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/synth.v
+flow-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/synth.v bench-data
 	signoff run signoff/snowcap_ctr.toml -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -18,7 +18,7 @@ from ctr_model.channel import Channel
 from ctr_model.core import (DESCRIPTOR_BASE, ENTRY_BASE, PREAMBLE_BASE, REGISTER_CONFIG,
                             REGISTER_ID, REGISTER_QUEUE_LEVEL, REGISTER_SEED_FREQ,
                             REGISTER_SEED_PHASE, REGISTER_SEED_POST, REGISTER_STATUS,
-                            RESULT_BASE, Core, UndefinedMemory, descriptor_word)
+                            RESULT_BASE, VALID_BIT, Core, UndefinedMemory, descriptor_word)
 from ctr_model.plan import place_bursts
 from ctr_model.regfile import FIELDS
 
@@ -86,6 +86,10 @@ class Case:
         self.rows = []
         self.events = defaultdict(list)
         self.strict = False
+        # the host reads and clears every record itself, so no result row is left for the end
+        self.polled = False
+        self.preamble_reads = True
+        self.clear_results(0)
 
     # stream structure
 
@@ -147,6 +151,14 @@ class Case:
     def write_descriptor(self, sample, row, word):
         self.write(sample, DESCRIPTOR_BASE + 2 * row, word & 0xFFFFFFFF)
         self.write(sample, DESCRIPTOR_BASE + 2 * row + 1, word >> 32)
+
+    def clear_results(self, sample):
+        for row in range(k.DESCRIPTORS_PER_CARRIER * k.CARRIERS):
+            self.write(sample, RESULT_BASE + 2 * row + 1, 0)
+
+    def read_record(self, sample, row):
+        self.read(sample, RESULT_BASE + 2 * row + 1)
+        self.read(sample, RESULT_BASE + 2 * row)
 
     def read_entry(self, sample, carrier, *names):
         for name in names:
@@ -344,11 +356,15 @@ class Case:
             'symbols.txt': [f'{segment} {word:08x}' for segment, word in core.output_words()],
             'results.txt': [f'{address:03x} {core.read(address):08x}'
                             for row in sorted(core.results.rows)
-                            for address in (RESULT_BASE + 2 * row, RESULT_BASE + 2 * row + 1)],
+                            if core.results.rows[row] & VALID_BIT and not self.polled
+                            for address in (RESULT_BASE + 2 * row + 1, RESULT_BASE + 2 * row)],
+            'records.txt': [f'{entry["sample"]} {entry["row"]:02x} {entry["record"]:016x}'
+                            for entry in core.burst_log],
             'entries.txt': [f'{entry_address(carrier, name):03x} {core.read(entry_address(carrier, name)):08x}'
                             for carrier in range(k.CARRIERS) for _, name, _, _ in FIELDS],
             'preambles.txt': [f'{address:03x} {core.read(address):08x}'
                               for memory, preamble in enumerate(core.preambles) for row in sorted(preamble.rows)
+                              if self.preamble_reads
                               for address in (PREAMBLE_BASE + 2 * (256 * memory + row),
                                               PREAMBLE_BASE + 2 * (256 * memory + row) + 1)],
         }
@@ -566,6 +582,7 @@ def core_reset():
     case.read_entry(slot_4 + 1, 1, 'state', 'index', 'desc')
 
     case.events[reset].append(('core_reset',))
+    case.clear_results(reset)
     for carrier in range(k.CARRIERS):
         if carrier == 4:
             continue
@@ -697,11 +714,12 @@ def regs():
     case.read(later, DESCRIPTOR_BASE + 2 * row + 1)
     case.read_entry(later, 6, 'state', 'count', 'start', 'mod8', 'desc')
 
-    # result record of a finished burst
+    # result record of a finished burst, read and cleared
     done = placed[0][0]
     result_row = descriptor_row(0, 0)
-    case.read(done.end_sample + 3 * k.POSITIONS, RESULT_BASE + 2 * result_row)
-    case.read(done.end_sample + 3 * k.POSITIONS, RESULT_BASE + 2 * result_row + 1)
+    case.read_record(done.end_sample + 3 * k.POSITIONS, result_row)
+    case.write(done.end_sample + 3 * k.POSITIONS, RESULT_BASE + 2 * result_row + 1, 0)
+    case.read_record(done.end_sample + 3 * k.POSITIONS, result_row)
 
     # seed posts in mid-preamble, whose update must carry the acquisition sums through
     for carrier, index in ((1, 9), (7, 21), (9, 28)):
@@ -845,8 +863,144 @@ def desc_idle():
     return case
 
 
+def result_clear():
+    case = Case('result_clear', 1212, 180)
+    case.preamble_reads = False
+    case.frame(0)
+
+    # rows above the rings clear like ring rows
+    for row in (200, 255):
+        case.write(100, RESULT_BASE + 2 * row + 1, 0x5A5A5A5A)
+        case.read_record(100, row)
+
+    # carrier 0: its row reads cleared before the record and holds it after, until the host
+    # clears it. A low-half write changes nothing, and the data of a high-half write is ignored.
+    first = case.bursts(0, [(6, 0, 2)])[0]
+    case.describe(0, [first])
+    row = descriptor_row(0, 0)
+    case.read_record(100, row)
+    after = first.end_sample + 3 * k.POSITIONS
+    case.read_record(after, row)
+    case.write(after, RESULT_BASE + 2 * row, 0xFFFFFFFF)
+    case.read_record(after, row)
+    case.write(after, RESULT_BASE + 2 * row + 1, 0xA5A5A5A5)
+    case.read_record(after, row)
+
+    # carrier 1: a burst with no data symbol, whose record is left for the final reads
+    case.describe(1, case.bursts(1, [(0, 1, 6)]))
+
+    # the other carriers: a clear of the row raised while the burst's last slot is in flight
+    for trial, carrier in enumerate(range(2, k.CARRIERS)):
+        burst = case.bursts(carrier, [(4 + trial, trial % 2, 20 + 12 * trial)])[0]
+        case.describe(carrier, [burst])
+        case.race_write(burst.end_sample + 1, RESULT_BASE + 2 * descriptor_row(carrier, 0) + 1, 0)
+    return case
+
+
+def result_poll():
+    case = Case('result_poll', 1414, 640)
+    case.preamble_reads = False
+    case.polled = True
+    case.frame(0)
+    case.frame(320 * k.POSITIONS)
+
+    # two carriers go round their ring, so rows read and cleared by the host get new records
+    for carrier in range(k.CARRIERS):
+        if carrier in (0, 5):
+            requests = [(int(case.rng.integers(0, 3)), int(case.rng.integers(0, 2)), 0)
+                        for _ in range(k.DESCRIPTORS_PER_CARRIER + 1)]
+            bursts = case.bursts(carrier, requests)
+            case.describe(carrier, bursts[:k.DESCRIPTORS_PER_CARRIER], close=False)
+            last = bursts[k.DESCRIPTORS_PER_CARRIER]
+            case.write_descriptor(bursts[0].end_sample + 2 * k.POSITIONS, descriptor_row(carrier, 0),
+                                  descriptor_word(last.start_round, last.count, last.mod8))
+        else:
+            case.describe(carrier, case.fill(carrier, (8, 40), (0, 6), case.channel.count - 4 * k.POSITIONS))
+    case.read(case.channel.count, REGISTER_STATUS)
+    return case
+
+
+def reset_clear():
+    case = Case('reset_clear', 1515, 320)
+    case.preamble_reads = False
+    case.polled = True
+    case.frame(0)
+    target = 150 * k.POSITIONS
+    cut = (3, 6, 9)
+    before = {}
+    for carrier in range(k.CARRIERS):
+        until = target - 40 * k.POSITIONS if carrier in cut else target
+        before[carrier] = case.fill(carrier, (6, 24), (0, 4), until)
+
+    # no fetch of a valid descriptor and no burst end in the two rounds before the reset
+    quiet = 2 * k.POSITIONS + 4
+    busy = [sample for bursts in before.values() for burst in bursts
+            for sample in (burst.fetch_sample, burst.end_sample)]
+    reset = target + 7
+    while any(reset - quiet <= sample < reset for sample in busy):
+        reset += k.POSITIONS
+    case.channel.add_reset(reset)
+    case.frame(reset + 9 * k.POSITIONS + 5)
+
+    # three carriers are nine or ten symbols into a preamble when the reset comes
+    for carrier in cut:
+        fetch = before[carrier][-1].end_sample + 1 if before[carrier] else 0
+        gap = (reset - fetch) // k.POSITIONS - 11
+        before[carrier] += case.bursts(carrier, [(12, 0, gap)], fetch_sample=fetch)
+    for carrier, bursts in before.items():
+        case.describe(carrier, bursts)
+
+    # after the reset every ring starts again at row 0, over rows that still hold records. The
+    # carriers whose burst was cut wait until its waveform has passed.
+    after = {}
+    for carrier in range(k.CARRIERS):
+        gap = 4
+        if carrier in cut:
+            gap = (before[carrier][-1].end_sample - reset) // k.POSITIONS + 12
+        requests = [(int(case.rng.integers(6, 24)), int(case.rng.integers(0, 2)), gap)]
+        if carrier in (0, 4, 7):
+            requests.append((int(case.rng.integers(6, 24)), 1, 2))
+        after[carrier] = case.bursts(carrier, requests, fetch_sample=reset)
+
+    case.events[reset].append(('core_reset',))
+    case.clear_results(reset)
+    for carrier in range(k.CARRIERS):
+        for number, burst in enumerate(after[carrier]):
+            case.write_descriptor(reset, descriptor_row(carrier, number),
+                                  descriptor_word(burst.start_round, burst.count, burst.mod8))
+        case.write_descriptor(reset, descriptor_row(carrier, len(after[carrier])), descriptor_word(0, 0, 0, False))
+
+    # the newest record of each carrier before the reset is gone
+    for carrier in range(k.CARRIERS):
+        done = [burst for burst in before[carrier] if burst.end_sample < reset]
+        if done:
+            case.read(reset, RESULT_BASE + 2 * descriptor_row(carrier, len(done) - 1) + 1)
+
+    # a wrong tag on each side of the reset, which clears the sticky bit
+    for wrong in (reset - 1500, reset + 1200):
+        case.channel.override_tag(wrong, (case.channel.tags[wrong] + 3) % k.CARRIERS)
+    case.read(reset - 1000, REGISTER_STATUS)
+    case.read(reset, REGISTER_STATUS)
+    case.read(case.channel.count, REGISTER_STATUS)
+    case.write(case.channel.count, REGISTER_STATUS, 1)
+    case.read(case.channel.count, REGISTER_STATUS)
+    return case
+
+
+def grant_block():
+    case = Case('grant_block', 1616, 80)
+    case.preamble_reads = False
+    case.polled = True
+    case.frame(0)
+    for carrier in range(k.CARRIERS):
+        request = (int(case.rng.integers(0, 4)), carrier % 2, int(case.rng.integers(0, 4)))
+        case.describe(carrier, case.bursts(carrier, [request]))
+    return case
+
+
 BUILDERS = [workload, core_reset, reg_reset, lambda: drift('drift_pos', 404, 200.0, k.CARRIERS - 1),
-            lambda: drift('drift_neg', 505, -200.0, 2), regs, frame, tags, seed_race, desc_race, desc_idle]
+            lambda: drift('drift_neg', 505, -200.0, 2), regs, frame, tags, seed_race, desc_race, desc_idle,
+            result_clear, result_poll, reset_clear, grant_block]
 
 
 def write_case(folder, files):

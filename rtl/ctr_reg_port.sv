@@ -207,7 +207,10 @@ module ctr_reg_port
   assign entry_read = is_entry && !access_write && (entry_carrier < CARRIER_BITS'(CARRIERS));
   assign post_write = is_seed_post && access_write && (post_carrier < CARRIER_BITS'(CARRIERS));
   assign memory_read = (is_descriptor || is_result || is_preamble) && !access_write;
-  assign memory_write = is_descriptor && access_write && high_half;
+  // a high-half write to a descriptor row writes the whole row, and one to a result row clears
+  // it (from release 1.1); one term serves the whole memory window, so that the clear adds no
+  // load to the low address bit
+  assign memory_write = (is_descriptor || is_result) && access_write && high_half;
 
   // local registers
   logic [23:0] seed_phase;

@@ -414,13 +414,21 @@ module snowcap_ctr
     endcase
   end
 
-  assign mem_grant = mem_request && !core_memory_busy;
+  // no grant while the memory block signal is high, so that an access is made after a core
+  // reset and not lost at its start (from release 1.1)
+  assign mem_grant = mem_request && !core_memory_busy && !memory_block;
 
   always_comb begin
     for (int m = 0; m < 5; m++) begin
       port_access[m] = mem_grant && mem_select == 3'(m);
     end
   end
+
+  // from release 1.1: the register port gets no memory grant while the memory block signal is
+  // high, since the macro's enables are held off then and the access would be acknowledged
+  // without being made
+  grant_blocked: assert property (@(posedge clk) !(mem_grant === 1'b1 && memory_block === 1'b1))
+    else $error("register port granted a memory access while the memories are blocked");
 
   always_ff @(posedge clk) begin
     read_select[0] <= mem_select;
@@ -485,7 +493,8 @@ module snowcap_ctr
     .enable(result_enable || port_access[1]),
     .write(result_enable || mem_write),
     .address(result_enable ? result_address : mem_address),
-    .write_data(result_enable ? result_write_data : mem_write_data),
+    // a register write to a result row writes zeros, the row's clear (from release 1.1)
+    .write_data(result_enable ? result_write_data : 64'd0),
     .read_data(result_read_data)
   );
 

@@ -1,8 +1,10 @@
 include = ["signoff/snowcap_ctr.limits.toml", "signoff/snowcap_ctr.sources.toml"]
-design = "design.json"
+design = "$design"
 
 [vars]
 run = "main"
+# build/bench_1_0/design.json runs release 1.0's twelve bench runs on this RTL
+design = "design.json"
 
 [files]
 synth = "build/flow/$run/synth.v"
@@ -27,7 +29,6 @@ to_ns = "workload_end_ns"
 committed = "views/snowcap_ctr.lef"
 built = "build/flow/$run/views/snowcap_ctr.lef"
 
-# each timing model by name, since release 1.1's sit beside them in views/
 [[rebuilt]]
 committed = "views/snowcap_ctr_slow_1p08V_125C.lib"
 built = "build/flow/$run/views/snowcap_ctr_slow_1p08V_125C.lib"

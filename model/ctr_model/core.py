@@ -316,6 +316,11 @@ class Core:
                 if self.descriptor_low is None:
                     raise UndefinedMemory('descriptor high half written with no low half held')
                 self.descriptors.write(row, (data << 32) | self.descriptor_low)
+        elif RESULT_BASE <= address < PREAMBLE_BASE:
+            # the high half clears the whole row and its data is ignored
+            row, half = divmod(address - RESULT_BASE, 2)
+            if half:
+                self.results.write(row, 0)
 
     def post_seed(self, carrier):
         entry = self.entries[carrier]

@@ -14,6 +14,14 @@ memories on the north edge, the descriptor, result and queue memories on the sou
 the register file's region in the middle of the band (`make flow-layout-picture`, scaled with
 ImageMagick).
 
+The main line now carries release 1.1's function, with its changes folded into the RTL,
+testbench and model, and is being closed at the 150 MHz speed grade (6.667 ns) as release 2.0.
+Releases 1.0 and 1.1 are built from commit da23b42, whose `make` builds release 1.0 and whose
+`make eco` builds release 1.1 on it; `make releases-1` checks that commit out in a worktree
+under `build/`, runs its `make signoff SIGNOFF_FLAGS=--release` there, and compares the routed
+DEF and GDS of both layouts with those of run rel6 (`runs/releases_1.sha256`). The sections on
+releases 1.0 and 1.1 below describe that commit.
+
 **Release 1.0** is commit c9325be. Run rel4, `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of that commit beside the locked limits, ended `SIGNOFF PASS snowcap_ctr: 31 passed`
 (frozen, levels and faults not applicable) in 42 minutes, compared against the committed
@@ -23,9 +31,8 @@ The record of the release runs is [runs/release.rst](runs/release.rst).
 **Release 1.1** adds one function as an ECO on release 1.0's routed layout: a register write to
 the high half of a `RESULT` row clears the row, so the host can tell a finished burst, and the
 register port's memory grant waits out the cycle in which a core reset blocks the memories
-(findings U1 to U5 of the [design review](doc/design_review.rst)). The RTL, testbench and model
-changes are patches in [eco/](eco/) that make applies to a copy; release 1.0's RTL, testbench,
-model, constraints and layout scripts are unchanged and `make` still builds release 1.0.
+(findings U1 to U5 of the [design review](doc/design_review.rst)). At da23b42 the RTL,
+testbench and model changes are patches in `eco/` that make applies to a copy.
 **Release 1.1** is commit da23b42. Run rel6,
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit beside the locked
 limits, ended `SIGNOFF PASS snowcap_ctr_eco: 32 passed` (levels and faults not applicable) and,
@@ -121,9 +128,9 @@ the SDC of both modes. The LEF and both Liberty files are committed in `views/`.
 [integration notes](doc/integration.rst) give the outline, pins, power and the chip grid's
 feed points, clocks, resets, port timing and scan for the chip team.
 
-Release 1.1 hands over the same set from the ECO layout, built by `make eco-views` into
-`build/eco/main/views/`. Its abstract is release 1.0's `views/snowcap_ctr.lef` byte for byte
-(`make eco-views-commit` stops otherwise), and its Liberty models are committed beside 1.0's as
+Release 1.1 hands over the same set from the ECO layout, built at da23b42 by `make eco-views`
+into `build/eco/main/views/`. Its abstract is release 1.0's `views/snowcap_ctr.lef` byte for
+byte, and its Liberty models are committed at da23b42 beside 1.0's as
 `views/snowcap_ctr_1_1_slow_1p08V_125C.lib` and `views/snowcap_ctr_1_1_fast_1p32V_m40C.lib`.
 The chip's software must follow release 1.1's host procedure for result rows (interface,
 section Collecting results).
@@ -159,7 +166,7 @@ Known weaknesses, each left as it is:
   acknowledge flop is set on the reset's edge and cleared a reset-tree delay later; in the
   netlist that pulse can reach `reg_ack`, so a `DESC` high-half write can be acknowledged
   without having been made. In RTL simulation the flop is set and cleared at once, so only the
-  assertion of `eco/01` shows it (`make eco-grant-1-0`). Release 1.1 gates the grant.
+  assertion of `eco/01` shows it (`make eco-grant-1-0` at da23b42). Release 1.1 gates the grant.
 
 - Hold slack at sign-off is +0.011 ns, on the path from `rst_n` to its synchronizer's first
   flop in shift mode at the fast corner (run c2). Functional hold is +0.052 ns. The clock
@@ -197,7 +204,7 @@ Known weaknesses, each left as it is:
 Closed for release 1.1: the specification and interface of the clear, the host procedure and
 the rows of requests that meet (findings U1 to U5 in the design review, each with the run that
 covers it); the patches in `eco/` and the patched copy; the patched bench with four new runs and
-the grant assertion, seen failing on release 1.0's RTL (`make eco-grant-1-0`, in `make test`);
+the grant assertion, seen failing on release 1.0's RTL (`make eco-grant-1-0`, in `make test` at da23b42);
 the ECO stage in `flow/` with a database after each step; its sign-off configuration with the
 frozen table, the list of removed cells and size goals; CI with the ECO's function checks (runs
 ci8, 760 s, and ci9 at abb2d79, 675 s, each on a clean clone with an empty HOME); the views of 1.1 and their check; the release run rel6.
@@ -208,7 +215,7 @@ Known weaknesses of release 1.1, each left as it is:
 
 - The bench may hold twelve runs, so the patched list drops `drift_pos`, `drift_neg`, `tags`
   and `seed_race` for the four new runs; those four run on the patched RTL only through `make
-  eco-bench-1-0` (release 1.0's twelve runs), in `make signoff` and not in CI.
+  eco-bench-1-0` at da23b42 (`make bench-1-0` on the main line), in `make signoff` and not in CI.
 - The interface's rows for a clear in each phase of a register-port reset are stated but not
   tested: `reg_reset` still resets around `DESC` writes only.
 - `result_poll`, `result_clear` and `grant_block` find their windows from the pins with timing
@@ -232,18 +239,16 @@ Known weaknesses of release 1.1, each left as it is:
 sweeps the converter model, runs the sign-off function checks (bench, coverage, mutants), and
 takes the flow through placement with the floorplan check, equivalence of the placed netlist
 with the RTL and the early sign-off run. `make signoff` rebuilds the layout to GDS, builds the
-hand-off views, and runs the whole sign-off command and the project's own checks;
-`make signoff SIGNOFF_FLAGS=--release` is the release run. `make views` builds the views alone
-and `make checks-views` checks them. Since release 1.1, `make test` also runs the function
-checks of the ECO configuration (`signoff/snowcap_ctr_eco.toml`) beside release 1.0's, and
-`make eco-grant-1-0`, which must see the grant assertion fail on release 1.0's RTL; `make
-signoff` also builds the ECO layout and its views and runs the ECO's whole sign-off and the own
-checks on its layout beside release 1.0's, and release 1.0's twelve bench runs on the patched
-RTL. The ECO alone: `make eco-src` (the patched copy in `build/eco/src`), `make eco` (synthesis
-of the copy, patch, placement, routing and GDS in `build/eco/main`), `make eco-views`, `make
-eco-bench`, `make eco-bench-1-0`, `make eco-function`, `make eco-signoff` and `make
-eco-checks`. Other targets are `make bench`, `make cases`, `make flow`
-(to GDS and the routed picture), `make checks` and `make sweep`.
+hand-off views, runs the whole sign-off command and the project's own checks, and runs release
+1.0's twelve bench runs on this RTL (`make bench-1-0`); `make signoff SIGNOFF_FLAGS=--release`
+is the release run. `make views` builds the views alone and `make checks-views` checks them.
+`make releases-1` rebuilds and signs off releases 1.0 and 1.1 at their commit. The ECO flow for
+the next functional change on a routed layout is `make eco ECO_DESIGN=FILE` (`flow/eco.mk`:
+synthesis of the changed RTL, patch, placement among locked cells, routing and GDS in
+`build/eco/eco`), with `make eco-views` and `make eco-picture`. The testbench, held unchanged
+from release 1.1, reads its cases from `build/eco/src/tests/cases`, so `make bench-data` copies
+`tests/cases` there first. Other targets are `make bench`, `make function`, `make cases`, `make
+flow` (to GDS and the routed picture), `make checks` and `make sweep`.
 
 The project needs the installed sign-off command `signoff`, which judges every result (its
 configuration and the specification's limits are in `signoff/`), the IHP SG13G2 kit under
@@ -265,4 +270,3 @@ Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools
 | `runs/` | run table and records |
 | `views/` | the LEF abstract and Liberty models handed to the chip, generated by `make views-commit` |
 | `tools/` | tool include, synthesis script, hooks, versions |
-| `eco/` | release 1.1's RTL, model and testbench changes as patches, and the rules that apply them to a copy |
