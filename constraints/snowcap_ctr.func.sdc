@@ -1,5 +1,5 @@
-# core clock
-create_clock -name clk -period 7.5 [get_ports clk]
+# core clock, 150 MHz
+create_clock -name clk -period 6.667 [get_ports clk]
 
 # register-port clock
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
@@ -41,7 +41,7 @@ set_output_delay {*}[at_mean_arrival reg_clk] -min 0.0 $host_outputs
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 # one core period from the pin to the first synchronizer stage
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # the synchronizers resolve the release, so no hold relation applies
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
@@ -56,6 +56,6 @@ set_output_delay -clock clk 0.0 $core_scan_out
 set_input_delay -clock reg_clk 0.0 [get_ports {scan_in[7]}]
 set_output_delay -clock reg_clk 0.0 [get_ports {scan_out[7]}]
 # one core period into the first flop of each chain
-set_max_delay 7.5 -from [get_ports {scan_in[*]}]
+set_max_delay $crossing_bound -from [get_ports {scan_in[*]}]
 # one core period from the last flop of each chain
-set_max_delay 7.5 -to [get_ports {scan_out[*]}]
+set_max_delay $crossing_bound -to [get_ports {scan_out[*]}]

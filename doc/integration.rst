@@ -173,7 +173,7 @@ block and the chip grid together, so the chip's grid up to the crossings may dro
 Clocks
 ------
 
-``clk`` (7.5 ns) and ``reg_clk`` (20 ns) are asynchronous, and both run at 40 ns in
+``clk`` (6.667 ns) and ``reg_clk`` (20 ns) are asynchronous, and both run at 40 ns in
 scan shift. Each enters on the west edge and drives its own tree. The insertion
 delay below runs from the clock pin to the clock pins of the registers and memories,
 for a rising edge at zero input slew, as the Liberty's clock-tree arcs give it. The
@@ -278,10 +278,10 @@ and outputs loaded with 20 fF.
      - 11 ns
    * - ``scan_in``, ``scan_out``
      - chain's clock
-     - bounded at 7.5 ns, idle with ``scan_en`` low
+     - bounded at 6.667 ns, idle with ``scan_en`` low
 
 ``scan_mode`` and ``scan_en`` are held at 0 in functional mode. The raw resets have
-only a bound of 7.5 ns to their first synchronizer stage, counted without clock
+only a bound of 6.667 ns to their first synchronizer stage, counted without clock
 latency. A timing model can't express that bound, so their setup arcs are not to be
 relied on, and the chip holds each reset for the pulse width above instead. Bounds set
 only to output ports (the scan outputs) are left out of the models and stay in the block

@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - Core clock
+     - Core clock, 6.667 ns (150 MHz)
    * - ``rst_n``
      - in
      - 1
@@ -221,7 +221,7 @@ address returns 0, and a write to it or to a read-only register has no effect.
 An access waits for a free cycle of the memory or register file that it
 reaches, and it completes whether or not samples arrive. While samples arrive
 at the full rate, an access to the descriptor memory is acknowledged within 12
-``reg_clk`` cycles of ``reg_req`` rising. While the core is in
+``reg_clk`` cycles of ``reg_req`` rising, at the 150 MHz grade as at 7.5 ns. While the core is in
 reset an access waits until the reset ends.
 
 Register map

@@ -6,8 +6,10 @@ Snowcap-CTR (``snowcap_ctr``) is the carrier and timing recovery block of the
 return-link burst demodulator. It takes time-interleaved MF-TDMA carriers from
 the channelizer, recovers symbol timing and carrier phase for each carrier, and
 hands soft symbols to the LDPC decoder. It is one flat block on IHP SG13G2 with
-a core clock of 7.5 ns at the slow corner, about 32,000 cells and seven SRAM
-macros. The targets are those of the Snowcap-CTR requirements. The
+a core clock of 6.667 ns (150 MHz) at the slow corner, about 32,000 cells and
+seven SRAM macros. The targets are those of the Snowcap-CTR requirements, with
+the core clock at the 150 MHz speed grade of release 2.0. Releases 1.0 and 1.1
+were closed at 7.5 ns. The
 rectangular-to-polar converter follows Fu and Willson, "A High-Speed Processor
 for Rectangular-to-Polar Conversion with Applications in Digital
 Communications", sections 3 to 5.
@@ -24,9 +26,9 @@ Data flow and rates
 Samples arrive on a valid/ready stream, one complex sample per cycle at most,
 two samples per symbol, with the carriers in round robin. The datapath works in
 symbol slots of two cycles. Each slot belongs to one carrier and yields at most
-one soft symbol, so the block takes in 0.5 symbols a cycle. At 7.5 ns this is
-66.7 Msym/s in aggregate, against the 66.5 Msym/s required, and it is shared
-evenly by the carriers.
+one soft symbol, so the block takes in 0.5 symbols a cycle. At 6.667 ns this is
+75.0 Msym/s in aggregate, shared evenly by the carriers. Releases 1.0 and 1.1
+gave 66.7 Msym/s at 7.5 ns against the 66.5 Msym/s required.
 
 The number of carriers is the package constant ``CARRIERS``. It is 10 and may
 be set to 11 or 12 after the first cell count. The round robin, the register
@@ -382,11 +384,12 @@ write-back at 19 cycles therefore lands one cycle before the next read, and one
 at 20 cycles lands in the cycle of that read and reaches it through the bypass.
 No loop stalls.
 
-A pipeline stage at the slow corner has 7.5 ns less 0.225 ns of setup
+A pipeline stage at the slow corner has 6.667 ns less 0.225 ns of setup
 uncertainty, about 0.45 ns of clock-to-output and about 0.35 ns of setup for a
-scan flop, which leaves about 6.5 ns. With 5% OCV about 6.2 ns remain for logic
+scan flop, which leaves about 5.6 ns. With 5% OCV about 5.3 ns remain for logic
 and wire (estimate, from the slow-corner library). This holds one 16-bit
-multiply or one table lookup a stage. The carrier loop is the longest, and its
+multiply or one table lookup a stage. The loop bound is counted in cycles, so
+the grade does not change it. The carrier loop is the longest, and its
 planned split is given below. The total is binding and the split is a starting
 point.
 
@@ -797,8 +800,9 @@ after the request. The data registers are not reset.
 
 The macros read in about 5.3 ns at the slow corner. With 5% OCV this becomes
 5.57 ns, and with 0.225 ns of uncertainty and about 0.35 ns of setup for the
-scan flop about 1.36 ns remain for the wire to the flop and the clock skew
-between macro and flop (estimate, from the macros' slow-corner Liberty model).
+scan flop about 0.52 ns remain at 6.667 ns for the wire to the flop and the
+clock skew between macro and flop (estimate, from the macros' slow-corner
+Liberty model).
 This is why the flop sits beside the macro. The macro inputs need up to about
 0.85 ns of hold at the slow corner, so hold repair adds delay on the address,
 data and enable nets.
@@ -979,31 +983,29 @@ on the first stage of a synchronizer. In the RTL ``scan_out`` is tied low until
 the chains are stitched.
 
 
-Release 1.1 ECO
----------------
+Releases
+--------
 
-Release 1.1 adds the host's clear of result rows and the memory grant gated by
-the block signal, described in `Burst control`_, `Memories`_ and
-`Core reset`_. The change is made as an ECO on the routed database of release
-1.0. The frozen RTL, testbench and scripts stay as they are and still build
-release 1.0. The RTL, testbench and model changes are patches in ``eco/``,
-which make applies to a copy. The patched copy is synthesized, the changed
-logic is copied into the routed database of release 1.0, unchanged cells keep
-their places, and only the nets whose pins change are routed again. Ports,
-pins, outline and clock-tree cells do not change.
+Release 1.0 closed the block at 7.5 ns. Release 1.1 added the host's clear of
+result rows and the memory grant gated by the block signal, described in
+`Burst control`_, `Memories`_ and `Core reset`_, as an ECO on the routed
+database of release 1.0 that added no flop. Both are built from commit
+da23b42, where the changes are patches in ``eco/`` applied to a copy and the
+ECO has its own sign-off configuration with a ``[frozen]`` table.
 
-The changed logic is the wider memory-write term in the register port, the
-zero data into the result memory at the top level's data multiplexer and the
-gated grant. The ECO adds no flop. A new flop would be a clock-tree sink that
-the frozen tree lacks and a flop on no scan chain, so full scan would no longer
-hold.
+Release 2.0 is a new base layout at the 150 MHz grade, built from RTL. Its
+function is release 1.1's, with the patches folded into the RTL, testbench and
+model, so everything above describes it. The floorplan, macro places, pins,
+power grid and feed points are release 1.0's, and placement, clock trees,
+repair and routing are run again against 6.667 ns. Its sign-off configuration
+keeps the block's name and limits, and its own goals hold the core clock
+period to at most 6.667 ns and the workload's throughput to at least
+74.99 Msym/s.
 
-The ECO has its own sign-off configuration, ``signoff/snowcap_ctr_eco.toml``,
-with the same limits as release 1.0 and a ``[frozen]`` table whose start is
-release 1.0's routed layout, with its own bounds on the cells added, removed
-and moved. Its figures come from the ECO's own runs. Release 1.1 is released
-when a whole sign-off run of release 1.0 and of the ECO, from a clean
-checkout, passes.
+A later functional change on a routed layout uses the ECO flow in ``flow/``:
+the changed RTL is synthesized, its changed logic is copied into the routed
+database, unchanged cells keep their places, and only the nets whose pins
+change are routed again.
 
 
 Floorplan
@@ -1211,7 +1213,7 @@ Clocking and constraints
      - ``shift``
      - Domain
    * - ``clk``
-     - 7.5 ns
+     - 6.667 ns
      - 40 ns
      - Core
    * - ``reg_clk``
@@ -1258,11 +1260,13 @@ Each path between the two clocks either enters a two-flop synchronizer or
 belongs to a held bus. The held buses are the address, write flag and write
 data from ``reg_clk`` to ``clk`` and the read data from ``clk`` to
 ``reg_clk``. Each crossing has a ``set_max_delay -ignore_clock_latency`` of
-7.5 ns. A held bus is launched no
+6.667 ns, one core period. A held bus is launched no
 later than the request or acknowledge that announces it. Its receiver uses it
 only after the second flop of the synchronizer has passed that signal on, at
 least one full cycle of the receiving clock after the launch, so a bus that
-settles within 7.5 ns is stable when it is used. The raw resets are
+settles within one core period is stable when it is used. The same bound
+applies from ``rst_n`` and ``reg_rst_n`` to their synchronizers and, in
+``func``, from and to the scan ports. The raw resets are
 asynchronous inputs that reach only the first flop of their synchronizer, so
 their paths carry no timing requirement. The synchronized resets are timed as
 ordinary paths to the reset pins of the flops.

@@ -83,3 +83,12 @@ max = 3518.0
 figure = "core_height_um"
 min = 880.7
 max = 880.8
+
+# the 150 MHz grade: the core clock's period and the full rate of one symbol every two cycles
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+[[goal]]
+figure = "bench_msym_per_s"
+min = 74.99
