@@ -96,7 +96,6 @@ foreach inst $preamble_memories {
   set strip_length [expr {$strip_length + [width_of $inst] + $macro_channel}]
 }
 set x [snap [expr {$core_right - $strip_length}] $site_width]
-set preamble_west $x
 foreach inst $preamble_memories {
   set y [expr {$core_top - [height_of $inst]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
@@ -155,17 +154,11 @@ foreach inst $macros {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# pins: channelizer north, west of the preamble strip; decoder south, east of the queue strip;
-# register port, clocks, resets and scan west, within the band
-set channelizer_pins [get_ports {in_*}]
-set decoder_pins [get_ports {out_*}]
-set west_pins [get_ports {clk reg_clk rst_n reg_rst_n reg_* scan_*}]
-set_io_pin_constraint -pin_names $channelizer_pins \
-  -region top:[expr {$core_left + $pin_corner_gap}]-[expr {$preamble_west - $macro_halo}]
-set_io_pin_constraint -pin_names $decoder_pins \
-  -region bottom:[expr {$core_right - $decoder_pin_span + $macro_halo}]-[expr {$core_right - $pin_corner_gap}]
-set_io_pin_constraint -pin_names $west_pins -region left:$band_bottom-$band_top
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Pins stay where release 1.0 placed them, so that the abstract handed to the chip does not
+# change: channelizer north, west of the preamble strip; decoder south, east of the queue strip;
+# register port, clocks, resets and scan west, within the band. pins.tcl holds the places, read
+# from the committed abstract by pin_places.py.
+source [file join [file dirname [info script]] pins.tcl]
 
 # register file region across the band in the middle of the length
 set regfile_cells {}

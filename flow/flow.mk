@@ -48,7 +48,7 @@ $(FLOW_DIR)/synth.inputs: flow-stamps
 	$(call flow_stamp,$(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl flow/settings.tcl flow/views.tcl,$(SYNTH_RUN) $(FLOW_TOP) $(FLOW_SDC))
 
 $(FLOW_DIR)/floorplan.inputs: flow-stamps
-	$(call flow_stamp,flow/floorplan.tcl $(FLOW_SETUP),$(PNR_RUN))
+	$(call flow_stamp,flow/floorplan.tcl flow/pins.tcl $(FLOW_SETUP),$(PNR_RUN))
 
 $(FLOW_DIR)/scan.inputs: flow-stamps
 	$(call flow_stamp,flow/scan_swap.tcl $(FLOW_SETUP),$(PNR_RUN))

@@ -4,11 +4,10 @@ read_db $run_dir/scan.odb
 read_constraints
 keep_memory_outputs
 
-# first placement, by wire length, for the pins and the scan order; the synthesis buffers
-# go first, since they were chosen before the cells had places
+# first placement, by wire length, for the scan order; the synthesis buffers go first, since
+# they were chosen before the cells had places
 remove_buffers
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # timing-driven placement of the stitched netlist

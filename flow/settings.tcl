@@ -27,13 +27,10 @@ set macro_channel 40.0
 # free for the routes that leave the pin edges.
 set macro_halo 20.0
 set decoder_pin_span 100.32
-set pin_corner_gap 20.16
 set regfile_density 0.55
 
 # layers
 set signal_layers Metal2-TopMetal1
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 
 # power grid
 set rail_width 0.44
