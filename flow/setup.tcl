@@ -78,6 +78,7 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
   }
   source $platform/setRC.tcl
+  set_kit_via_resistances
   hook parasitics
 }
 

@@ -13,28 +13,13 @@ write_verilog -include_pwr_gnd $views_dir/${design_top}_pg.v
 
 # The platform's rules hold one nominal model. The slow and fast views scale every capacitance
 # by 1.12 and 0.88 on the unit line, the max and min RC corners at which the block is signed off.
+set_kit_via_resistances 0
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set nominal $views_dir/nominal.spef
 write_spef $nominal
-foreach {corner scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
-  set source [open $nominal]
-  set output [open $views_dir/${design_top}_$corner.spef w]
-  set units 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT } $line]} {
-      if {$line ne "*C_UNIT 1 PF"} {
-        error "unexpected capacitance unit: $line"
-      }
-      set line "*C_UNIT $scale PF"
-      incr units
-    }
-    puts $output $line
-  }
-  close $source
-  close $output
-  if {$units != 1} {
-    error "$units capacitance unit lines in $nominal"
-  }
+foreach {corner scale} [list slow_1p08V_125C [dict get $corner_capacitance_scales slow] \
+    fast_1p32V_m40C [dict get $corner_capacitance_scales fast]] {
+  write_corner_spef $nominal $views_dir/${design_top}_$corner.spef $scale
 }
 file delete $nominal
 
