@@ -23,7 +23,7 @@ define flow_stamp
 @cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-global flow-place flow-cts flow-grt flow-route \
+.PHONY: flow-synth flow-floorplan flow-scan flow-global flow-place flow-cts flow-grt flow-route flow-eco-timing \
   flow-gds flow-check flow-picture flow-layout-picture flow-equiv flow-early flow-ci flow flow-signoff \
   flow-stamps
 
@@ -36,7 +36,8 @@ flow-global: $(FLOW_DIR)/global.odb
 flow-place: $(FLOW_DIR)/placed.odb
 flow-cts: $(FLOW_DIR)/cts.odb
 flow-grt: $(FLOW_DIR)/grt.odb
-flow-route: $(FLOW_DIR)/final.odb
+flow-route: $(FLOW_DIR)/routed.odb
+flow-eco-timing: $(FLOW_DIR)/final.odb
 flow-gds: $(FLOW_DIR)/final.gds
 flow-picture: $(FLOW_DIR)/placed.png
 flow-layout-picture: $(FLOW_DIR)/final.png
@@ -65,8 +66,11 @@ $(FLOW_DIR)/cts.inputs: flow-stamps
 $(FLOW_DIR)/grt.inputs: flow-stamps
 	$(call flow_stamp,flow/grt.tcl $(FLOW_SETUP),$(PNR_RUN))
 
+$(FLOW_DIR)/routed.inputs: flow-stamps
+	$(call flow_stamp,flow/route.tcl $(FLOW_SETUP),$(PNR_RUN))
+
 $(FLOW_DIR)/final.inputs: flow-stamps
-	$(call flow_stamp,flow/route.tcl flow/def_paths.py $(FLOW_SETUP),$(PNR_RUN))
+	$(call flow_stamp,flow/eco_timing.tcl flow/def_paths.py $(FLOW_SETUP),$(PNR_RUN))
 
 $(FLOW_DIR)/gds.inputs: flow-stamps
 	$(call flow_stamp,flow/gds_merge.py flow/views.tcl,$(LAYOUT_PYTHON))
@@ -96,11 +100,15 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs $(FLOW_DIR)/placed.odb
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs $(FLOW_DIR)/cts.odb
 	$(call flow_step,$(PNR_RUN) flow/grt.tcl,$(FLOW_DIR)/grt.log)
 
-# The routed DEF is written again with every wire path starting on its net's wire. Read back
-# from the DEF, extraction joins a path only where it starts, and a path that ends on the net
-# left a pin without parasitics in sign-off (run rel2).
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.inputs $(FLOW_DIR)/grt.odb
 	$(call flow_step,$(PNR_RUN) flow/route.tcl,$(FLOW_DIR)/route.log)
+
+# The timing ECO on the routed database, timed on sign-off's corner parasitics. Its DEF is then
+# written again with every wire path starting on its net's wire: read back from the DEF,
+# extraction joins a path only where it starts, and a path that ends on the net left a pin
+# without parasitics in sign-off (run rel2).
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/routed.odb
+	$(call flow_step,$(PNR_RUN) flow/eco_timing.tcl,$(FLOW_DIR)/eco_timing.log)
 	$(call flow_step,python3 flow/def_paths.py --def $(FLOW_DIR)/final.def,$(FLOW_DIR)/def_paths.log)
 
 # the routed design with the drawn cells and memories, pins also on the drawing layers

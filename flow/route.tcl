@@ -44,9 +44,10 @@ check_supplies
 check_placement -verbose
 check_antennas -report_file $run_dir/route_antennas.txt
 
-# The database is written before extraction, which drops the router's patches.
-save_stage final
+# The database is written before extraction, which drops the router's patches. The timing ECO
+# (flow/eco_timing.tcl) starts from it and from its nominal extraction.
+save_stage routed
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage final
-write_spef $run_dir/final.spef
+report_stage routed
+write_spef $run_dir/routed.spef

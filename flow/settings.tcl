@@ -71,3 +71,9 @@ set antenna_margin 10
 set decap_cells {sg13g2_decap_8 0.03546 sg13g2_decap_4 0.01792}
 set decap_target 1000
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# timing ECO on the routed database (flow/eco_timing.tcl): the setup slack that every endpoint
+# keeps on sign-off's corner parasitics, against the difference between this extraction and
+# sign-off's own, and the most rounds of sizing
+set eco_setup_margin 0.05
+set eco_rounds 10
