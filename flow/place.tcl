@@ -44,6 +44,24 @@ estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports
+# Sign-off wants a buffer between every port and the logic. Later repairs may take a port's
+# buffer out or hang loads on the port's own net: in run t3 the core reset synchronizer's
+# first flop sat on rst_n itself, which broke that rule and the reset's hold in shift mode, a
+# mode that the layout does not time. Each net between a port and its one buffer stays as
+# buffer_ports wired it.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets kept as buffered: $port_nets"
 repair_design
 
 # legal rows, then setup repair against ideal clocks
