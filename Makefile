@@ -8,6 +8,7 @@ include scripts/checks.mk
 include flow/eco.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
+  gds-digest-test \
   releases-1
 
 # reference model
@@ -76,7 +77,9 @@ signoff:
 
 # Releases 1.0 and 1.1, rebuilt and signed off at their release commit in a worktree of their
 # own. Release 1.1 is release 1.0's layout with an ECO, so one commit builds both. The routed
-# DEF and GDS of each are then compared with the release run's (runs/releases_1.sha256).
+# DEF of each is then compared byte for byte with the release run's (runs/releases_1.sha256),
+# and its GDS, whose writer stamps the time into every library and structure header, by a
+# digest with those dates set to zero (runs/releases_1.gds_digest).
 RELEASES_1_COMMIT := da23b42
 RELEASES_1_TREE := build/releases_1
 RELEASES_1_LOG := build/releases_1.log
@@ -89,9 +92,15 @@ releases-1:
 	  > $(RELEASES_1_LOG) 2>&1; echo "make signoff at $(RELEASES_1_COMMIT): exit $$?" >> $(RELEASES_1_LOG)
 	grep -E '^SIGNOFF|^make signoff at|: [0-9]+$$' $(RELEASES_1_LOG)
 	cd $(RELEASES_1_TREE) && sha256sum -c $(CURDIR)/runs/releases_1.sha256
+	cd $(RELEASES_1_TREE) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py $$(cut -d' ' -f3 $(CURDIR)/runs/releases_1.gds_digest) \
+	  | diff $(CURDIR)/runs/releases_1.gds_digest -
 	grep -q 'make signoff at $(RELEASES_1_COMMIT): exit 0' $(RELEASES_1_LOG)
+
+# the GDS digest, seen to fail on bad input
+gds-digest-test:
+	$(PYTHON) scripts/test_gds_digest.py
 
 # every landing
 test: ci
 
-ci: cases-check sweep function flow-ci
+ci: cases-check gds-digest-test sweep function flow-ci
