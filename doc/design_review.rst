@@ -210,7 +210,7 @@ The plan for release 1.1, in which the host clears result rows, was reviewed
 against the requirements, the plan and the released Snowcap-CTR interface and
 Snowcap-CTR specification, for faults in ordinary operation, at resets and limits, and against the
 timing and ECO budgets. Findings U1 to U5 come from that review. The bench
-runs named here are those of the patched testbench (``eco/``), and the checks
+runs named here are those of the patched testbench (``eco/`` at da23b42), and the checks
 are those of the ECO's sign-off configuration. Each entry under Covered by names
 the run that covered it: eco2 is the whole sign-off of the ECO configuration on
 the ECO layout of run e6 (runs/eco.rst), and rel6 the release run.
@@ -304,3 +304,80 @@ time across both resets; rows above the rings clear harmlessly; the result
 memory's enable and write inputs already take the register port's write, so
 hold into the macro is unchanged; and the change adds no clock-domain
 crossing.
+
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0, which closes the block at 150 MHz (6.667 ns) as a new
+base layout of release 1.1's function, was reviewed against the requirements and
+the plan, for faults in ordinary operation at the new clock, at resets, scan and
+the loop bound, and against the stage, port, power and area budgets. Findings
+V1 to V4 come from that review. The runs named under Covered by are recorded in
+runs/grade.rst: t1 and t2 are the first layouts at 6.667 ns, t4 the layout of
+the release, f1 the function checks at 6.667 ns, b0 and b1 release 1.0's twelve
+bench runs on this RTL at 7.5 ns and at 6.667 ns, s2 the whole sign-off of t4,
+and rel7 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - serious as raised, not a fault
+     - Counting the clock tree's 2.1 ns of insertion delay into the decoder
+       outputs' 3.4 ns budget leaves 0.36 ns at 6.667 ns for the output
+       buffer and route, so ``out_data`` would miss.
+     - None needed. The port budgets count from the mean clock arrival at the
+       port registers, and the specification says so.
+     - sign-off's ``slack``, ``sdc`` and ``clocks`` checks on the 2.0 layout
+       (s2); the outputs' worst setup slack is +1.855 ns (``out_data[6]``,
+       func, slow corner, in the flow's timing of t4 on the corner
+       parasitics), and +2.023 ns (``out_valid``) at sign-off on t1
+   * - V2
+     - minor
+     - The triage quoted release 1.0's layout, but release 2.0's RTL is
+       release 1.1's, whose ECO added the gated grant and the result memory's
+       zero data in the same register-port class.
+     - The first placement of the 2.0 RTL at 6.667 ns decides, and each RTL
+       change needs a reason from its report.
+     - the placed and globally routed reports of t1 and t2 by class: after
+       repair at placement, t2's database timed again has 10 endpoints below
+       0 ns, all read data from a memory's read register into
+       ``core_read_data`` (worst -0.370 ns); after the tree and repair none is
+       below 0.333 ns at global route, and sign-off's worst is the same class
+       at +0.19 ns, so no RTL change was made. The one miss at sign-off on t2
+       (-0.035 ns, same class) came from the flow's parasitics, not the RTL,
+       and was closed in the flow (t4: +0.280 ns, s2)
+   * - V3
+     - minor
+     - The crossing takes 4.9 to 6.0 core cycles at 6.667 ns, and one added
+       core cycle would make about one access in three miss a ``reg_clk``
+       edge, 20 ns more at the host.
+     - A new register-port cycle is the last resort, within the interface's
+       access latency. No register-port cycle was added.
+     - the race runs and ``desc_idle`` on the unchanged RTL at 7.5 ns (b0)
+       and 6.667 ns (b1, f1): ``seed_race`` 10 of 10 hits at both,
+       ``desc_race`` 6 of 8 and then 3 of 8, ``result_poll`` 4 of 6 torn
+       pairs and ``grant_block`` 4 of 20 at both; the worst ``DESC``
+       acknowledge in ``desc_idle`` falls from 8.5 to 7.5 ``reg_clk``
+       cycles, against the bound of 12
+   * - V4
+     - minor
+     - A throughput goal of 74.8 Msym/s would accept a bench clock of
+       6.684 ns, so only the period goal held the grade.
+     - The throughput goal is the full rate at 6.667 ns, at least
+       74.99 Msym/s.
+     - the workload run at 6.667 ns: 75.0 Msym/s over 2,335 data symbols
+       delivered bit-exact (f1, s2)
+
+The review also checked the following and found them sound: the stage budget
+of about 5.35 ns with the data-path derate, the memory read into its register
+with about 0.5 ns of margin, the register-port outputs against 11 ns, static IR
+drop at about 0.15% with power scaled by 150/133, and the loop bound, which is
+counted in cycles and does not change with the clock.

@@ -6,7 +6,8 @@ column says otherwise. Setup is at the slow
 corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty. Hold is at the fast corner, and
 before a clock tree it is given for information only, because hold repair follows the tree.
 Up to route5, and for dcap, c1 and c2, the timing is the flow's own after extraction; for rel,
-ir1, clock1 and rel2 it is sign-off's.
+ir1, clock1 and rel2 it is sign-off's. Up to ci9 the core clock is 7.5 ns, and from t1 on it is
+6.667 ns (release 2.0, recorded in `grade <grade.rst>`_).
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2).
@@ -327,6 +328,86 @@ area counts standard cells without the macros (0.498 mm2).
    * - ci9
      - abb2d79
      - placement (CI, empty HOME, 675 s)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
+   * - rb1
+     - da23b42, in a worktree at 06c2a1a
+     - releases 1.0 and 1.1 to GDS and sign-off, cut off by a machine stop before the own checks
+     - +0.425, +0.422 (sign-off)
+     - 0.000
+     - +0.011, +0.011 (sign-off)
+     - not run
+     - 0, 0
+     - not counted
+     - `grade <grade.rst>`_
+   * - rb2
+     - da23b42, in a worktree at 06c2a1a
+     - releases 1.0 and 1.1 to GDS, both whole sign-off runs with --release, own checks, DEF compared
+     - +0.425, +0.422 (sign-off)
+     - 0.000
+     - +0.011, +0.011 (sign-off)
+     - not run
+     - 0, 0
+     - not counted
+     - `grade <grade.rst>`_
+   * - t1
+     - 47e93c6 in the working tree
+     - GDS and views; sign-off --only design,sdc,slack,constrained,clocks,electrical,exceptions
+     - +0.1905 (sign-off)
+     - 0.000
+     - +0.038 (sign-off)
+     - 134 entries
+     - 0
+     - not counted
+     - `grade <grade.rst>`_
+   * - t2, s1
+     - 07e0eec, and 06c2a1a after a machine stop, in the working tree
+     - GDS and views; whole sign-off stopped during DRC
+     - -0.035 (sign-off)
+     - -0.035
+     - passed (sign-off)
+     - 84 entries
+     - 0
+     - not counted
+     - `grade <grade.rst>`_
+   * - f1, b0, b1
+     - 47e93c6 in the working tree
+     - function checks at 6.667 ns; release 1.0's twelve bench runs at 7.5 and 6.667 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - `grade <grade.rst>`_
+   * - t3
+     - ff0c90e in the working tree
+     - GDS and views; sign-off --only slack,electrical
+     - +0.266 (sign-off)
+     - 0.000
+     - -0.036 (sign-off, shift, rst_n)
+     - 15 entries
+     - 0
+     - not counted
+     - `grade <grade.rst>`_
+   * - t4, s2
+     - 4d6547d in the working tree
+     - GDS and views; sign-off --only slack,electrical,clocks,sdc,constrained; whole sign-off with --record (s2)
+     - +0.280 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 80 entries
+     - 0
+     - 1.229 (sign-off)
+     - `grade <grade.rst>`_
+   * - ci11
+     - cd1eb71
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 554 s, beside s2)
      - not timed
      - not timed
      - not timed

@@ -4,23 +4,26 @@ Snowcap-CTR (`snowcap_ctr`) is the carrier and timing recovery block of a satell
 burst demodulator. It takes time-interleaved MF-TDMA carriers from the channelizer, recovers
 symbol timing with a Farrow interpolator and a Gardner loop and carrier phase with a
 decision-directed QPSK and 8PSK loop, seeds each burst from its preamble, and hands 32-bit soft
-symbols to the LDPC decoder. It is one flat block on IHP SG13G2 with seven SRAMs, clocked at
-7.5 ns, with ten carriers sharing 66.7 Msym/s.
+symbols to the LDPC decoder. It is one flat block on IHP SG13G2 with seven SRAMs, with its core
+clock at 150 MHz (6.667 ns) and ten carriers sharing 75.0 Msym/s.
 
-![Routed layout of snowcap_ctr](doc/images/snowcap_ctr_routed.png)
+![Routed layout of snowcap_ctr, release 2.0](doc/images/snowcap_ctr_routed.png)
 
-The picture shows run c2, the layout of release 1.0, after detailed routing: the preamble
-memories on the north edge, the descriptor, result and queue memories on the south edge, and
-the register file's region in the middle of the band (`make flow-layout-picture`, scaled with
-ImageMagick).
+The picture shows run t4, the layout of release 2.0, after detailed routing and the timing ECO
+stage: the preamble memories on the north edge, the descriptor, result and queue memories on
+the south edge, and the register file's region in the middle of the band, at the places,
+pins and grid of release 1.0 (`make picture FLOW_RUN=t4`, scaled with ImageMagick).
 
-The main line now carries release 1.1's function, with its changes folded into the RTL,
-testbench and model, and is being closed at the 150 MHz speed grade (6.667 ns) as release 2.0.
-Releases 1.0 and 1.1 are built from commit da23b42, whose `make` builds release 1.0 and whose
-`make eco` builds release 1.1 on it; `make releases-1` checks that commit out in a worktree
-under `build/`, runs its `make signoff SIGNOFF_FLAGS=--release` there, and compares the routed
-DEF and GDS of both layouts with those of run rel6 (`runs/releases_1.sha256`). The sections on
-releases 1.0 and 1.1 below describe that commit.
+**Release 2.0** closes release 1.1's function at the 150 MHz speed grade as a new base layout, built from synthesis with the floorplan, memory places, pins, grid and feed points of release 1.0. The RTL is release 1.1's, unchanged since commit b35e2f6. Run s2, the whole sign-off of layout t4 in the working tree, ended `SIGNOFF PASS snowcap_ctr: 30 passed` with both goals met (`period_ns` 6.667, `bench_msym_per_s` 75.0), and the project's own checks passed on t4. The release run on a clean checkout follows; its record is [runs/grade.rst](runs/grade.rst).
+
+Releases 1.0 and 1.1, at 7.5 ns, are built from commit da23b42, whose `make` builds release 1.0
+and whose `make eco` builds release 1.1 on it. `make releases-1` checks that commit out in a
+worktree under `build/`, runs its `make signoff SIGNOFF_FLAGS=--release` there, and compares the
+routed DEF of both layouts byte for byte with run rel6's (`runs/releases_1.sha256`) and their GDS
+by a digest without the writer's dates (`runs/releases_1.gds_digest`). Run rb2 did so at
+06c2a1a: `SIGNOFF PASS` for both, every own check passed, and both DEFs equal to rel6's
+([runs/grade.rst](runs/grade.rst)). The sections on releases 1.0 and 1.1 below describe that
+commit.
 
 **Release 1.0** is commit c9325be. Run rel4, `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of that commit beside the locked limits, ended `SIGNOFF PASS snowcap_ctr: 31 passed`
@@ -41,7 +44,73 @@ the committed `runs/signoff.csv`; the project's own checks passed on both layout
 1.0's twelve bench runs passed on the patched RTL, in 57 minutes. Release 1.1 is signed off.
 The ECO's runs are recorded in [runs/eco.rst](runs/eco.rst).
 
-## Targets and results
+## Targets and results of release 2.0
+
+Figures come from run s2 unless the run column says otherwise. Run s2 is the whole `signoff run signoff/snowcap_ctr.toml --record` on layout t4, built by `make flow views FLOW_RUN=t4` at 4d6547d in the working tree; the own checks ran on t4 (`make checks checks-views` and the floorplan check).
+Records are in [runs/](runs/README.rst); the grade's runs are in
+[runs/grade.rst](runs/grade.rst).
+
+| Target | Specification | Measured | Run (commit) |
+| --- | --- | --- | --- |
+| Core clock, slow corner, OCV, extracted | 6.667 ns, setup slack >= 0 | +0.280 ns, worst over both modes and all corners (func, slow, `u_input.capture_memory[0]` to the preamble memory 1's inputs); goal `period_ns` 6.667 met | s2 (e54095a) |
+| Hold, fast corner | slack >= 0 | +0.087 ns (func and shift, fast, between two register-file flops); the reset's shift-mode hold from `rst_n` +0.277 ns at the slow corner | s2 (e54095a) |
+| Register-port clock | 20 ns, asynchronous to the core | crossings listed and bounded at 6.667 ns; `crossings`, `constrained`, `exceptions` pass | s2 (e54095a) |
+| Scan shift | 25 MHz, modes func and shift | both modes timed at slow, typical and fast (`slack`, 42 items); all eight chains shift in simulation of the routed netlist | s2 (e54095a); own check t4 |
+| Uncertainty | 225 ps setup, 50 ps hold | in the SDC; `sdc` passes | s2 (e54095a) |
+| Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass; outputs' worst +1.855 ns (`out_data[6]`, flow's timing of t4) | s2 (e54095a) |
+| Sustained workload | 75.0 Msym/s; goal at least 74.99 | 75.0 Msym/s (`bench_msym_per_s`), 2,335 data symbols delivered bit-exact against the model | s2 (e54095a) |
+| Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, asserted on every read and write-back of every run | s2 (e54095a); own check t4 |
+| Cells | about 32,000, ceiling 64,000 | 48,679 after synthesis | s2 (e54095a) |
+| Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (51.92% at the floorplan), die 3538.08 x 903.42 um, as release 1.0 | s2 (e54095a); own check t4 |
+| Edges | channelizer north, decoder south, register port and clocks west | 166 signal pins at release 1.0's places and layers, in the abstract too | s2 (e54095a); own checks t4 |
+| Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | s2 (e54095a) |
+| Static IR drop | 3% per rail | 0.098% (VDD, 1.17 mV) and 0.085% (VSS, 1.01 mV), fed only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, memories included | s2 (e54095a) |
+| Register file | gated per write, in its region | 30 clock gates for 10 entries x 3 groups, each opened by its own port's write; all its cells inside the region | s2 (e54095a); own checks t4 |
+| Clock tree | IHP fanout limit of 8 | clk: registers 2.069 to 2.224 ns, memories 2.101 to 2.147 ns (own check, extracted, slow corner, no derates); `clocks` passes (latency 2.223 ns, skew 0.169 ns, port skew 0.074 ns, slew 67 ps); reg_clk: registers 0.544 to 0.556 ns | s2 (e54095a); own check t4 |
+| Power | | 98.4 mW (clock trees 17.1 mW, memories 1.2 mW) at the workload, over the same window as the throughput | s2 (e54095a) |
+| Decoupling | | 995 pF of decap cells, placed before detailed routing | t4 (4d6547d) |
+| DRC and LVS | clean | DRC with the extra rules (862 rules): 0 markers; LVS passes; router violations 0; antenna passes | s2 (e54095a) |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | s2 (e54095a) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | s2 (e54095a) |
+| Hand-off views | GDS, netlist, Liberty slow and fast, LEF, SPEF, SDC | built by `make views`; `rebuilt` proves the committed LEF and Liberty current; own views check passes (Liberty within 7.1 ps of flat timing at the slow corner, 2.7 ps at the fast one) | s2 (e54095a); own check t4 |
+| Release 1.0's bench runs on this RTL | all twelve pass | all twelve pass at 6.667 ns, among them `drift_pos`, `drift_neg`, `tags` and `seed_race` | b1 (47e93c6) |
+
+The throughput is the workload run's count of accepted input symbols per microsecond with
+`in_ready` high over its measurement window. The same window gives the activity for the power
+figure. Every delivered word of every run is compared with the bit-exact model, and the loop
+bound is asserted at every register-file read and write-back.
+
+## Release 2.0 beside release 1.1
+
+Release 2.0's figures from run s2, release 1.1's from run rel6 (da23b42). Release 2.0 is
+a new layout of release 1.1's RTL, unchanged, built from synthesis at the 6.667 ns clock with
+the floorplan, memory places, pins, grid and feed points of release 1.0.
+
+| Figure | Release 1.1 (7.5 ns) | Release 2.0 (6.667 ns) |
+| --- | --- | --- |
+| Sign-off | `SIGNOFF PASS snowcap_ctr_eco: 32 passed` | `SIGNOFF PASS snowcap_ctr: 30 passed` (s2) |
+| Setup slack, worst | +0.422 ns (`core_state[1]` to `core_read_data[11]`) | +0.280 ns (`u_input.capture_memory[0]` to preamble memory 1) |
+| Hold slack, worst | +0.011 ns (shift, fast, `rst_n` to its synchronizer) | +0.087 ns (fast, register file to register file) |
+| Cells after synthesis | 48,447 | 48,679 |
+| Placed cells, cell area | 61,668, 1.2263 mm2 | 62,700, 1.2286 mm2 |
+| Power at the workload | 88.93 mW (clock 15.83 mW) | 98.42 mW (clock 17.12 mW) |
+| IR drop at the feed points | 0.116% (1.39 mV) | 0.098% (1.17 mV) |
+| Clock latency, skew, port skew | 2.119, 0.162, 0.073 ns | 2.223, 0.169, 0.074 ns |
+| Clock insertion, own check (registers, memories) | 1.880 to 2.027, 1.886 to 1.930 ns | 2.069 to 2.224, 2.101 to 2.147 ns |
+| Wire length | 4.767 m | 4.729 m |
+| Router violations, DRC markers, LVS | 0, 0, pass | 0, 0, pass |
+| Workload | 66.67 Msym/s, 2,335 data symbols | 75.0 Msym/s, 2,335 data symbols |
+| Mutants, coverage | 93.3% and 90%; 99.6% and 99.0% | 93.3% and 90%; 99.6% and 99.0% (the same four survivors) |
+| Register-port race runs (hits) | `seed_race` 10 of 10, `desc_race` 6 of 8, `result_poll` 4 of 6, `grant_block` 4 of 20; `desc_idle` worst 8.5 `reg_clk` cycles | 10 of 10, 3 of 8, 4 of 6, 4 of 20; 7.5 cycles (bound 12) |
+| Views | LEF, Liberty slow and fast | the same LEF but the gate areas of 17 inputs; Liberty of t4 |
+| Own checks | all pass | all pass on t4 (scan shift through all eight chains, reset outputs, register-file gating, utilization, clock trees, loop bound, views, floorplan check) |
+
+Setup keeps 0.280 ns at 0.833 ns less period, and the worst path has moved from the register
+port's read data to the input's capture into the preamble memory. Hold is wider because the
+port nets are now kept buffered, so the reset's path into its synchronizer in shift mode, which
+set release 1.0's and 1.1's figure, keeps its buffer (+0.277 ns at the slow corner).
+
+## Release 1.0: targets and results at 7.5 ns
 
 Figures come from run rel4 unless the run column says otherwise. Run rel4 is
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of c9325be: the flow to GDS, the
@@ -120,23 +189,71 @@ own check's spread over the registers grew from 0.141 to 0.148 ns (rel6).
 
 ## Hand-off
 
-Release 1.0 hands over the views that `make views` builds into `build/flow/main/views/` from the
+Release 2.0 hands over the views that `make views` builds into `build/flow/main/views/` from the
 routed layout, and `make signoff` builds them before the sign-off run: the merged GDS, the
 routed netlist with and without supply pins, Liberty models at slow_1p08V_125C and
-fast_1p32V_m40C, the LEF abstract in the floorplan's pin order, SPEF at max and min RC, and
-the SDC of both modes. The LEF and both Liberty files are committed in `views/`. The
-[integration notes](doc/integration.rst) give the outline, pins, power and the chip grid's
-feed points, clocks, resets, port timing and scan for the chip team.
+fast_1p32V_m40C, each written in a session with only its corner loaded, the LEF abstract in the
+floorplan's pin order, SPEF at max and min RC, and the SDC of both modes. The LEF and both
+Liberty files are committed in `views/`. The [integration notes](doc/integration.rst) give the
+outline, pins, power and the chip grid's feed points, clocks, resets, port timing and scan for
+the chip team.
 
-Release 1.1 hands over the same set from the ECO layout, built at da23b42 by `make eco-views`
-into `build/eco/main/views/`. Its abstract is release 1.0's `views/snowcap_ctr.lef` byte for
-byte, and its Liberty models are committed at da23b42 beside 1.0's as
-`views/snowcap_ctr_1_1_slow_1p08V_125C.lib` and `views/snowcap_ctr_1_1_fast_1p32V_m40C.lib`.
+Release 2.0's abstract equals release 1.0's in its pins, shapes, obstructions and supplies. It
+differs in the `ANTENNAGATEAREA` of 17 inputs, the gate area behind each pin, which repair chose
+again at the new period (`clk` and `reg_clk` 1.9344 to 0.9672 um2, `scan_mode` 2.3413 to 1.6159,
+`rst_n` 0.7254 to 0.1807, `out_ready` 0.2132 to 0.7254, and 12 other inputs between 0.1092 and
+0.2132 um2). A chip that placed release 1.0's abstract takes release 2.0's without moving a wire;
+its antenna check must be run again with the new gate areas. The Liberty models are new: the
+clock's insertion delay at the slow corner is 2.004 to 2.392 ns with OCV, against 1.732 to 2.085
+ns for release 1.0.
+
+Releases 1.0 and 1.1 hand over their views from da23b42, as its README says: release 1.0's from
+`make views`, release 1.1's from `make eco-views`, with release 1.1's Liberty models committed
+there as `views/snowcap_ctr_1_1_slow_1p08V_125C.lib` and `views/snowcap_ctr_1_1_fast_1p32V_m40C.lib`.
 The chip's software must follow release 1.1's host procedure for result rows (interface,
-section Collecting results).
+section Collecting results), which release 2.0 keeps.
 
 ## Closed and open
 
+Release 2.0's RTL is release 1.1's, frozen at b35e2f6: the first placement at 6.667 ns missed only in the register port's read path from the memories, which repair at the clock tree closed, so no RTL change was made. The outline, memory places, pins, grid and feed points are release 1.0's.
+
+Closed for release 2.0: the grade in the design file, constraints (each crossing bound restated
+at 6.667 ns with its reason), sign-off configuration and goals (`period_ns` at most 6.667,
+`bench_msym_per_s` at least 74.99), specification and interface; the fold of release 1.1 into
+the main line, with its testbench equal to the held copy and its RTL, model and cases equal to
+release 1.1's patched copy; triage of the first placement at 6.667 ns by class (no RTL change
+needed); pins held at release 1.0's places; the kit's via resistances in estimates and
+extraction; the timing ECO stage on the routed database; the port nets kept buffered; the layout
+to GDS at 6.667 ns with its picture and views; the project's own checks on it; release 1.0's
+twelve bench runs on this RTL at 6.667 ns; findings V1 to V4 of the design review, each with the
+run that covers it; CI with the grade's function checks and the flow through placement (run
+ci11, 554 s on a clean clone with an empty HOME); the rebuild of releases 1.0 and 1.1 (run rb2).
+
+Open: the release run of release 2.0 on a clean checkout. `signoff/pending` does not exist; nothing failed in s2.
+
+Known weaknesses of release 2.0, each left as it is:
+
+- The testbench is held as release 1.1 left it and reads its cases from
+  `build/eco/src/tests/cases`, the folder of release 1.1's patched copy, so `make bench-data`
+  copies `tests/cases` there before every run that simulates it.
+- The flow's timing still reads 30 ps above sign-off's on t4 (+0.310 against +0.280 ns): its own
+  extraction of the routed database and sign-off's, made from the DEF, differ a little on every
+  net. The ECO stage's margin of 0.05 ns covers that; it sized no cell on t4.
+- The ECO stage only sizes cells up: a path that no larger cell can mend is reported and left to
+  sign-off. On t2's database it sized one cell; on t4 none.
+- At placement, the database timed again in a session of its own read 10 endpoints below 0 ns
+  (worst -0.370 ns, 5.5% of the period, all register-port read data from the memories) where the
+  placement session's own report read +0.549 ns (t2); the clock-tree stage repairs them.
+- `desc_race` at 6.667 ns lands 3 of its 8 trials in the race window, against 6 of 8 at 7.5 ns:
+  the crossing now spans more core cycles, and the run's timing constants are release 1.1's. The
+  run still passes; its reach is lower.
+- The abstract's gate areas on 17 inputs differ from release 1.0's, so the chip's antenna check
+  must be repeated.
+- The same four mutants survive as in releases 1.0 and 1.1; no new one.
+- The weaknesses of releases 1.0 and 1.1 below that concern the RTL, the bench and the model
+  hold for release 2.0 too, since its RTL is release 1.1's.
+
+### Release 1.0
 The RTL was frozen at 9166321 and changed since once, in 927a19f, after run `desc_idle`
 failed: with every carrier idle at full rate, a host descriptor access waited until the stream
 stopped. The frozen outline is held by the floorplan settings: a core of 3517.92 x 880.74 um and
@@ -236,13 +353,15 @@ Known weaknesses of release 1.1, each left as it is:
 ## Using the repository
 
 `make test` is the test command and the CI sequence: it checks that the cases are current,
-sweeps the converter model, runs the sign-off function checks (bench, coverage, mutants), and
+tests the GDS digest, sweeps the converter model, runs the sign-off function checks (bench, coverage, mutants), and
 takes the flow through placement with the floorplan check, equivalence of the placed netlist
 with the RTL and the early sign-off run. `make signoff` rebuilds the layout to GDS, builds the
 hand-off views, runs the whole sign-off command and the project's own checks, and runs release
 1.0's twelve bench runs on this RTL (`make bench-1-0`); `make signoff SIGNOFF_FLAGS=--release`
 is the release run. `make views` builds the views alone and `make checks-views` checks them.
-`make releases-1` rebuilds and signs off releases 1.0 and 1.1 at their commit. The ECO flow for
+`make releases-1` rebuilds and signs off releases 1.0 and 1.1 at their commit and compares
+their layouts with the release's. The flow's last stage, `make flow-eco-timing`, times the routed
+layout on sign-off's corner parasitics and sizes up cells on paths below its margin. The ECO flow for
 the next functional change on a routed layout is `make eco ECO_DESIGN=FILE` (`flow/eco.mk`:
 synthesis of the changed RTL, patch, placement among locked cells, routing and GDS in
 `build/eco/eco`), with `make eco-views` and `make eco-picture`. The testbench, held unchanged
