@@ -415,3 +415,13 @@ area counts standard cells without the macros (0.498 mm2).
      - not routed
      - not counted
      - this table
+   * - rel7
+     - 26170c9
+     - release 2.0: GDS, views, whole sign-off with --release beside the locked limits, own checks, release 1.0's bench runs (2,745 s)
+     - +0.280 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 80 entries
+     - 0
+     - 1.229
+     - `grade <grade.rst>`_

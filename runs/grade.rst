@@ -271,8 +271,9 @@ Sign-off on t4
 
 Run s2 is the whole sign-off on t4 with the record written (``signoff run
 signoff/snowcap_ctr.toml -D run=t4 -j 8 --record``, at e54095a in the working tree, beside the
-own checks and CI rehearsal ci11 for its first 20 minutes). It took 105 minutes, 104 of them in
-DRC, whose deck now runs 862 rules against release 1.0's 590::
+own checks and CI rehearsal ci11 for its first 20 minutes). It took 115 minutes, most of them
+in DRC, which ended 104 minutes in; the deck now runs 862 rules against release 1.0's 590. The
+times below are those at which each check ended::
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  bench        16 of 16 items passed, 43 s
@@ -330,6 +331,35 @@ routing, macros and gatesim. Its figures, from ``report.json``:
 ``snowcap_ctr_eco``, which release 1.1's configuration at da23b42 recorded, stand as they were
 and are compared by no configuration on the main line.
 
-REL7_RESULT
+Release run rel7
+----------------
+
+Run rel7 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+26170c9, beside the locked limits, from 13:31 to 14:17 (46 minutes, eight sign-off jobs). Its
+flow rebuilt t4's routed DEF byte for byte (sha256 ``f3717ba32b4b...``), with the same GDS digest
+(``3961ebad313e...``) and the same abstract. The lock and the record were compared::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 45 s
+    PASS  slack        42 of 42 items passed, 408 s
+    PASS  drc          3 of 3 items passed, 1922 s
+    PASS  ir           2 of 2 items passed, 2116 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_msym_per_s=75 ... power_mw=98.417 period_ns=6.667 setup_slack_ns=0.28041
+      hold_slack_ns=0.086656 timed_endpoints=60968 exceptions=12 excepted_endpoints=344
+      max_delays_ns=6.667
+    SIGNOFF PASS snowcap_ctr: 31 passed; not applicable: frozen, levels, faults
+    views: 0
+    signoff: 0
+    checks: 0
+    floorplan: 0
+    bench_1_0: 0
+    make signoff: exit 0 after 2745 s
+
+The other 24 checks passed as in s2, with the same figures. Every own check passed (all eight
+chains, reset outputs, register-file gating, utilization 51.92% at the floorplan, clock trees,
+loop bound, views within 7.1 and 2.7 ps, floorplan check), and release 1.0's twelve bench runs
+passed on this RTL at 6.667 ns. Release 2.0 is commit 26170c9, signed off.
 
 

@@ -14,7 +14,7 @@ stage: the preamble memories on the north edge, the descriptor, result and queue
 the south edge, and the register file's region in the middle of the band, at the places,
 pins and grid of release 1.0 (`make picture FLOW_RUN=t4`, scaled with ImageMagick).
 
-**Release 2.0** closes release 1.1's function at the 150 MHz speed grade as a new base layout, built from synthesis with the floorplan, memory places, pins, grid and feed points of release 1.0. The RTL is release 1.1's, unchanged since commit b35e2f6. Run s2, the whole sign-off of layout t4 in the working tree, ended `SIGNOFF PASS snowcap_ctr: 30 passed` with both goals met (`period_ns` 6.667, `bench_msym_per_s` 75.0), and the project's own checks passed on t4. The release run on a clean checkout follows; its record is [runs/grade.rst](runs/grade.rst).
+**Release 2.0** closes release 1.1's function at the 150 MHz speed grade as a new base layout, built from synthesis with the floorplan, memory places, pins, grid and feed points of release 1.0. The RTL is release 1.1's, unchanged since commit b35e2f6. **Release 2.0** is commit 26170c9. Run rel7, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit beside the locked limits, ended `SIGNOFF PASS snowcap_ctr: 31 passed` (frozen, levels and faults not applicable), with the lock and the committed `runs/signoff.csv` compared and both goals met (`period_ns` 6.667, `bench_msym_per_s` 75.0); every one of the project's own checks passed, and release 1.0's twelve bench runs passed on this RTL at 6.667 ns, in 46 minutes. Release 2.0 is signed off. Its layout equals run t4's byte for byte in the routed DEF. The record is [runs/grade.rst](runs/grade.rst).
 
 Releases 1.0 and 1.1, at 7.5 ns, are built from commit da23b42, whose `make` builds release 1.0
 and whose `make eco` builds release 1.1 on it. `make releases-1` checks that commit out in a
@@ -46,34 +46,34 @@ The ECO's runs are recorded in [runs/eco.rst](runs/eco.rst).
 
 ## Targets and results of release 2.0
 
-Figures come from run s2 unless the run column says otherwise. Run s2 is the whole `signoff run signoff/snowcap_ctr.toml --record` on layout t4, built by `make flow views FLOW_RUN=t4` at 4d6547d in the working tree; the own checks ran on t4 (`make checks checks-views` and the floorplan check).
+Figures come from run rel7 unless the run column says otherwise. Run rel7 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 26170c9 beside the locked limits: the flow to GDS, the hand-off views, the whole `signoff run signoff/snowcap_ctr.toml --release`, the project's own checks, and release 1.0's twelve bench runs on this RTL. Its routed DEF equals that of run t4 (`make flow views FLOW_RUN=t4` at 4d6547d in the working tree), and runs/signoff.csv was recorded from t4 by run s2, whose figures rel7 repeated.
 Records are in [runs/](runs/README.rst); the grade's runs are in
 [runs/grade.rst](runs/grade.rst).
 
 | Target | Specification | Measured | Run (commit) |
 | --- | --- | --- | --- |
-| Core clock, slow corner, OCV, extracted | 6.667 ns, setup slack >= 0 | +0.280 ns, worst over both modes and all corners (func, slow, `u_input.capture_memory[0]` to the preamble memory 1's inputs); goal `period_ns` 6.667 met | s2 (e54095a) |
-| Hold, fast corner | slack >= 0 | +0.087 ns (func and shift, fast, between two register-file flops); the reset's shift-mode hold from `rst_n` +0.277 ns at the slow corner | s2 (e54095a) |
-| Register-port clock | 20 ns, asynchronous to the core | crossings listed and bounded at 6.667 ns; `crossings`, `constrained`, `exceptions` pass | s2 (e54095a) |
-| Scan shift | 25 MHz, modes func and shift | both modes timed at slow, typical and fast (`slack`, 42 items); all eight chains shift in simulation of the routed netlist | s2 (e54095a); own check t4 |
-| Uncertainty | 225 ps setup, 50 ps hold | in the SDC; `sdc` passes | s2 (e54095a) |
-| Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass; outputs' worst +1.855 ns (`out_data[6]`, flow's timing of t4) | s2 (e54095a) |
-| Sustained workload | 75.0 Msym/s; goal at least 74.99 | 75.0 Msym/s (`bench_msym_per_s`), 2,335 data symbols delivered bit-exact against the model | s2 (e54095a) |
-| Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, asserted on every read and write-back of every run | s2 (e54095a); own check t4 |
-| Cells | about 32,000, ceiling 64,000 | 48,679 after synthesis | s2 (e54095a) |
-| Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (51.92% at the floorplan), die 3538.08 x 903.42 um, as release 1.0 | s2 (e54095a); own check t4 |
-| Edges | channelizer north, decoder south, register port and clocks west | 166 signal pins at release 1.0's places and layers, in the abstract too | s2 (e54095a); own checks t4 |
-| Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | s2 (e54095a) |
-| Static IR drop | 3% per rail | 0.098% (VDD, 1.17 mV) and 0.085% (VSS, 1.01 mV), fed only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, memories included | s2 (e54095a) |
-| Register file | gated per write, in its region | 30 clock gates for 10 entries x 3 groups, each opened by its own port's write; all its cells inside the region | s2 (e54095a); own checks t4 |
-| Clock tree | IHP fanout limit of 8 | clk: registers 2.069 to 2.224 ns, memories 2.101 to 2.147 ns (own check, extracted, slow corner, no derates); `clocks` passes (latency 2.223 ns, skew 0.169 ns, port skew 0.074 ns, slew 67 ps); reg_clk: registers 0.544 to 0.556 ns | s2 (e54095a); own check t4 |
-| Power | | 98.4 mW (clock trees 17.1 mW, memories 1.2 mW) at the workload, over the same window as the throughput | s2 (e54095a) |
-| Decoupling | | 995 pF of decap cells, placed before detailed routing | t4 (4d6547d) |
-| DRC and LVS | clean | DRC with the extra rules (862 rules): 0 markers; LVS passes; router violations 0; antenna passes | s2 (e54095a) |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | s2 (e54095a) |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | s2 (e54095a) |
-| Hand-off views | GDS, netlist, Liberty slow and fast, LEF, SPEF, SDC | built by `make views`; `rebuilt` proves the committed LEF and Liberty current; own views check passes (Liberty within 7.1 ps of flat timing at the slow corner, 2.7 ps at the fast one) | s2 (e54095a); own check t4 |
-| Release 1.0's bench runs on this RTL | all twelve pass | all twelve pass at 6.667 ns, among them `drift_pos`, `drift_neg`, `tags` and `seed_race` | b1 (47e93c6) |
+| Core clock, slow corner, OCV, extracted | 6.667 ns, setup slack >= 0 | +0.280 ns, worst over both modes and all corners (func, slow, `u_input.capture_memory[0]` to the preamble memory 1's inputs); goal `period_ns` 6.667 met | rel7 (26170c9) |
+| Hold, fast corner | slack >= 0 | +0.087 ns (func and shift, fast, between two register-file flops); the reset's shift-mode hold from `rst_n` +0.277 ns at the slow corner | rel7 (26170c9) |
+| Register-port clock | 20 ns, asynchronous to the core | crossings listed and bounded at 6.667 ns; `crossings`, `constrained`, `exceptions` pass | rel7 (26170c9) |
+| Scan shift | 25 MHz, modes func and shift | both modes timed at slow, typical and fast (`slack`, 42 items); all eight chains shift in simulation of the routed netlist | rel7 (26170c9) |
+| Uncertainty | 225 ps setup, 50 ps hold | in the SDC; `sdc` passes | rel7 (26170c9) |
+| Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass; outputs' worst +1.855 ns (`out_data[6]`, flow's timing of t4) | rel7 (26170c9) |
+| Sustained workload | 75.0 Msym/s; goal at least 74.99 | 75.0 Msym/s (`bench_msym_per_s`), 2,335 data symbols delivered bit-exact against the model | rel7 (26170c9) |
+| Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, asserted on every read and write-back of every run | rel7 (26170c9) |
+| Cells | about 32,000, ceiling 64,000 | 48,679 after synthesis | rel7 (26170c9) |
+| Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (51.92% at the floorplan), die 3538.08 x 903.42 um, as release 1.0 | rel7 (26170c9) |
+| Edges | channelizer north, decoder south, register port and clocks west | 166 signal pins at release 1.0's places and layers, in the abstract too | rel7 (26170c9) |
+| Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | rel7 (26170c9) |
+| Static IR drop | 3% per rail | 0.098% (VDD, 1.17 mV) and 0.085% (VSS, 1.01 mV), fed only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, memories included | rel7 (26170c9) |
+| Register file | gated per write, in its region | 30 clock gates for 10 entries x 3 groups, each opened by its own port's write; all its cells inside the region | rel7 (26170c9) |
+| Clock tree | IHP fanout limit of 8 | clk: registers 2.069 to 2.224 ns, memories 2.101 to 2.147 ns (own check, extracted, slow corner, no derates); `clocks` passes (latency 2.223 ns, skew 0.169 ns, port skew 0.074 ns, slew 67 ps); reg_clk: registers 0.544 to 0.556 ns | rel7 (26170c9) |
+| Power | | 98.4 mW (clock trees 17.1 mW, memories 1.2 mW) at the workload, over the same window as the throughput | rel7 (26170c9) |
+| Decoupling | | 995 pF of decap cells, placed before detailed routing | t4 (4d6547d), the layout that rel7 rebuilt |
+| DRC and LVS | clean | DRC with the extra rules (862 rules): 0 markers; LVS passes; router violations 0; antenna passes | rel7 (26170c9) |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | rel7 (26170c9) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | rel7 (26170c9) |
+| Hand-off views | GDS, netlist, Liberty slow and fast, LEF, SPEF, SDC | built by `make views`; `rebuilt` proves the committed LEF and Liberty current; own views check passes (Liberty within 7.1 ps of flat timing at the slow corner, 2.7 ps at the fast one) | rel7 (26170c9) |
+| Release 1.0's bench runs on this RTL | all twelve pass | all twelve pass at 6.667 ns (`bench_1_0: 0`), among them `drift_pos`, `drift_neg`, `tags` and `seed_race` | rel7 (26170c9); b1 (47e93c6) |
 
 The throughput is the workload run's count of accepted input symbols per microsecond with
 `in_ready` high over its measurement window. The same window gives the activity for the power
@@ -82,13 +82,13 @@ bound is asserted at every register-file read and write-back.
 
 ## Release 2.0 beside release 1.1
 
-Release 2.0's figures from run s2, release 1.1's from run rel6 (da23b42). Release 2.0 is
+Release 2.0's figures from run rel7, release 1.1's from run rel6 (da23b42). Release 2.0 is
 a new layout of release 1.1's RTL, unchanged, built from synthesis at the 6.667 ns clock with
 the floorplan, memory places, pins, grid and feed points of release 1.0.
 
 | Figure | Release 1.1 (7.5 ns) | Release 2.0 (6.667 ns) |
 | --- | --- | --- |
-| Sign-off | `SIGNOFF PASS snowcap_ctr_eco: 32 passed` | `SIGNOFF PASS snowcap_ctr: 30 passed` (s2) |
+| Sign-off | `SIGNOFF PASS snowcap_ctr_eco: 32 passed` | `SIGNOFF PASS snowcap_ctr: 31 passed` (lock and record compared) |
 | Setup slack, worst | +0.422 ns (`core_state[1]` to `core_read_data[11]`) | +0.280 ns (`u_input.capture_memory[0]` to preamble memory 1) |
 | Hold slack, worst | +0.011 ns (shift, fast, `rst_n` to its synchronizer) | +0.087 ns (fast, register file to register file) |
 | Cells after synthesis | 48,447 | 48,679 |
@@ -103,7 +103,7 @@ the floorplan, memory places, pins, grid and feed points of release 1.0.
 | Mutants, coverage | 93.3% and 90%; 99.6% and 99.0% | 93.3% and 90%; 99.6% and 99.0% (the same four survivors) |
 | Register-port race runs (hits) | `seed_race` 10 of 10, `desc_race` 6 of 8, `result_poll` 4 of 6, `grant_block` 4 of 20; `desc_idle` worst 8.5 `reg_clk` cycles | 10 of 10, 3 of 8, 4 of 6, 4 of 20; 7.5 cycles (bound 12) |
 | Views | LEF, Liberty slow and fast | the same LEF but the gate areas of 17 inputs; Liberty of t4 |
-| Own checks | all pass | all pass on t4 (scan shift through all eight chains, reset outputs, register-file gating, utilization, clock trees, loop bound, views, floorplan check) |
+| Own checks | all pass | all pass in rel7 (scan shift through all eight chains, reset outputs, register-file gating, utilization, clock trees, loop bound, views, floorplan check) |
 
 Setup keeps 0.280 ns at 0.833 ns less period, and the worst path has moved from the register
 port's read data to the input's capture into the preamble memory. Hold is wider because the
@@ -227,16 +227,17 @@ extraction; the timing ECO stage on the routed database; the port nets kept buff
 to GDS at 6.667 ns with its picture and views; the project's own checks on it; release 1.0's
 twelve bench runs on this RTL at 6.667 ns; findings V1 to V4 of the design review, each with the
 run that covers it; CI with the grade's function checks and the flow through placement (run
-ci11, 554 s on a clean clone with an empty HOME); the rebuild of releases 1.0 and 1.1 (run rb2).
+ci11, 554 s on a clean clone with an empty HOME); the rebuild of releases 1.0 and 1.1 (run rb2);
+the record of s2's figures and the release run rel7.
 
-Open: the release run of release 2.0 on a clean checkout. `signoff/pending` does not exist; nothing failed in s2.
+Open: nothing. `signoff/pending` does not exist, since the release run left no item open. The README's figures come from rel7 and, where a run column names it, from t4, s2 or the runs of runs/grade.rst.
 
 Known weaknesses of release 2.0, each left as it is:
 
 - The testbench is held as release 1.1 left it and reads its cases from
   `build/eco/src/tests/cases`, the folder of release 1.1's patched copy, so `make bench-data`
   copies `tests/cases` there before every run that simulates it.
-- The flow's timing still reads 30 ps above sign-off's on t4 (+0.310 against +0.280 ns): its own
+- The flow's timing still reads 30 ps above sign-off's on t4 and rel7 (+0.310 against +0.280 ns): its own
   extraction of the routed database and sign-off's, made from the DEF, differ a little on every
   net. The ECO stage's margin of 0.05 ns covers that; it sized no cell on t4.
 - The ECO stage only sizes cells up: a path that no larger cell can mend is reported and left to
@@ -254,6 +255,7 @@ Known weaknesses of release 2.0, each left as it is:
   hold for release 2.0 too, since its RTL is release 1.1's.
 
 ### Release 1.0
+
 The RTL was frozen at 9166321 and changed since once, in 927a19f, after run `desc_idle`
 failed: with every carrier idle at full rate, a host descriptor access waited until the stream
 stopped. The frozen outline is held by the floorplan settings: a core of 3517.92 x 880.74 um and
