@@ -425,3 +425,13 @@ area counts standard cells without the macros (0.498 mm2).
      - 0
      - 1.229
      - `grade <grade.rst>`_
+   * - ci12
+     - 086d84e
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 663 s)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
