@@ -9,7 +9,7 @@ include flow/eco.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
   gds-digest-test \
-  releases-1
+  releases-1 release-2
 
 # reference model
 cases:
@@ -95,6 +95,25 @@ releases-1:
 	cd $(RELEASES_1_TREE) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py $$(cut -d' ' -f3 $(CURDIR)/runs/releases_1.gds_digest) \
 	  | diff $(CURDIR)/runs/releases_1.gds_digest -
 	grep -q 'make signoff at $(RELEASES_1_COMMIT): exit 0' $(RELEASES_1_LOG)
+
+# Release 2.0, rebuilt and signed off at its release commit in a worktree of its own, with its
+# routed DEF compared byte for byte with the release run's (runs/release_2.sha256) and its GDS
+# by the digest without dates (runs/release_2.gds_digest).
+RELEASE_2_COMMIT := 26170c9
+RELEASE_2_TREE := build/release_2
+RELEASE_2_LOG := build/release_2.log
+release-2:
+	rm -rf $(RELEASE_2_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_2_TREE) $(RELEASE_2_COMMIT)
+	mkdir -p $(RELEASE_2_TREE)/build
+	$(MAKE) -C $(RELEASE_2_TREE) signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  > $(RELEASE_2_LOG) 2>&1; echo "make signoff at $(RELEASE_2_COMMIT): exit $$?" >> $(RELEASE_2_LOG)
+	grep -E '^SIGNOFF|^make signoff at|: [0-9]+$$' $(RELEASE_2_LOG)
+	cd $(RELEASE_2_TREE) && sha256sum -c $(CURDIR)/runs/release_2.sha256
+	cd $(RELEASE_2_TREE) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py $$(cut -d' ' -f3 $(CURDIR)/runs/release_2.gds_digest) \
+	  | diff $(CURDIR)/runs/release_2.gds_digest -
+	grep -q 'make signoff at $(RELEASE_2_COMMIT): exit 0' $(RELEASE_2_LOG)
 
 # the GDS digest, seen to fail on bad input
 gds-digest-test:
