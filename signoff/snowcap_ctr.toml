@@ -92,3 +92,8 @@ max = 6.667
 [[goal]]
 figure = "bench_msym_per_s"
 min = 74.99
+
+# release 2.1: the power budget at the workload, release 1.1's figure at 133 MHz
+[[goal]]
+figure = "power_mw"
+max = 88.9
