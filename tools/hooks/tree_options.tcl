@@ -2,7 +2,6 @@
 # setup and hold repairs leave the tree as built.
 lappend tree_options -max_skew 0
 
-# The clock pins' limit alone has the leaves aim at 154 ps of slew, and the tree then takes
-# 2.45 ns to reach them. Aimed at 100 ps, it reaches them about 0.5 ns sooner with 3% more
-# buffers, and the 5% derates then act on less insertion delay.
-lappend tree_options -max_slew 0.1
+# The leaves aim at the clock pins' limit alone, 154 ps of slew at the slow corner, which is
+# about 100 ps at the typical one against sign-off's 150 ps. An aim of 100 ps reaches the leaves
+# about 0.4 ns sooner but draws about 1.5 mW more in the tree (run tree1), so it is not given.
