@@ -10,9 +10,10 @@ CHECKS_RTL ?= rtl
 CHECKS_VIEWS_DB ?= $(FLOW_DIR)/final.odb
 
 .PHONY: checks checks-scan checks-reset checks-regfile checks-floorplan checks-clocks checks-loop \
-  checks-views
+  checks-acquisition checks-views
 
-checks: checks-scan checks-reset checks-regfile checks-floorplan checks-clocks checks-loop
+checks: checks-scan checks-reset checks-regfile checks-floorplan checks-clocks checks-loop \
+  checks-acquisition
 
 # netlist simulations
 checks-scan:
@@ -40,6 +41,14 @@ checks-clocks:
 # RTL constants
 checks-loop:
 	$(PYTHON) scripts/loop_bound.py --rtl $(CHECKS_RTL) --folder $(CHECKS_DIR)/loop_bound
+
+# RTL simulation with the held testbench
+CHECKS_DESIGN ?= design.json
+
+checks-acquisition: bench-data
+	THREADS=$(THREADS) $(PYTHON) scripts/acquisition_gating.py --design $(CHECKS_DESIGN) \
+	  $(if $(CHECKS_ACQUISITION_RTL),--rtl $(CHECKS_ACQUISITION_RTL)) --simulator $(CHECKS_SIM) \
+	  --folder $(CHECKS_DIR)/acquisition_gating
 
 # hand-off views against the routed layout, the RTL and the specification
 checks-views:

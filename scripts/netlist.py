@@ -45,14 +45,14 @@ def kit_models(netlist):
     return models
 
 
-def simulate(simulator, top, sources, plusargs, folder, timeout):
+def simulate(simulator, top, sources, plusargs, folder, timeout, cwd=None):
     folder = folder.resolve()
     folder.mkdir(parents=True, exist_ok=True)
     log = folder / "simulation.log"
     command = [str(Path(simulator).resolve()), top]
     command += [str(Path(source).resolve()) for source in sources] + plusargs
     try:
-        result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
+        result = subprocess.run(command, cwd=cwd or folder, stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         raise CheckError(f"simulation stopped after {timeout} s")
