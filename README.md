@@ -371,6 +371,16 @@ from release 1.1, reads its cases from `build/eco/src/tests/cases`, so `make ben
 `tests/cases` there first. Other targets are `make bench`, `make function`, `make cases`, `make
 flow` (to GDS and the routed picture), `make checks` and `make sweep`.
 
+`make checks-acquisition`, one of `make checks`, holds the acquisition's stages to the slots
+that acquire. It simulates the RTL with the held testbench in its twelve runs at 6.667 ns, with
+a checker bound into `ctr_acquisition` (`scripts/acquisition_gating_checker.sv`). A slot acquires
+when `acquire` is high at the clock edge that samples `slot` high, at edge n say, and stage j
+(`g_stage[j].stage_clock`) must then rise at edge n + 1 + 2j. The check fails on a rise at any
+other edge, on an acquiring slot whose stage does not rise at its edge unless a core reset cuts
+the slot off, on a run that does not end with `BENCH PASS`, and when the checker does not
+report. Release 2.0's RTL clocks the stages in every slot, so the check fails on it (run ag1 in
+[runs/acquisition_gating.rst](runs/acquisition_gating.rst)).
+
 The project needs the installed sign-off command `signoff`, which judges every result (its
 configuration and the specification's limits are in `signoff/`), the IHP SG13G2 kit under
 `$PDK_ROOT`, Verilator, OpenROAD and KLayout for the pictures and the GDS merge, ImageMagick,
