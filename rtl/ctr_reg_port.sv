@@ -10,6 +10,8 @@ module ctr_reg_port
   output logic                    reg_ack,
   output logic [31:0]             reg_rdata,
 
+  input  logic                    scan_mode,
+
   input  logic                    clk,
   input  logic                    rst_n,
 
@@ -127,18 +129,38 @@ module ctr_reg_port
   end
 
   // holding registers keep their values through either reset
-  always_ff @(posedge reg_clk) begin
-    if (launch) begin
-      held_address <= reg_addr;
-      held_write <= reg_write;
-      held_wdata <= reg_wdata;
-    end
+  logic held_clock;
+
+  ctr_clock_gate u_held_gate (
+    .clk(reg_clk),
+    .enable(launch),
+    .scan_mode(scan_mode),
+    .gclk(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_address <= reg_addr;
+    held_write <= reg_write;
+    held_wdata <= reg_wdata;
   end
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+  // the reset clears the read data behind the closed gate
+  logic rdata_load;
+  logic rdata_clock;
+
+  assign rdata_load = port_state == PORT_REQUEST && ack_seen && !held_write;
+
+  ctr_clock_gate u_rdata_gate (
+    .clk(reg_clk),
+    .enable(rdata_load),
+    .scan_mode(scan_mode),
+    .gclk(rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
-    end else if (port_state == PORT_REQUEST && ack_seen && !held_write) begin
+    end else begin
       reg_rdata <= core_read_data;
     end
   end
@@ -168,12 +190,19 @@ module ctr_reg_port
     .q(request_seen)
   );
 
-  always_ff @(posedge clk) begin
-    if (core_state == CORE_IDLE && request_seen) begin
-      access_address <= held_address;
-      access_write <= held_write;
-      access_wdata <= held_wdata;
-    end
+  logic access_clock;
+
+  ctr_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(core_state == CORE_IDLE && request_seen),
+    .scan_mode(scan_mode),
+    .gclk(access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_address <= held_address;
+    access_write <= held_write;
+    access_wdata <= held_wdata;
   end
 
   // address decode
@@ -247,10 +276,17 @@ module ctr_reg_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_state == CORE_DECODE && is_descriptor && access_write && !high_half) begin
-      descriptor_low <= access_wdata;
-    end
+  logic descriptor_clock;
+
+  ctr_clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(core_state == CORE_DECODE && is_descriptor && access_write && !high_half),
+    .scan_mode(scan_mode),
+    .gclk(descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    descriptor_low <= access_wdata;
   end
 
   // entry field by register map word
@@ -407,14 +443,35 @@ module ctr_reg_port
   end
 
   // read data held for the register-port side
-  always_ff @(posedge clk) begin
-    if (core_state == CORE_DECODE && !access_write && !entry_read && !memory_read) begin
-      core_read_data <= is_local ? local_data : '0;
-    end else if (core_state == CORE_RF_DATA && !is_seed_post) begin
-      core_read_data <= entry_data;
-    end else if (core_state == CORE_MEM_DATA && wait_count == '0) begin
-      core_read_data <= memory_half;
+  logic        local_load;
+  logic        entry_load;
+  logic        memory_load;
+  logic [31:0] read_next;
+  logic        read_clock;
+
+  assign local_load = core_state == CORE_DECODE && !access_write && !entry_read && !memory_read;
+  assign entry_load = core_state == CORE_RF_DATA && !is_seed_post;
+  assign memory_load = core_state == CORE_MEM_DATA && wait_count == '0;
+
+  always_comb begin
+    if (local_load) begin
+      read_next = is_local ? local_data : '0;
+    end else if (entry_load) begin
+      read_next = entry_data;
+    end else begin
+      read_next = memory_half;
     end
+  end
+
+  ctr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(local_load || entry_load || memory_load),
+    .scan_mode(scan_mode),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    core_read_data <= read_next;
   end
 
 endmodule

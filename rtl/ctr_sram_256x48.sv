@@ -1,5 +1,6 @@
 module ctr_sram_256x48 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        block,
   input  logic        enable,
   input  logic        write,
@@ -37,8 +38,23 @@ module ctr_sram_256x48 (
     .A_BIST_BM({48{1'b0}})
   );
 
-  // capture every cycle with no enable, because the macro output is slow and holds its last read
+  // The macro output changes only at a read's edge, so the read register loads only in the
+  // cycle after a read, which gives it the value it would hold if it loaded every cycle.
+  logic read_issued;
+  logic read_clock;
+
   always_ff @(posedge clk) begin
+    read_issued <= read_enable;
+  end
+
+  ctr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_issued),
+    .scan_mode(scan_mode),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_data <= macro_data;
   end
 

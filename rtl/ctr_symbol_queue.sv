@@ -3,6 +3,7 @@ module ctr_symbol_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        block,
   input  logic        push,
   input  logic [31:0] push_data,
@@ -47,10 +48,17 @@ module ctr_symbol_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      staged_data <= push_data;
-    end
+  logic staged_clock;
+
+  ctr_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(push),
+    .scan_mode(scan_mode),
+    .gclk(staged_clock)
+  );
+
+  always_ff @(posedge staged_clock) begin
+    staged_data <= push_data;
   end
 
   // read issue
@@ -98,6 +106,7 @@ module ctr_symbol_queue
 
   ctr_sram_256x32 u_queue_mem0 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .block(block),
     .enable(write_mem0 || read_mem0),
     .write(write_mem0),
@@ -108,6 +117,7 @@ module ctr_symbol_queue
 
   ctr_sram_256x32 u_queue_mem1 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .block(block),
     .enable(write_mem1 || read_mem1),
     .write(write_mem1),
@@ -150,10 +160,23 @@ module ctr_symbol_queue
 
   assign load_output = (buffer_count != '0) && (!out_valid || out_ready);
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      buffer[buffer_tail] <= arrive_data;
+  // one gate a word, opened by the arrival of its word
+  for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_buffer
+    logic        word_clock;
+    logic [31:0] word;
+
+    ctr_clock_gate u_gate (
+      .clk(clk),
+      .enable(arrive && buffer_tail == 2'(w)),
+      .scan_mode(scan_mode),
+      .gclk(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= arrive_data;
     end
+
+    assign buffer[w] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,12 +199,29 @@ module ctr_symbol_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
     end else if (load_output) begin
       out_valid <= 1'b1;
-      out_data <= buffer[buffer_head];
     end else if (out_ready) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  // The gate's enable takes out_ready through two gates. The reset still clears the data
+  // asynchronously behind the closed gate.
+  logic output_clock;
+
+  ctr_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load_output),
+    .scan_mode(scan_mode),
+    .gclk(output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= buffer[buffer_head];
     end
   end
 

@@ -446,6 +446,7 @@ module snowcap_ctr
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
+    .scan_mode(scan_mode),
     .clk(clk),
     .rst_n(core_rst_n),
     .rf_request(rf_request),
@@ -479,6 +480,7 @@ module snowcap_ctr
 
   ctr_sram_256x64 u_descriptor_mem (
     .clk(clk),
+    .scan_mode(scan_mode),
     .block(memory_block),
     .enable(descriptor_enable || port_access[0]),
     .write(descriptor_enable ? descriptor_write : mem_write),
@@ -489,6 +491,7 @@ module snowcap_ctr
 
   ctr_sram_256x64 u_result_mem (
     .clk(clk),
+    .scan_mode(scan_mode),
     .block(memory_block),
     .enable(result_enable || port_access[1]),
     .write(result_enable || mem_write),
@@ -500,6 +503,7 @@ module snowcap_ctr
 
   ctr_sram_256x48 u_preamble_mem0 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .block(memory_block),
     .enable(capture_target[0] || port_access[2]),
     .write(capture_target[0] || mem_write),
@@ -510,6 +514,7 @@ module snowcap_ctr
 
   ctr_sram_256x48 u_preamble_mem1 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .block(memory_block),
     .enable(capture_target[1] || port_access[3]),
     .write(capture_target[1] || mem_write),
@@ -520,6 +525,7 @@ module snowcap_ctr
 
   ctr_sram_256x48 u_preamble_mem2 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .block(memory_block),
     .enable(capture_target[2] || port_access[4]),
     .write(capture_target[2] || mem_write),
@@ -543,6 +549,7 @@ module snowcap_ctr
   ctr_symbol_queue u_symbol_queue (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .block(memory_block),
     .push(push),
     .push_data(push_data),
