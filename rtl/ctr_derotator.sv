@@ -3,8 +3,11 @@ module ctr_derotator
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
 
   input  logic               slot_valid,
+  input  logic               acquire_slot,
+  input  logic               acquire,
   input  logic [23:0]        phase,
   input  logic signed [13:0] interpolant_i,
   input  logic signed [13:0] interpolant_q,
@@ -89,8 +92,6 @@ module ctr_derotator
   always_ff @(posedge clk) begin
     arrived_i <= interpolant_i;
     arrived_q <= interpolant_q;
-    raw_i <= arrived_i;
-    raw_q <= arrived_q;
   end
 
   // complex multiply, rounded half up
@@ -113,23 +114,52 @@ module ctr_derotator
   assign sum_i = 28'(product_ic) + 28'(product_qs) + 28'sd2048;
   assign sum_q = 28'(product_qc) - 28'(product_is) + 28'sd2048;
 
-  always_ff @(posedge clk) begin
-    derotated_i <= 14'(sum_i >>> 12);
-    derotated_q <= 14'(sum_q >>> 12);
-  end
-
-  // raw interpolant to the converter in cycle 10, derotated one in cycle 11
+  // slot position and acquiring slot, bit k set in cycle k
   logic [11:9] valid;
+  logic [10:7] acquiring;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
+      acquiring <= '0;
     end else begin
       valid <= {valid[10:9], slot_valid};
+      acquiring <= {acquiring[9:7], acquire_slot && acquire};
     end
   end
 
-  assign converter_x = valid[11] ? derotated_i : raw_i;
-  assign converter_y = valid[11] ? derotated_q : raw_q;
+  // The converter takes the raw interpolant in cycle 10 and the derotated one in cycle 11.
+  // Only the acquisition uses the raw conversion, and only in an acquiring slot, so in every
+  // other cycle the converter is given the derotated register, which then holds the last
+  // slot's value, and its datapath does not switch.
+  logic derotated_clock;
+  logic raw_clock;
+
+  ctr_clock_gate u_derotated_gate (
+    .clk(clk),
+    .enable(valid[10]),
+    .scan_mode(scan_mode),
+    .gclk(derotated_clock)
+  );
+
+  always_ff @(posedge derotated_clock) begin
+    derotated_i <= 14'(sum_i >>> 12);
+    derotated_q <= 14'(sum_q >>> 12);
+  end
+
+  ctr_clock_gate u_raw_gate (
+    .clk(clk),
+    .enable(acquiring[9]),
+    .scan_mode(scan_mode),
+    .gclk(raw_clock)
+  );
+
+  always_ff @(posedge raw_clock) begin
+    raw_i <= arrived_i;
+    raw_q <= arrived_q;
+  end
+
+  assign converter_x = acquiring[10] ? raw_i : derotated_i;
+  assign converter_y = acquiring[10] ? raw_q : derotated_q;
 
 endmodule

@@ -168,6 +168,8 @@ module snowcap_ctr
   logic [13:0]             magnitude;
   logic                    push;
   logic [31:0]             push_data;
+  logic                    acquire_slot;
+  logic                    acquire;
 
   ctr_carrier_loop u_carrier_loop (
     .clk(clk),
@@ -193,7 +195,10 @@ module snowcap_ctr
   ctr_derotator u_derotator (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .slot_valid(derotator_valid),
+    .acquire_slot(acquire_slot),
+    .acquire(acquire),
     .phase(derotator_phase),
     .interpolant_i(interpolant_i),
     .interpolant_q(interpolant_q),
@@ -214,8 +219,6 @@ module snowcap_ctr
   logic                    slot_rd2_update;
   logic [CARRIER_BITS-1:0] slot_rd2_carrier;
   entry_t                  rd2_entry;
-  logic                    acquire_slot;
-  logic                    acquire;
   logic [5:0]              acquire_index;
   logic                    descriptor_enable;
   logic                    descriptor_write;
