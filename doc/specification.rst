@@ -573,6 +573,15 @@ exact for all inputs except (0, 0), which gives angle 0 and magnitude 0. The
 integer algorithm and the definition of the magnitude are those of the model,
 and an exhaustive sweep of all inputs shows the one-LSB bound.
 
+From release 2.1 the raw on-time interpolant is converted only in acquiring
+slots, the only slots whose raw conversion is used. The derotator carries burst
+control's ``acquire`` flag, taken with ``acquire_slot``, through a one-bit
+pipeline of four flops to the free converter cycle. In the free cycle of any
+other slot, and in cycles with no slot, the converter is given the derotated
+register, which still holds the previous slot's symbol, so the converter's
+datapath does not switch. Neither the carrier loop nor the acquisition uses the
+conversion of such a cycle.
+
 Carrier loop
 ~~~~~~~~~~~~
 
@@ -791,12 +800,16 @@ The macros are ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``,
 and inside each wrapper the macro instance is ``u_macro``. ``A_BM`` is tied to
 all ones, ``A_DLY`` is tied high and the BIST inputs, ``A_BIST_CLK`` included,
-are tied low. A wrapper has the ports ``clk``, ``block``, ``enable``,
-``write``, ``address``, ``write_data`` and ``read_data``. While ``block`` is
-high, ``A_MEN``, ``A_WEN`` and ``A_REN`` are held off. The read data is
+are tied low. A wrapper has the ports ``clk``, ``scan_mode``, ``block``,
+``enable``, ``write``, ``address``, ``write_data`` and ``read_data``. While
+``block`` is high, ``A_MEN``, ``A_WEN`` and ``A_REN`` are held off. The read data is
 registered in the wrapper by one flop stage at the macro, with no logic between
 ``A_DOUT`` and that flop, and it is valid ``MEMORY_READ_LATENCY`` = 2 cycles
-after the request. The data registers are not reset.
+after the request. The data registers are not reset. The macro output changes
+only at the clock edge of a read, so from release 2.1 the read register is
+clocked through a gate opened by a flop that holds the read enable of the cycle
+before. It loads only in the cycle after a read and holds in every cycle the
+value that a register clocked in every cycle would hold.
 
 The macros read in about 5.3 ns at the slow corner. With 5% OCV this becomes
 5.57 ns, and with 0.225 ns of uncertainty and about 0.35 ns of setup for the
@@ -878,7 +891,9 @@ The host side of the register port runs on ``reg_clk`` with a four-phase
 handshake, described in the Snowcap-CTR interface document. Inside the block
 the register side captures the address, write flag and write data into holding
 registers and raises an internal request. The holding registers do not change
-while the internal request is high. The request crosses into the core through a
+while the internal request is high. They, the core's copies of them and the
+read data register are each clocked through a gate opened by their own load,
+described in `Clock gating`_. The request crosses into the core through a
 ``ctr_sync`` synchronizer. The core makes the access when its memory or
 register-file window comes, loads the read data into a holding register and
 raises an internal acknowledge, which crosses back through a second
@@ -1270,6 +1285,68 @@ applies from ``rst_n`` and ``reg_rst_n`` to their synchronizers and, in
 asynchronous inputs that reach only the first flop of their synchronizer, so
 their paths carry no timing requirement. The synchronized resets are timed as
 ordinary paths to the reset pins of the flops.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load in few cycles are clocked through ``ctr_clock_gate``, one
+gate for each group. The register file's groups are gated per entry by their
+port's write, the sample histories by an accepted sample of their carrier, and
+the slot stages of the timing loop, carrier loop, acquisition, burst control
+and interpolator by their slot cycle. From release 2.1 the groups below are
+gated by the load condition that the RTL already computes for them. Each holds
+in every cycle the value that it held when it was clocked in every cycle,
+except the derotator's two registers, which hold the converter's input as
+described in `Converter`_.
+
+.. list-table:: Groups gated by their load
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Registers
+     - Clock
+     - Gate opened by
+   * - ``u_reg_port``: ``held_address``, ``held_write``, ``held_wdata``
+     - ``reg_clk``
+     - The launch of an internal request
+   * - ``u_reg_port``: ``reg_rdata``
+     - ``reg_clk``
+     - The synchronized acknowledge of a read, in the request state
+   * - ``u_reg_port``: ``access_address``, ``access_write``, ``access_wdata``
+     - ``clk``
+     - The synchronized request, in the idle state
+   * - ``u_reg_port``: ``descriptor_low``
+     - ``clk``
+     - A register write to the low half of a descriptor row
+   * - ``u_reg_port``: ``core_read_data``
+     - ``clk``
+     - The cycle in which a read's data is taken: a local read at decode, an
+       entry read after its grant, a memory read after its latency
+   * - ``read_data`` of each memory wrapper
+     - ``clk``
+     - A flop holding the read enable of the cycle before
+   * - ``u_symbol_queue``: ``staged_data``
+     - ``clk``
+     - A push
+   * - ``u_symbol_queue``: each of the four buffer words
+     - ``clk``
+     - The arrival of a word at that position
+   * - ``u_symbol_queue``: ``out_data``
+     - ``clk``
+     - The load of the output register
+   * - ``u_derotator``: ``raw_i``, ``raw_q``
+     - ``clk``
+     - The cycle before the free converter cycle of an acquiring slot
+   * - ``u_derotator``: ``derotated_i``, ``derotated_q``
+     - ``clk``
+     - The cycle before the tracking conversion of a slot
+
+The tree reaches a gate's clock pin earlier than its flops, so a gate's enable
+is launched from a flop and passes at most a few gates. Two enables take a pin
+instead: the queue's output register takes ``out_ready`` through two gates, and
+the held registers take ``reg_req`` on the 20 ns ``reg_clk``. ``reg_rdata`` and ``out_data`` keep their asynchronous reset, which acts
+behind a closed gate. Each gate takes ``scan_mode`` as its test enable, so scan
+shift and capture are unchanged and every flop stays on a chain.
 
 Clock trees
 ~~~~~~~~~~~
