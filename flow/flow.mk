@@ -25,7 +25,7 @@ endef
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-global flow-place flow-cts flow-grt flow-route flow-eco-timing \
   flow-gds flow-check flow-picture flow-layout-picture flow-equiv flow-early flow-ci flow flow-signoff \
-  flow-stamps
+  flow-stamps flow-power
 
 flow: flow-gds flow-layout-picture
 
@@ -136,6 +136,27 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 FLOW_EQUIV_NETLIST ?= $(FLOW_DIR)/placed.v
 flow-equiv: $(FLOW_DIR)/placed.odb
 	$(EQUIV_RUN) --run-dir $(FLOW_DIR) --top $(FLOW_TOP) --netlist $(FLOW_EQUIV_NETLIST) $(FLOW_RTL)
+
+# Power of a stage at the typical corner, with the activity of the workload's window from the
+# stage's own netlist. The inputs are read where they lie and no stage is built, so that
+# POWER_INPUTS can name another run's folder.
+POWER_STAGE ?= placed
+POWER_INPUTS ?= $(FLOW_DIR)
+POWER_DB ?= $(POWER_INPUTS)/$(POWER_STAGE).odb
+POWER_NETLIST ?= $(POWER_INPUTS)/$(POWER_STAGE).v
+POWER_SPEF ?= $(if $(filter final,$(POWER_STAGE)),$(POWER_INPUTS)/final.spef)
+POWER_SCOPE ?= snowcap_ctr_tb.dut
+POWER_OUTPUT = $(FLOW_DIR)/power_$(POWER_STAGE)
+flow-power: bench-data
+	@mkdir -p $(FLOW_DIR)
+	$(call flow_step,python3 scripts/power_activity.py --netlist $(POWER_NETLIST) --saif $(POWER_OUTPUT).saif \
+	  --scope $(POWER_SCOPE) --simulator $(SIM_NETLIST_RUN) --activity-simulator $(SIM_ACTIVITY_RUN),$(POWER_OUTPUT)_activity.log)
+	$(call flow_step,POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(POWER_OUTPUT).saif \
+	  POWER_SCOPE=$(POWER_SCOPE) POWER_OUTPUT=$(POWER_OUTPUT) $(PNR_RUN) flow/power.tcl,$(POWER_OUTPUT).log)
+	$(call flow_step,python3 scripts/power_table.py --cells $(POWER_OUTPUT).cells.tsv \
+	  --power $(POWER_OUTPUT).instances.json --activity $(POWER_OUTPUT).saif --table $(POWER_OUTPUT).txt \
+	  --csv $(POWER_OUTPUT).csv --title "$(POWER_STAGE) $(POWER_DB)",$(POWER_OUTPUT)_table.log)
+	@grep -hE '^(pass|power annotated)' $(POWER_OUTPUT)_activity.log $(POWER_OUTPUT).log $(POWER_OUTPUT)_table.log
 
 # constraints and taps of the placed design in every mode
 flow-early: $(FLOW_DIR)/placed.odb bench-data
