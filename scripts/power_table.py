@@ -262,7 +262,7 @@ for name, (clock, gated, net, root) in clocked.items():
         unit["always"] += 1
         changes = max((toggles.get(output, 0) for output in cells[name]["outputs"].values()), default=0)
         if changes < QUIET_SHARE * cycles:
-            unit["quiet"].append(register_of(name))
+            unit["quiet"].append((clock, register_of(name)))
 
 total = sum(row[4] for row in by_class.values())
 lines = []
@@ -317,8 +317,10 @@ lines.append("")
 lines.append("Quiet registers clocked every cycle")
 lines.append("")
 for unit in sorted(registers, key=lambda unit: (unit == "top", unit)):
-    for group in bus_groups(registers[unit]["quiet"]):
-        lines.append(f"{unit:<20}{group}")
+    quiet = registers[unit]["quiet"]
+    for clock in sorted({clock for clock, register in quiet}):
+        for group in bus_groups(register for other, register in quiet if other == clock):
+            lines.append(f"{unit:<20}{clock:<10}{group}")
 args.table.write_text("\n".join(lines) + "\n")
 
 if args.csv:
