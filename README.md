@@ -362,7 +362,9 @@ hand-off views, runs the whole sign-off command and the project's own checks, an
 1.0's twelve bench runs on this RTL (`make bench-1-0`); `make signoff SIGNOFF_FLAGS=--release`
 is the release run. `make views` builds the views alone and `make checks-views` checks them.
 `make releases-1` rebuilds and signs off releases 1.0 and 1.1 at their commit and compares
-their layouts with the release's. The flow's last stage, `make flow-eco-timing`, times the routed
+their layouts with the release's. `make flow-power POWER_STAGE=placed` (or `final`) estimates
+a stage's power at the workload by class and by unit, with each unit's clock duty
+([runs/power.rst](runs/power.rst)). The flow's last stage, `make flow-eco-timing`, times the routed
 layout on sign-off's corner parasitics and sizes up cells on paths below its margin. The ECO flow for
 the next functional change on a routed layout is `make eco ECO_DESIGN=FILE` (`flow/eco.mk`:
 synthesis of the changed RTL, patch, placement among locked cells, routing and GDS in
