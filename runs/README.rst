@@ -11,7 +11,7 @@ ir1, clock1 and rel2 it is sign-off's. Up to ci9 the core clock is 7.5 ns, and f
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
-release 2.0's layout, runs pw1 to pw5, are recorded in `power <power.rst>`_.
+release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
 
 .. list-table::
    :header-rows: 1

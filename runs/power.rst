@@ -74,6 +74,9 @@ pw3       pw2 with ``FLOW_RUN=r20spef`` and ``POWER_SPEF`` set to     231,750   
 pw4       pw2 with ``FLOW_RUN=badmix`` and                            83.74%,     31
           ``POWER_NETLIST=R20/placed.v``                              failed
 pw5       ``make flow-power FLOW_RUN=missing``                        failed      1
+pw6       ``make flow-power FLOW_RUN=broken``, on a copy of r20's     failed      13
+          placed netlist with ``out_data[0]``'s output buffer
+          left unconnected
 ========  ==========================================================  ==========  =========
 
 ``R20`` stands for run r20's folder and ``R20POWER`` for sign-off's folder of r20power. Every
@@ -322,6 +325,13 @@ step stopped with make's exit 2::
 
     power annotated 194074 of 231750 pins (83.74%) from build/flow/badmix/power_final.saif
     FAIL power activity annotates 83.74% of the pins, less than 95%
+
+Run pw6 stopped at the first step when the bench failed at 50,853.5 ns, within the window::
+
+    ERROR 50853.5 ns: output word 0 of segment 0 is 0a8921fZ, expected 0a8921fc
+    ...
+    BENCH FAIL
+    FAIL power_activity the bench failed, see .../flow/broken/power_placed_netlist.log
 
 Run pw5, without inputs, stopped at the first step with
 ``FAIL power_activity no netlist build/flow/missing/placed.v`` and built no stage.
