@@ -43,7 +43,7 @@ other               ties, antenna diodes, fill and decap (leakage only)
 ==================  ==================================================================
 
 A unit is the first instance of a register's RTL path (``u_acquisition.g_stage[0].held[54]``
-belongs to ``u_acquisition``), and registers of the top level's own form the unit ``top``.
+belongs to ``u_acquisition``), and the top level's own registers form the unit ``top``.
 Flops, gates and memories count to the unit that their name gives. Each logic cell counts to
 the units of the registers, memories, gates and output ports that its outputs reach through
 logic, split evenly among the units reached. The reset and scan-enable buffer trees therefore
@@ -74,13 +74,13 @@ pw3       pw2 with ``FLOW_RUN=r20spef`` and ``POWER_SPEF`` set to     231,750   
 pw4       pw2 with ``FLOW_RUN=badmix`` and                            83.74%,     31
           ``POWER_NETLIST=R20/placed.v``                              failed
 pw5       ``make flow-power FLOW_RUN=missing``                        failed      1
-pw6       ``make flow-power FLOW_RUN=broken``, on a copy of r20's     failed      13
-          placed netlist with ``out_data[0]``'s output buffer
-          left unconnected
+pw6       ``make flow-power FLOW_RUN=broken POWER_INPUTS=BROKEN``     failed      13
 ========  ==========================================================  ==========  =========
 
-``R20`` stands for run r20's folder and ``R20POWER`` for sign-off's folder of r20power. Every
-netlist run covered 48,253.0 to 98,256.3 ns, the window of the bench's RTL run, in about 20 s.
+``R20`` stands for run r20's folder and ``R20POWER`` for sign-off's folder of r20power.
+``BROKEN`` holds a copy of r20's placed netlist with the output buffer of ``out_data[0]`` left
+unconnected. Every netlist run covered 48,253.0 to 98,256.3 ns, the window of the bench's RTL
+run, in about 20 s.
 Sign-off's table was classified by the same rules with ``python3 scripts/power_table.py
 --cells build/flow/r20/power_final.cells.tsv --power R20POWER/power/instances.tsv --activity
 build/flow/r20/power_final.saif --table build/flow/r20/power_signoff.txt``.
@@ -117,8 +117,9 @@ internal power (33.90 against 51.83 mW). The rest of the two tables agree within
 class.
 
 Activity does not cause the difference. Of the 231,750 pins, 231,607 carry the same toggle
-density in both (within 1%). The 143 others are nets of the register file's read logic, on
-which sign-off counts more toggles (such as 98.8 against 13.7 million a second). The logic's
+density in both (within 1%). The 143 others lie on 48 nets, many of them in the register
+file's logic, and on every one sign-off counts more toggles (up to 98.8 against 13.7 million
+a second). The logic's
 switching power, which follows the toggles directly, differs by 0.02 mW with the same
 parasitics (pw3).
 
@@ -133,8 +134,9 @@ condition each give about 10.7 fJ an edge at 50 ps of slew, so that a flop with 
 clocked in every cycle, draws 2 x 10.7 fJ x 150 MHz = 3.2 uW. The estimate gives 3.23 uW for
 ``u_preamble_mem0.read_data[40]``, whose output changed 11 times in the window, and
 sign-off's table 5.07 uW. Sign-off computes power with OpenROAD. An OpenROAD session by hand,
-on sign-off's database of r20 with the routed SPEF and the pins' activity of pw2, whose names
-it matched for this flop's clock pin but not for its D and Q, gave 6.42 uW. These figures fit
+on sign-off's database of r20 with the routed SPEF and the pins' activity of pw2, gave 6.42 uW,
+with this flop's clock pin at the clock's activity and its D and Q without activity, since it
+did not match their names. These figures fit
 a reading in which the group without a condition is counted in every state, on top of the
 state groups weighted by the duty of their pins, whereas the estimate takes it only for the
 states that no group names. The data pin has the same pattern, so flops whose data toggles
@@ -160,7 +162,8 @@ of 88.9 mW must be judged in sign-off's figure.
 At placement the clocks are ideal and there is no tree. Each gate then drives its flops
 directly and carries their clock pins' load (1.71 mW against 0.39 mW after routing), and the
 tree's 16.95 mW is missing. Flops and logic are within 0.4 mW of the routed estimate, so
-placement judges changes to the flops, gates and logic, and the tree is judged after routing.
+placement judges changes to the flops and logic, and the gates and the tree are judged after
+routing.
 
 Release 2.0 by unit
 -------------------
@@ -320,11 +323,16 @@ Failures seen
 -------------
 
 Run pw4 read the placed netlist's activity on the routed database, as a stage mixed up by
-hand would. The nets of the tree and of the repairs after placement have no activity, and the
-step stopped with make's exit 2::
+hand would. The routed database's nets that the placed netlist lacks have no activity, and
+the step stopped with make's exit 2::
 
     power annotated 194074 of 231750 pins (83.74%) from build/flow/badmix/power_final.saif
     FAIL power activity annotates 83.74% of the pins, less than 95%
+
+Run pw5, without inputs, stopped at the first step with
+``FAIL power_activity no netlist build/flow/missing/placed.v`` and built no stage.
+``flow/power.tcl``, given by hand an activity file that does not exist, stopped with
+``FAIL power no file``.
 
 Run pw6 stopped at the first step when the bench failed at 50,853.5 ns, within the window::
 
@@ -332,11 +340,6 @@ Run pw6 stopped at the first step when the bench failed at 50,853.5 ns, within t
     ...
     BENCH FAIL
     FAIL power_activity the bench failed, see .../flow/broken/power_placed_netlist.log
-
-Run pw5, without inputs, stopped at the first step with
-``FAIL power_activity no netlist build/flow/missing/placed.v`` and built no stage.
-``flow/power.tcl``, given by hand an activity file that does not exist, stopped with
-``FAIL power no file``.
 
 Not checked
 -----------
