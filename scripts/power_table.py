@@ -206,20 +206,24 @@ except (OSError, KeyError, ValueError, TableError) as error:
 
 missing = [name for name in cells if name not in power]
 unknown = [name for name in power if name not in cells]
-if unknown:
-    print(f"FAIL power_table {len(unknown)} instances of {args.power} are not in {args.cells}, such as {unknown[:3]}")
-    sys.exit(1)
+unclocked = [name for name, cell in cells.items() if cell["kind"] == "flop" and name not in clocked]
+for names, reason in ((unknown, f"are in {args.power} but not in {args.cells}"),
+                      (missing, f"have no power in {args.power}"),
+                      (unclocked, "are flops on no clock's network")):
+    if names:
+        print(f"FAIL power_table {len(names)} instances {reason}, such as {names[:3]}")
+        sys.exit(1)
 
 # class and unit shares of every instance
 by_class = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
 by_unit = defaultdict(lambda: defaultdict(float))
 unreached = 0
 for name, cell in cells.items():
-    values = power.get(name, [0.0, 0.0, 0.0, 0.0])
+    values = power[name]
     kind = cell["kind"]
     shares = {unit_of(name): 1.0}
     if kind == "flop":
-        group = "flops gated" if clocked.get(name, (None, False))[1] else "flops ungated"
+        group = "flops gated" if clocked[name][1] else "flops ungated"
     elif kind == "memory":
         group = "memories"
     elif kind == "clock_gate":
@@ -334,5 +338,5 @@ if args.csv:
             count, internal, switching, leakage, group_total = by_class[group]
             writer.writerow(["(all)", group, f"{group_total * 1000:.4f}"])
 
-print(f"pass power_table {mw(total)} mW over {len(cells)} cells, "
-      f"{len(missing)} cells without a power row, {unreached} logic cells reaching no register")
+print(f"pass power_table {mw(total)} mW over {len(cells)} cells, {unreached} logic cells reaching "
+      f"no register, memory, gate or output")
