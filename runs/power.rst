@@ -62,12 +62,12 @@ they lie. Sign-off's power run on r20 (r20power) wrote a per-instance table and
 ``power_mw`` 98.4165, the 98.42 mW of release 2.0's run rel7.
 
 ========  ==========================================================  ==========  =========
-Run       Command at 04ad5d1                                          Pins        Seconds
+Run       Command                                                     Pins        Seconds
                                                                       annotated
 ========  ==========================================================  ==========  =========
-pw1       ``make flow-power FLOW_RUN=r20 POWER_INPUTS=R20``           219,381     43
+pw1       ``make flow-power FLOW_RUN=r20 POWER_INPUTS=R20``           219,381     32
           (placement)                                                 (100%)
-pw2       the same with ``POWER_STAGE=final`` (after routing)         231,750     44
+pw2       the same with ``POWER_STAGE=final`` (after routing)         231,750     41
                                                                       (100%)
 pw3       pw2 with ``FLOW_RUN=r20spef`` and ``POWER_SPEF`` set to     231,750     51
           r20power's typical SPEF                                     (100%)
@@ -77,6 +77,7 @@ pw5       ``make flow-power FLOW_RUN=missing``                        failed    
 pw6       ``make flow-power FLOW_RUN=broken POWER_INPUTS=BROKEN``     failed      13
 ========  ==========================================================  ==========  =========
 
+Runs pw3 to pw6 were made at 04ad5d1, and pw1 and pw2 again at 54ba789 with the same figures.
 ``R20`` stands for run r20's folder and ``R20POWER`` for sign-off's folder of r20power.
 ``BROKEN`` holds a copy of r20's placed netlist with the output buffer of ``out_data[0]`` left
 unconnected. Every netlist run covered 48,253.0 to 98,256.3 ns, the window of the bench's RTL
@@ -333,6 +334,11 @@ Run pw5, without inputs, stopped at the first step with
 ``FAIL power_activity no netlist build/flow/missing/placed.v`` and built no stage.
 ``flow/power.tcl``, given by hand an activity file that does not exist, stopped with
 ``FAIL power no file``.
+
+The table stops on instances that the connectivity and the power file do not share, as
+when the placed connectivity of pw1 was read with the power file of pw2 by hand::
+
+    FAIL power_table 129955 instances are in build/flow/r20/power_final.instances.json but not in build/flow/r20/power_placed.cells.tsv, such as ['clkbuf_16_6_0_clk', 'clkbuf_leaf_36_clk', 'clkbuf_leaf_12_clk']
 
 Run pw6 stopped at the first step when the bench failed at 50,853.5 ns, within the window::
 
