@@ -250,7 +250,7 @@ for name, cell in cells.items():
     for unit, share in shares.items():
         by_unit[unit][group] += share * values[3]
 
-# registers by unit: gating, clock duty, and the quiet ones clocked every cycle
+# registers by unit, with gating, duty and the quiet ones
 registers = defaultdict(lambda: {"gated": [], "ungated": [], "always": 0, "quiet": []})
 for name, (clock, gated, net, root) in clocked.items():
     if cells[name]["kind"] != "flop":
