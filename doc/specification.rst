@@ -158,10 +158,10 @@ Register file
 -------------
 
 The register file holds one entry per carrier in flops and multiplexers, with
-no SRAM and no latch. Each entry is split into three field groups. Each group
+no SRAM and no latch. Each entry is split into four field groups. Each group
 has one write port, and each group of each entry has its own clock gate,
-enabled only by a write of that port to that entry. Each of the three read
-ports reads a whole entry. The read data is registered, so an address given in
+enabled only by a write of that port to that entry that carries the group.
+Each of the three read ports reads a whole entry. The read data is registered, so an address given in
 cycle t gives data in the read register in cycle t+1, valid for that cycle
 only. A write takes effect at the clock edge, and a write on any port to entry
 c in the same cycle as a read of entry c on any port is passed to that read,
@@ -182,10 +182,11 @@ group by group. A core reset clears all fields.
      - Carrier group
    * - 2
      - Burst control, acquisition and the register port
-     - Control group
+     - Control group and acquisition group
 
 Words 0 to 5 form the timing group (83 bits), words 8 to 11 the carrier group
-(68 bits) and words 16 to 29 the control group (170 bits), 321 bits an entry.
+(68 bits), words 16 to 22 the control group (44 bits) and words 23 to 29 the
+acquisition group (126 bits), 321 bits an entry.
 The word numbers are those of the ``ENTRY`` registers. Signed fields are two's
 complement and are read sign-extended.
 
@@ -326,8 +327,13 @@ In each slot each port reads the slot's carrier once, at a fixed offset of that
 port from the start of the slot. The timing loop reads first and the carrier
 loop later, when the on-time interpolant is nearly ready. Each port writes its
 group back at most ``WRITEBACK_OFFSET`` (19) cycles after its read, and port 2
-writes back 19 cycles after its read, no earlier. Every slot writes back all
-three groups, with unchanged values where nothing changes.
+writes back 19 cycles after its read, no earlier. Every slot writes back the
+timing, carrier and control groups, with unchanged values where nothing
+changes. The acquisition group is written back only by an acquiring slot,
+which is the wait slot that starts a burst or a preamble slot, together with
+the slot's control group. In any other slot port 2 would write back the
+acquisition fields that the port-1 read gave, and nothing else can write them
+inside the update, so the entry keeps the same values without the write.
 
 Port 2 carries one read-modify-write per slot. Burst control and acquisition
 are merged into this single update, so no client can write back a copy that
@@ -337,10 +343,18 @@ do not collide.
 An assertion in ``ctr_regfile`` checks, for each port and carrier, that a
 write-back follows each update read within ``LOOP_BOUND`` (20) cycles, and that
 no second update read of that carrier on that port comes before the write-back,
-except in the cycle of the write itself, where the bypass applies. A second
-assertion checks that each group has at most one writer in a cycle. This
-matters for port 2, where a slot write-back and a register-port write must not
-meet.
+except in the cycle of the write itself, where the bypass applies. For port 2
+the write-back is that of the control group, and a further assertion checks
+that the acquisition group of a carrier with a port-2 update in flight is
+written only by that write-back. Each group must be written in at most one
+entry a cycle, which is asserted too. At the top level an assertion checks that
+a slot write-back and a register-port write never meet on port 2, and that the
+acquisition group is written by a slot only with that slot's write-back.
+
+The result record of a burst takes ``seed_phase[23:8]`` of its carrier in the
+cycle of the slot's port-2 write-back. No read port holds that carrier then, so
+the register file gives these 16 bits through a multiplexer without a read
+register, with the same-cycle bypass from an acquisition write.
 
 Whatever a slot needs from another group must be written by then. In
 particular, the port-2 write-back of a slot comes no later than the port-1 read
@@ -352,8 +366,8 @@ Register-port accesses to an entry
 
 The register port reads entries (``ENTRY``) and posts seeds (``SEED_POST``)
 through port 2, in a separate two-cycle update that does not wait for a slot.
-The entry is read in cycle t, and for a seed post the control group is written
-in cycle t+1. The access starts only in a cycle t in which:
+The entry is read in cycle t, and for a seed post the acquisition group is
+written in cycle t+1. The access starts only in a cycle t in which:
 
 * no slot reads port 2,
 * no slot write-back of port 2 is due in cycle t+1, and
@@ -476,9 +490,9 @@ document.
      - 24
      - At most R1 + 19 (here R1 + 17)
 
-Acquisition takes the control group from the carrier loop's port-1 read. That
-read falls inside the slot's own port-2 update, in which nothing else writes the
-control group, so it sees the same fields as the port-2 read and, for the seed
+Acquisition takes the acquisition group from the carrier loop's port-1 read.
+That read falls inside the slot's own port-2 update, in which nothing else
+writes the acquisition group, so it sees the same fields as the port-2 read and, for the seed
 acknowledge, the value that the previous slot's carrier loop wrote back. The
 seed posted at offset 22 is five cycles ahead of the port-1 read of the
 carrier's next slot at ten carriers.
@@ -613,7 +627,7 @@ Acquisition and the seed deadline
 In preamble slots the converter also converts the raw on-time interpolant,
 before derotation, in the free converter cycle of the slot, one cycle ahead of
 the tracking conversion. Acquisition sits beside the converter and keeps its
-sums in the control group. With the preamble quadrant ``q_k`` (bits
+sums in the acquisition group. With the preamble quadrant ``q_k`` (bits
 ``2k+1:2k`` of ``PREAMBLE_QUADRANTS``) and the converted angle ``a_k`` of
 preamble symbol k::
 
@@ -629,6 +643,14 @@ preamble symbol k::
             seed_phase = ((acq_first << 8) + (acq_sum_a << 3)
                           + 132*acq_sum_d) mod 2^24
             seq        = new sequence value
+
+Acquisition holds a slot in six stages until the raw conversion comes back,
+then prepares its sums and registers the acquisition group for the write-back.
+These stages and registers are clocked only in acquiring slots. The slot
+position and the slot's acquire flag travel beside them in ungated flops, and
+each clock gate opens on the position bit and the flag of its cycle. The flag
+must stay outside the gated stages, because a flag carried in a gated stage
+would be loaded only in acquiring slots and so could never be cleared.
 
 The seed is posted by the port-2 write-back of the slot of the last preamble
 symbol, and the first data symbol must already use it. The write-back comes at

@@ -18,17 +18,17 @@ module ctr_acquisition
   output logic signed [20:0] acq_sum_d,
   output logic [23:0]        seed_phase,
   output logic signed [23:0] seed_freq,
-  output logic [3:0]         seq
+  output logic [3:0]         seq,
+  output logic               acquired
 );
 
-  localparam int LAST_CYCLE = 17;
+  localparam int LAST_CYCLE = 20;
   localparam int CONVERTER_PAD = 10 - CONVERTER_LATENCY;
 
   // widened so every six-bit index reads inside it
   localparam logic [127:0] QUADRANTS = 128'(PREAMBLE_QUADRANTS);
 
   typedef struct packed {
-    logic               acquire;
     logic [5:0]         index;
     logic [3:0]         ack;
     logic [3:0]         seq;
@@ -41,7 +41,6 @@ module ctr_acquisition
   } slot_t;
 
   typedef struct packed {
-    logic               acquire;
     logic               first_symbol;
     logic               last_symbol;
     logic [15:0]        expected;
@@ -54,36 +53,42 @@ module ctr_acquisition
     logic [23:0]        seed_phase;
     logic signed [20:0] sum_d;
     logic signed [20:0] sum_a;
-    logic [15:0]        prev;
     logic [15:0]        first;
   } prepared_t;
 
-  // slot position, bit k set in cycle k of a slot
+  // slot position, bit k set in cycle k of a slot, and the slot's acquire flag
+  // The flag is carried in ungated flops, because in a gated stage it would be loaded only in
+  // acquiring slots and could never be cleared.
   logic [LAST_CYCLE:7] valid;
+  logic [LAST_CYCLE:7] acquiring;
+  logic [LAST_CYCLE:7] open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
+      acquiring <= '0;
     end else begin
       valid <= {valid[LAST_CYCLE-1:7], slot};
+      acquiring <= {acquiring[LAST_CYCLE-1:7], acquire};
     end
   end
 
-  // port 1 reads inside the port 2 update of the same slot, so its control group is the one
-  // that port 2 writes back, and its acknowledge is the previous slot's
+  assign open = valid & acquiring;
+
+  // port 1 reads inside the port 2 update of the same slot, so its acquisition group is the
+  // one that port 2 writes back, and its acknowledge is the previous slot's
   slot_t arrival;
 
   always_comb begin
-    arrival.acquire = acquire;
     arrival.index = acquire_index;
     arrival.ack = rd1_entry.carrier.ack;
-    arrival.seq = rd1_entry.control.seq;
-    arrival.seed_freq = rd1_entry.control.seed_freq;
-    arrival.seed_phase = rd1_entry.control.seed_phase;
-    arrival.sum_d = rd1_entry.control.acq_sum_d;
-    arrival.sum_a = rd1_entry.control.acq_sum_a;
-    arrival.prev = rd1_entry.control.acq_prev;
-    arrival.first = rd1_entry.control.acq_first;
+    arrival.seq = rd1_entry.acquisition.seq;
+    arrival.seed_freq = rd1_entry.acquisition.seed_freq;
+    arrival.seed_phase = rd1_entry.acquisition.seed_phase;
+    arrival.sum_d = rd1_entry.acquisition.acq_sum_d;
+    arrival.sum_a = rd1_entry.acquisition.acq_sum_a;
+    arrival.prev = rd1_entry.acquisition.acq_prev;
+    arrival.first = rd1_entry.acquisition.acq_first;
   end
 
   // held until the raw conversion comes back, stage 0 from cycle 8
@@ -95,7 +100,7 @@ module ctr_acquisition
 
     ctr_clock_gate u_gate (
       .clk(clk),
-      .enable(valid[7 + 2 * j]),
+      .enable(open[7 + 2 * j]),
       .scan_mode(scan_mode),
       .gclk(stage_clock)
     );
@@ -134,14 +139,20 @@ module ctr_acquisition
   // everything that does not need the angle, cycle 19
   logic [1:0]  quadrant;
   logic [15:0] expected;
+  logic        prepared_clock;
+  prepared_t   prepared;
 
   assign quadrant = QUADRANTS[2 * stage[5].index +: 2];
   assign expected = {quadrant, 1'b1, 13'd0};
 
-  prepared_t prepared;
+  ctr_clock_gate u_prepared_gate (
+    .clk(clk),
+    .enable(open[19]),
+    .scan_mode(scan_mode),
+    .gclk(prepared_clock)
+  );
 
-  always_ff @(posedge clk) begin
-    prepared.acquire <= stage[5].acquire;
+  always_ff @(posedge prepared_clock) begin
     prepared.first_symbol <= stage[5].index == '0;
     prepared.last_symbol <= stage[5].index == 6'(PREAMBLE_SYMBOLS - 1);
     prepared.expected <= expected;
@@ -155,7 +166,6 @@ module ctr_acquisition
     prepared.seed_phase <= stage[5].seed_phase;
     prepared.sum_d <= stage[5].sum_d;
     prepared.sum_a <= stage[5].sum_a;
-    prepared.prev <= stage[5].prev;
     prepared.first <= stage[5].first;
   end
 
@@ -174,30 +184,43 @@ module ctr_acquisition
   assign sum_a_next = prepared.sum_a + 21'(offset);
   assign seed_phase_next = prepared.seed_base + (24'(offset) <<< 3) + 24'(step) * 24'd132;
 
-  always_ff @(posedge clk) begin
-    acq_first <= prepared.first;
-    acq_prev <= prepared.prev;
-    acq_sum_a <= prepared.sum_a;
-    acq_sum_d <= prepared.sum_d;
+  // the acquisition group, written back in cycle 21 of an acquiring slot only
+  logic output_clock;
+
+  ctr_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(open[20]),
+    .scan_mode(scan_mode),
+    .gclk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    acq_prev <= phi;
     seed_phase <= prepared.seed_phase;
     seed_freq <= prepared.seed_freq;
     seq <= prepared.seq;
-    if (prepared.acquire) begin
-      if (prepared.first_symbol) begin
-        acq_first <= phi;
-        acq_prev <= phi;
-        acq_sum_a <= '0;
-        acq_sum_d <= '0;
-      end else begin
-        acq_prev <= phi;
-        acq_sum_a <= sum_a_next;
-        acq_sum_d <= sum_d_next;
-      end
-      if (prepared.last_symbol) begin
-        seed_phase <= seed_phase_next;
-        seed_freq <= 24'(sum_d_next) <<< 3;
-        seq <= prepared.seq_next;
-      end
+    if (prepared.first_symbol) begin
+      acq_first <= phi;
+      acq_sum_a <= '0;
+      acq_sum_d <= '0;
+    end else begin
+      acq_first <= prepared.first;
+      acq_sum_a <= sum_a_next;
+      acq_sum_d <= sum_d_next;
+    end
+    if (prepared.last_symbol) begin
+      seed_phase <= seed_phase_next;
+      seed_freq <= 24'(sum_d_next) <<< 3;
+      seq <= prepared.seq_next;
+    end
+  end
+
+  // acquisition write flag, cycle 21
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acquired <= 1'b0;
+    end else begin
+      acquired <= open[20];
     end
   end
 

@@ -30,7 +30,7 @@ module ctr_burst_control
 
   input  logic                    clamp,
   input  logic [15:0]             timing_lock,
-  input  logic [23:0]             seed_phase,
+  input  logic [15:0]             seed_phase,
   input  logic [15:0]             carrier_lock,
 
   output logic                    result_enable,
@@ -379,7 +379,7 @@ module ctr_burst_control
     record_count <= late[8].fields.count;
     record_desc <= late[8].fields.desc;
     record_lock <= late[8].lock;
-    record_seed <= seed_phase[23:8];
+    record_seed <= seed_phase;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

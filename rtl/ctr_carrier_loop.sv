@@ -90,11 +90,11 @@ module ctr_carrier_loop
     arrival.mod8 = rd1_entry.control.mod8;
     arrival.first = rd1_entry.control.index == '0;
     arrival.last = rd1_entry.control.index == rd1_entry.control.count - 1'b1;
-    arrival.ack = rd1_entry.control.seq;
+    arrival.ack = rd1_entry.acquisition.seq;
     arrival.clock = rd1_entry.carrier.clock;
-    if (rd1_entry.control.seq != rd1_entry.carrier.ack) begin
-      arrival.freq = rd1_entry.control.seed_freq;
-      arrival.phase = rd1_entry.control.seed_phase;
+    if (rd1_entry.acquisition.seq != rd1_entry.carrier.ack) begin
+      arrival.freq = rd1_entry.acquisition.seed_freq;
+      arrival.phase = rd1_entry.acquisition.seed_phase;
     end else begin
       arrival.freq = rd1_entry.carrier.freq;
       arrival.phase = rd1_entry.carrier.phase;

@@ -66,15 +66,8 @@ package ctr_pkg;
     logic [23:0] phase;
   } carrier_group_t;
 
-  // control group, written by port 2
+  // control group, written by port 2 in every slot
   typedef struct packed {
-    logic [3:0] seq;
-    logic signed [23:0] seed_freq;
-    logic [23:0] seed_phase;
-    logic signed [20:0] acq_sum_d;
-    logic signed [20:0] acq_sum_a;
-    logic [15:0] acq_prev;
-    logic [15:0] acq_first;
     logic hist;
     logic [3:0] desc;
     logic [11:0] index;
@@ -84,7 +77,19 @@ package ctr_pkg;
     logic [1:0] state;
   } control_group_t;
 
+  // acquisition group, written by port 2 in acquiring slots and by seed posts
   typedef struct packed {
+    logic [3:0] seq;
+    logic signed [23:0] seed_freq;
+    logic [23:0] seed_phase;
+    logic signed [20:0] acq_sum_d;
+    logic signed [20:0] acq_sum_a;
+    logic [15:0] acq_prev;
+    logic [15:0] acq_first;
+  } acquisition_group_t;
+
+  typedef struct packed {
+    acquisition_group_t acquisition;
     control_group_t control;
     carrier_group_t carrier;
     timing_group_t timing;
@@ -93,6 +98,7 @@ package ctr_pkg;
   localparam int TIMING_BITS = $bits(timing_group_t);
   localparam int CARRIER_GROUP_BITS = $bits(carrier_group_t);
   localparam int CONTROL_BITS = $bits(control_group_t);
+  localparam int ACQUISITION_BITS = $bits(acquisition_group_t);
   localparam int ENTRY_BITS = $bits(entry_t);
 
 endpackage

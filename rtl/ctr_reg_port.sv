@@ -20,7 +20,7 @@ module ctr_reg_port
   input  logic                    rf_grant,
   input  entry_t                  rf_entry,
   output logic                    rf_write,
-  output control_group_t          rf_write_data,
+  output acquisition_group_t      rf_write_data,
 
   output logic                    mem_request,
   output logic [2:0]              mem_select,
@@ -311,13 +311,13 @@ module ctr_reg_port
       5'd20: entry_data = 32'(rf_entry.control.index);
       5'd21: entry_data = 32'(rf_entry.control.desc);
       5'd22: entry_data = 32'(rf_entry.control.hist);
-      5'd23: entry_data = 32'(rf_entry.control.acq_first);
-      5'd24: entry_data = 32'(rf_entry.control.acq_prev);
-      5'd25: entry_data = 32'(rf_entry.control.acq_sum_a);
-      5'd26: entry_data = 32'(rf_entry.control.acq_sum_d);
-      5'd27: entry_data = 32'(rf_entry.control.seed_phase);
-      5'd28: entry_data = 32'(rf_entry.control.seed_freq);
-      5'd29: entry_data = 32'(rf_entry.control.seq);
+      5'd23: entry_data = 32'(rf_entry.acquisition.acq_first);
+      5'd24: entry_data = 32'(rf_entry.acquisition.acq_prev);
+      5'd25: entry_data = 32'(rf_entry.acquisition.acq_sum_a);
+      5'd26: entry_data = 32'(rf_entry.acquisition.acq_sum_d);
+      5'd27: entry_data = 32'(rf_entry.acquisition.seed_phase);
+      5'd28: entry_data = 32'(rf_entry.acquisition.seed_freq);
+      5'd29: entry_data = 32'(rf_entry.acquisition.seq);
       default: entry_data = '0;
     endcase
   end
@@ -328,10 +328,10 @@ module ctr_reg_port
   assign current_ack = rf_entry.carrier.ack;
 
   always_comb begin
-    rf_write_data = rf_entry.control;
+    rf_write_data = rf_entry.acquisition;
     rf_write_data.seed_phase = seed_phase;
     rf_write_data.seed_freq = seed_freq;
-    if (rf_entry.control.seq == current_ack + 4'd1) begin
+    if (rf_entry.acquisition.seq == current_ack + 4'd1) begin
       rf_write_data.seq = current_ack + 4'd2;
     end else begin
       rf_write_data.seq = current_ack + 4'd1;

@@ -26,7 +26,13 @@ module ctr_regfile
   input  carrier_group_t          wr1_data,
   input  logic                    wr2_en,
   input  logic [CARRIER_BITS-1:0] wr2_carrier,
-  input  control_group_t          wr2_data
+  input  logic                    wr2_control,
+  input  control_group_t          wr2_control_data,
+  input  logic                    wr2_acquisition,
+  input  acquisition_group_t      wr2_acquisition_data,
+
+  input  logic [CARRIER_BITS-1:0] seed_carrier,
+  output logic [15:0]             seed_phase_high
 );
 
   localparam int PORTS = 3;
@@ -35,12 +41,14 @@ module ctr_regfile
   logic [CARRIERS-1:0] timing_write;
   logic [CARRIERS-1:0] carrier_write;
   logic [CARRIERS-1:0] control_write;
+  logic [CARRIERS-1:0] acquisition_write;
 
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
       timing_write[c] = wr0_en && (wr0_carrier == CARRIER_BITS'(c));
       carrier_write[c] = wr1_en && (wr1_carrier == CARRIER_BITS'(c));
-      control_write[c] = wr2_en && (wr2_carrier == CARRIER_BITS'(c));
+      control_write[c] = wr2_en && wr2_control && (wr2_carrier == CARRIER_BITS'(c));
+      acquisition_write[c] = wr2_en && wr2_acquisition && (wr2_carrier == CARRIER_BITS'(c));
     end
   end
 
@@ -48,18 +56,22 @@ module ctr_regfile
   timing_group_t timing_state [CARRIERS];
   carrier_group_t carrier_state [CARRIERS];
   control_group_t control_state [CARRIERS];
+  acquisition_group_t acquisition_state [CARRIERS];
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_entry
     logic timing_clock;
     logic carrier_clock;
     logic control_clock;
+    logic acquisition_clock;
     timing_group_t timing_value;
     carrier_group_t carrier_value;
     control_group_t control_value;
+    acquisition_group_t acquisition_value;
 
     assign timing_state[c] = timing_value;
     assign carrier_state[c] = carrier_value;
     assign control_state[c] = control_value;
+    assign acquisition_state[c] = acquisition_value;
 
     ctr_clock_gate u_timing_gate (
       .clk(clk),
@@ -82,6 +94,13 @@ module ctr_regfile
       .gclk(control_clock)
     );
 
+    ctr_clock_gate u_acquisition_gate (
+      .clk(clk),
+      .enable(acquisition_write[c]),
+      .scan_mode(scan_mode),
+      .gclk(acquisition_clock)
+    );
+
     always_ff @(posedge timing_clock or negedge rst_n) begin
       if (!rst_n) begin
         timing_value <= '0;
@@ -102,7 +121,15 @@ module ctr_regfile
       if (!rst_n) begin
         control_value <= '0;
       end else begin
-        control_value <= wr2_data;
+        control_value <= wr2_control_data;
+      end
+    end
+
+    always_ff @(posedge acquisition_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        acquisition_value <= '0;
+      end else begin
+        acquisition_value <= wr2_acquisition_data;
       end
     end
   end
@@ -149,6 +176,7 @@ module ctr_regfile
           stored.timing = timing_state[c];
           stored.carrier = carrier_state[c];
           stored.control = control_state[c];
+          stored.acquisition = acquisition_state[c];
         end
       end
     end
@@ -163,7 +191,10 @@ module ctr_regfile
         value.carrier = wr1_data;
       end
       if (|(control_write & select)) begin
-        value.control = wr2_data;
+        value.control = wr2_control_data;
+      end
+      if (|(acquisition_write & select)) begin
+        value.acquisition = wr2_acquisition_data;
       end
     end
 
@@ -183,15 +214,35 @@ module ctr_regfile
     end
   end
 
+  // The result record takes the seed phase of its carrier in the cycle of the slot's write-back,
+  // when no read port holds that carrier, so it is read here without a register.
+  logic [CARRIERS-1:0] seed_select;
+
+  always_comb begin
+    seed_phase_high = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      seed_select[c] = seed_carrier == CARRIER_BITS'(c);
+      if (seed_select[c]) begin
+        seed_phase_high = acquisition_state[c].seed_phase[23:8];
+      end
+    end
+    if (|(acquisition_write & seed_select)) begin
+      seed_phase_high = wr2_acquisition_data.seed_phase[23:8];
+    end
+  end
+
 `ifndef SYNTHESIS
-  // loop bound and single writer
-  logic [CARRIERS-1:0] write_select [PORTS];
+  // loop bound and single writer, with the group whose write ends each port's update first
+  localparam int GROUPS = 4;
+
+  logic [CARRIERS-1:0] write_select [GROUPS];
   logic [CARRIERS-1:0] update_pending [PORTS];
   int unsigned         update_age [PORTS][CARRIERS];
 
   assign write_select[0] = timing_write;
   assign write_select[1] = carrier_write;
   assign write_select[2] = control_write;
+  assign write_select[3] = acquisition_write;
 
   // the checker arms at the first reset, so that a random start is not reported
   logic armed = 1'b0;
@@ -220,10 +271,18 @@ module ctr_regfile
       assert (!wr2_en || wr2_carrier < CARRIER_BITS'(CARRIERS))
         else $error("port 2 writes carrier %0d, outside the register file", wr2_carrier);
 
-      for (int p = 0; p < PORTS; p++) begin
-        assert ($onehot0(write_select[p]))
-          else $error("port %0d writes more than one entry", p);
+      for (int g = 0; g < GROUPS; g++) begin
+        assert ($onehot0(write_select[g]))
+          else $error("group %0d written in more than one entry", g);
+      end
 
+      // an acquisition group inside a port-2 update is written only by that update's write-back
+      for (int c = 0; c < CARRIERS; c++) begin
+        assert (!(update_pending[2][c] && acquisition_write[c] && !control_write[c]))
+          else $error("port 2 carrier %0d: acquisition group written inside a slot update", c);
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < CARRIERS; c++) begin
           logic read_now;
           read_now = read_enable[p] && read_update[p] && read_carrier[p] == CARRIER_BITS'(c);

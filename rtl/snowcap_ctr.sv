@@ -236,6 +236,9 @@ module snowcap_ctr
   logic                    slot_wr2_en;
   logic [CARRIER_BITS-1:0] slot_wr2_carrier;
   control_group_t          slot_control;
+  acquisition_group_t      slot_acquisition;
+  logic                    slot_acquired;
+  logic [15:0]             record_seed_phase;
 
   ctr_burst_control u_burst_control (
     .clk(clk),
@@ -262,7 +265,7 @@ module snowcap_ctr
     .port_address(mem_address),
     .clamp(clamp),
     .timing_lock(timing_lock),
-    .seed_phase(slot_control.seed_phase),
+    .seed_phase(record_seed_phase),
     .carrier_lock(wr1_data.clock),
     .result_enable(result_enable),
     .result_address(result_address),
@@ -288,13 +291,14 @@ module snowcap_ctr
     .acquire_index(acquire_index),
     .rd1_entry(rd1_entry),
     .angle(angle),
-    .acq_first(slot_control.acq_first),
-    .acq_prev(slot_control.acq_prev),
-    .acq_sum_a(slot_control.acq_sum_a),
-    .acq_sum_d(slot_control.acq_sum_d),
-    .seed_phase(slot_control.seed_phase),
-    .seed_freq(slot_control.seed_freq),
-    .seq(slot_control.seq)
+    .acq_first(slot_acquisition.acq_first),
+    .acq_prev(slot_acquisition.acq_prev),
+    .acq_sum_a(slot_acquisition.acq_sum_a),
+    .acq_sum_d(slot_acquisition.acq_sum_d),
+    .seed_phase(slot_acquisition.seed_phase),
+    .seed_freq(slot_acquisition.seed_freq),
+    .seq(slot_acquisition.seq),
+    .acquired(slot_acquired)
   );
 
   // register-port access to port 2, granted in a cycle with no slot read, no slot write-back in
@@ -303,7 +307,7 @@ module snowcap_ctr
   logic [CARRIER_BITS-1:0] rf_carrier;
   logic                    rf_grant;
   logic                    rf_write;
-  control_group_t          rf_write_data;
+  acquisition_group_t      rf_write_data;
   logic [CARRIER_BITS-1:0] rf_granted_carrier;
   logic [CARRIERS-1:0]     port2_busy;
   logic                    rf_in_flight;
@@ -345,14 +349,22 @@ module snowcap_ctr
   logic [CARRIER_BITS-1:0] rd2_carrier;
   logic                    wr2_en;
   logic [CARRIER_BITS-1:0] wr2_carrier;
-  control_group_t          wr2_data;
+  logic                    wr2_acquisition;
+  acquisition_group_t      wr2_acquisition_data;
 
+  // every slot writes the control group back, and an acquiring slot or a seed post the
+  // acquisition group
   assign rd2_en = slot_rd2_en || rf_grant;
   assign rd2_update = slot_rd2_update;
   assign rd2_carrier = slot_rd2_en ? slot_rd2_carrier : rf_carrier;
   assign wr2_en = slot_wr2_en || rf_write;
   assign wr2_carrier = slot_wr2_en ? slot_wr2_carrier : rf_granted_carrier;
-  assign wr2_data = slot_wr2_en ? slot_control : rf_write_data;
+  assign wr2_acquisition = slot_acquired || rf_write;
+  assign wr2_acquisition_data = slot_wr2_en ? slot_acquisition : rf_write_data;
+
+  port2_writer: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    !(slot_wr2_en && rf_write) && (!slot_acquired || slot_wr2_en))
+    else $error("port 2 written by a slot and the register port at once, or by acquisition alone");
 
   ctr_regfile u_regfile (
     .clk(clk),
@@ -378,7 +390,12 @@ module snowcap_ctr
     .wr1_data(wr1_data),
     .wr2_en(wr2_en),
     .wr2_carrier(wr2_carrier),
-    .wr2_data(wr2_data)
+    .wr2_control(slot_wr2_en),
+    .wr2_control_data(slot_control),
+    .wr2_acquisition(wr2_acquisition),
+    .wr2_acquisition_data(wr2_acquisition_data),
+    .seed_carrier(slot_wr2_carrier),
+    .seed_phase_high(record_seed_phase)
   );
 
   // the seed posted in a preamble's last slot must land before the carrier's next port 1 read,
@@ -387,7 +404,7 @@ module snowcap_ctr
 
   logic seed_written;
 
-  assign seed_written = slot_wr2_en && slot_control.state == STATE_DATA && slot_control.index == '0;
+  assign seed_written = slot_acquired && slot_control.state == STATE_DATA && slot_control.index == '0;
 
   for (genvar d = 1; d < SEED_DISTANCE; d++) begin : g_seed_deadline
     seed_deadline: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)

@@ -19,12 +19,13 @@ if {![regexp {localparam int CARRIERS = (\d+);} $package -> carriers]
   exit 1
 }
 
-# write decode registers by port
-set groups {timing 0 carrier 1 control 2}
+# write decode registers by port, and the flag that selects a group among its port's groups
+set groups {timing 0 carrier 1 control 2 acquisition 2}
 set decode_registers [dict create \
   0 [list u_timing_loop.wr0_en 1 u_timing_loop.wr0_carrier $carrier_bits] \
   1 [list u_carrier_loop.wr1_en 1 u_carrier_loop.wr1_carrier $carrier_bits] \
   2 [list u_burst_control.wr2_en 1 u_burst_control.wr2_carrier $carrier_bits rf_granted_carrier $carrier_bits]]
+set group_flags {acquisition {u_acquisition.acquired 1}}
 
 proc plain_name {inst} {
   string map {\\ {}} [$inst getName]
@@ -149,6 +150,16 @@ foreach gate [dict keys $gated] {
       }
     }
   }
+  dict for {flag_group flags} $group_flags {
+    foreach {register width} $flags {
+      set used [bits_of $register $sources]
+      if {$flag_group eq $group && $used != $width} {
+        fail regfile_enable "$gate_name of entry $entry $group opens on $used of $width bits of $register"
+      } elseif {$flag_group ne $group && $used} {
+        fail regfile_enable "$gate_name of entry $entry $group opens on the $flag_group group's $register"
+      }
+    }
+  }
 }
 
 for {set entry 0} {$entry < $carriers} {incr entry} {
@@ -160,8 +171,9 @@ for {set entry 0} {$entry < $carriers} {incr entry} {
     }
   }
 }
-if {[dict size $gated] != 3 * $carriers} {
-  fail regfile_gating "[dict size $gated] gates for $carriers entries x 3 groups"
+set group_count [dict size $groups]
+if {[dict size $gated] != $group_count * $carriers} {
+  fail regfile_gating "[dict size $gated] gates for $carriers entries x $group_count groups"
 }
 foreach group [dict keys $counts] {
   if {[llength [lsort -unique [dict values [dict get $counts $group]]]] > 1} {
@@ -171,9 +183,9 @@ foreach group [dict keys $counts] {
 
 if {![dict exists $failures regfile_gating]} {
   set widths [lmap group [dict keys $groups] { lindex [dict values [dict get $counts $group]] 0 }]
-  puts "pass regfile_gating [dict size $gated] gates for $carriers entries x 3 groups, $entry_flops flops ([join $widths {, }] bits a group)"
+  puts "pass regfile_gating [dict size $gated] gates for $carriers entries x $group_count groups, $entry_flops flops ([join $widths {, }] bits a group)"
 }
 if {![dict exists $failures regfile_enable]} {
-  puts "pass regfile_enable each gate opened by its own port's enable and all $carrier_bits carrier bits"
+  puts "pass regfile_enable each gate opened by its own port's enable and all $carrier_bits carrier bits, the acquisition group's by its own flag"
 }
 exit [expr {[dict size $failures] > 0}]
