@@ -160,29 +160,34 @@ Register file
 The register file holds one entry per carrier in flops and multiplexers, with
 no SRAM and no latch. Each entry is split into four field groups. Each group
 has one write port, and each group of each entry has its own clock gate,
-enabled only by a write of that port to that entry that carries the group.
-Each of the three read ports reads a whole entry. The read data is registered, so an address given in
-cycle t gives data in the read register in cycle t+1, valid for that cycle
-only. A write takes effect at the clock edge, and a write on any port to entry
-c in the same cycle as a read of entry c on any port is passed to that read,
-group by group. A core reset clears all fields.
+enabled only by a write of that port to that entry that carries the group. Each
+of the three read ports reads a whole entry, and synthesis builds a port's read
+register only for the fields that its clients use. The read data is registered,
+so an address given in cycle t gives data in the read register in cycle t+1,
+valid for that cycle only. A write takes effect at the clock edge, and a write
+on any port to entry c in the same cycle as a read of entry c on any port is
+passed to that read, group by group. A core reset clears all fields.
 
 .. list-table:: Register-file ports
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 8 34 38 20
 
    * - Port
      - Clients
      - Group written
+     - Read bits built
    * - 0
      - Timing loop
      - Timing group
+     - 103
    * - 1
-     - Carrier loop
+     - Carrier loop and acquisition
      - Carrier group
+     - 221
    * - 2
      - Burst control, acquisition and the register port
      - Control group and acquisition group
+     - 321
 
 Words 0 to 5 form the timing group (83 bits), words 8 to 11 the carrier group
 (68 bits), words 16 to 22 the control group (44 bits) and words 23 to 29 the
