@@ -30,13 +30,14 @@ def elaborate(rtl, folder, timeout):
     library = kit / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
     sources = [rtl / "ctr_pkg.sv", rtl / "ctr_clock_gate.sv"]
     sources += [rtl / f"{module}.sv" for module in clients.values()]
+    sources.append(rtl / "ctr_acquisition.sv")
     for path in [library] + sources:
         if not path.is_file():
             raise CheckError(f"no file {path}")
     folder.mkdir(parents=True, exist_ok=True)
     netlist = folder / "clients.json"
     netlist.unlink(missing_ok=True)
-    tops = " ".join(f"--top {module}" for module in clients.values())
+    tops = " ".join(f"--top {module}" for module in [*clients.values(), "ctr_acquisition"])
     script = (f"read_liberty -lib {library}; "
               f"read_slang {' '.join(map(str, sources))} {tops}; "
               f"proc; opt_clean; write_json {netlist}")
@@ -51,8 +52,8 @@ def elaborate(rtl, folder, timeout):
     return json.loads(netlist.read_text())["modules"]
 
 
-# register stages from input to output
-def depth(module, source, target):
+# register stages from input to output, through the first input of any gate in through
+def depth(module, source, target, through=()):
     ports = module["ports"]
     if source not in ports or target not in ports:
         raise CheckError(f"no port {source} or {target}")
@@ -68,6 +69,9 @@ def depth(module, source, target):
     stages = 0
     while bit not in start:
         cell, port, index = drivers.get(bit, (None, None, None))
+        if cell is not None and cell["type"] in through and port == "Y":
+            bit = cell["connections"]["A"][index]
+            continue
         if cell is None or cell["type"] not in REGISTERS or port != "Q" or stages > 64:
             kind = cell["type"] if cell else "no driver"
             raise CheckError(f"{target} is not a plain register chain from {source} ({kind})")
@@ -93,6 +97,14 @@ try:
         read = depth(modules[name], "slot_start", f"rd{port}_en")
         write = depth(modules[name], "slot_start", f"wr{port}_en")
         offsets[port] = (read, write)
+
+    # the acquisition group is written with port 2's write-back, by the flag that its slot
+    # position and acquire flag give
+    for name in ("ctr_burst_control", "ctr_acquisition"):
+        if name not in modules:
+            raise CheckError(f"{name} was not elaborated")
+    acquisition_write = (depth(modules["ctr_burst_control"], "slot_start", "acquire_slot")
+                         + depth(modules["ctr_acquisition"], "slot", "acquired", through={"$and"}))
 except CheckError as error:
     report.fail("loop_bound", error)
     report.finish()
@@ -116,5 +128,11 @@ for port, (read, write) in offsets.items():
         report.fail(name, f"{figure}, {relation} WRITEBACK_OFFSET {writeback} expected")
     else:
         report.passed(name, figure)
+
+figure = f"acquisition group written at {acquisition_write}, port 2's write-back at {offsets[2][1]}"
+if acquisition_write != offsets[2][1]:
+    report.fail("loop_bound_acquisition", figure)
+else:
+    report.passed("loop_bound_acquisition", figure)
 
 report.finish()
