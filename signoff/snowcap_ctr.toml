@@ -24,6 +24,14 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# Register-port reads raised across a carrier's first port-2 update after a core reset, where
+# the grant rule must hold an access back although port 2's write register still names that
+# carrier. It counts for coverage and mutants while working, not at a release.
+[[extra_bench]]
+top = "entry_window_tb"
+files = ["tests/entry_window_tb.sv"]
+plusargs = ["+seed=1"]
+
 # hand-off views, built by make views from this run's layout
 [[rebuilt]]
 committed = "views/snowcap_ctr.lef"

@@ -395,6 +395,7 @@ Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools
 | `tb/` | self-checking testbench |
 | `model/` | bit-exact reference model and case generator |
 | `tests/cases/` | generated test cases |
+| `tests/` | further benches that count for coverage and mutants while working, not at a release |
 | `doc/` | specification, interface, design review and integration notes |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | floorplan, scan, placement, clock tree, routing, GDS and view scripts |
