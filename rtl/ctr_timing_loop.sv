@@ -172,7 +172,16 @@ module ctr_timing_loop
   end
 
   // interpolants, mid-symbol in cycle 7 and on-time in cycle 8
-  always_ff @(posedge clk) begin
+  logic mid_clock;
+
+  ctr_clock_gate u_mid_gate (
+    .clk(clk),
+    .enable(valid[7]),
+    .scan_mode(scan_mode),
+    .gclk(mid_clock)
+  );
+
+  always_ff @(posedge mid_clock) begin
     mid_i <= interpolant_i;
     mid_q <= interpolant_q;
   end
@@ -189,15 +198,23 @@ module ctr_timing_loop
   logic signed [28:0] product_q;
   logic signed [29:0] error_raw;
   logic signed [19:0] error;
+  logic               product_clock;
 
-  always_ff @(posedge clk) begin
+  ctr_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(valid[9]),
+    .scan_mode(scan_mode),
+    .gclk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_i <= difference_i * error_mid_i;
     product_q <= difference_q * error_mid_q;
   end
 
   assign error_raw = 30'(product_i) + 30'(product_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     error <= 20'(error_raw >>> TIMING_ERROR_SHIFT);
   end
 
@@ -206,10 +223,18 @@ module ctr_timing_loop
   logic signed [19:0] proportional;
   logic [15:0]        error_size;
   logic [19:0]        error_magnitude;
+  logic               filter_clock;
 
   assign error_magnitude = error[19] ? 20'(-error) : 20'(error);
 
-  always_ff @(posedge clk) begin
+  ctr_clock_gate u_filter_gate (
+    .clk(clk),
+    .enable(valid[11]),
+    .scan_mode(scan_mode),
+    .gclk(filter_clock)
+  );
+
+  always_ff @(posedge filter_clock) begin
     integrator <= stage[4].timing.tint + (error >>> TIMING_KI_SHIFT);
     proportional <= error >>> TIMING_KP_SHIFT;
     error_size <= (error_magnitude > 20'd65535) ? 16'hFFFF : error_magnitude[15:0];
@@ -233,7 +258,7 @@ module ctr_timing_loop
   assign base_high = base_raw > 6'sd5;
   assign lock_step = 17'($signed({1'b0, error_size}) - $signed({1'b0, stage[4].timing.tlock})) >>> 4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[5]) begin
     mu_next <= position[15:0];
     if (base_low) begin
       base_next <= 3'(BASE_LOW);
@@ -275,8 +300,16 @@ module ctr_timing_loop
 
   timing_group_t           result;
   logic [CARRIER_BITS-1:0] result_carrier;
+  logic                    result_clock;
 
-  always_ff @(posedge clk) begin
+  ctr_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(valid[13]),
+    .scan_mode(scan_mode),
+    .gclk(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     result <= written;
     result_carrier <= stage[5].carrier;
   end
@@ -290,7 +323,16 @@ module ctr_timing_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clock;
+
+  ctr_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(valid[LAST_CYCLE]),
+    .scan_mode(scan_mode),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     wr0_carrier <= result_carrier;
     wr0_data <= result;
   end
