@@ -141,10 +141,24 @@ module ctr_carrier_loop
   end else begin : g_padded
     logic [27:0] pad [CONVERTER_PAD];
 
-    always_ff @(posedge clk) begin
-      pad[0] <= {angle, magnitude[12:1]};
-      for (int d = 1; d < CONVERTER_PAD; d++) begin
-        pad[d] <= pad[d - 1];
+    for (genvar d = 0; d < CONVERTER_PAD; d++) begin : g_pad
+      logic pad_clock;
+
+      ctr_clock_gate u_gate (
+        .clk(clk),
+        .enable(valid[21 - CONVERTER_PAD + d]),
+        .scan_mode(scan_mode),
+        .gclk(pad_clock)
+      );
+
+      if (d == 0) begin : g_first
+        always_ff @(posedge pad_clock) begin
+          pad[d] <= {angle, magnitude[12:1]};
+        end
+      end else begin : g_next
+        always_ff @(posedge pad_clock) begin
+          pad[d] <= pad[d - 1];
+        end
       end
     end
 
@@ -180,8 +194,16 @@ module ctr_carrier_loop
   logic signed [23:0]      filter_freq;
   logic [23:0]             filter_phase;
   logic signed [23:0]      proportional;
+  logic                    detector_clock;
 
-  always_ff @(posedge clk) begin
+  ctr_clock_gate u_detector_gate (
+    .clk(clk),
+    .enable(valid[21]),
+    .scan_mode(scan_mode),
+    .gclk(detector_clock)
+  );
+
+  always_ff @(posedge detector_clock) begin
     filter_carrier <= stage[6].carrier;
     filter_data <= stage[6].data;
     filter_ack <= stage[6].ack;
@@ -205,7 +227,7 @@ module ctr_carrier_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detector_clock) begin
     push_data <= {stage[6].carrier, stage[6].first, stage[6].last, stage[6].mod8,
                   polar_angle[15:3], polar_magnitude};
   end
@@ -219,7 +241,16 @@ module ctr_carrier_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clock;
+
+  ctr_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(valid[LAST_CYCLE]),
+    .scan_mode(scan_mode),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     wr1_carrier <= filter_carrier;
     wr1_data.ack <= filter_ack;
     wr1_data.clock <= filter_clock;

@@ -53,6 +53,20 @@ module ctr_derotator
     12'd4091, 12'd4092, 12'd4093, 12'd4093, 12'd4094, 12'd4095, 12'd4095, 12'd4095
   };
 
+  // slot position and acquiring slot, bit k set in cycle k
+  logic [11:9] valid;
+  logic [10:7] acquiring;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      acquiring <= '0;
+    end else begin
+      valid <= {valid[10:9], slot_valid};
+      acquiring <= {acquiring[9:7], acquire_slot && acquire};
+    end
+  end
+
   // sine and cosine from the quarter-wave table
   logic [7:0]         table_index;
   logic [1:0]         quadrant;
@@ -78,7 +92,18 @@ module ctr_derotator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The multiply's inputs load only with the on-time interpolant in cycle 8 and hold
+  // otherwise, so the multiply switches once a slot.
+  logic operand_clock;
+
+  ctr_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(slot_valid),
+    .scan_mode(scan_mode),
+    .gclk(operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
     sine <= quadrant[1] ? -sine_value : sine_value;
     cosine <= (quadrant[1] ^ quadrant[0]) ? -cosine_value : cosine_value;
   end
@@ -89,7 +114,7 @@ module ctr_derotator
   logic signed [13:0] raw_i;
   logic signed [13:0] raw_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clock) begin
     arrived_i <= interpolant_i;
     arrived_q <= interpolant_q;
   end
@@ -103,8 +128,16 @@ module ctr_derotator
   logic signed [27:0] sum_q;
   logic signed [13:0] derotated_i;
   logic signed [13:0] derotated_q;
+  logic               product_clock;
 
-  always_ff @(posedge clk) begin
+  ctr_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(valid[9]),
+    .scan_mode(scan_mode),
+    .gclk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_ic <= arrived_i * cosine;
     product_qs <= arrived_q * sine;
     product_qc <= arrived_q * cosine;
@@ -113,20 +146,6 @@ module ctr_derotator
 
   assign sum_i = 28'(product_ic) + 28'(product_qs) + 28'sd2048;
   assign sum_q = 28'(product_qc) - 28'(product_is) + 28'sd2048;
-
-  // slot position and acquiring slot, bit k set in cycle k
-  logic [11:9] valid;
-  logic [10:7] acquiring;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-      acquiring <= '0;
-    end else begin
-      valid <= {valid[10:9], slot_valid};
-      acquiring <= {acquiring[9:7], acquire_slot && acquire};
-    end
-  end
 
   // The converter takes the raw interpolant in cycle 10 and the derotated one in cycle 11.
   // Only the acquisition uses the raw conversion, and only in an acquiring slot, so in every
