@@ -12,6 +12,7 @@ module ctr_derotator
   input  logic signed [13:0] interpolant_i,
   input  logic signed [13:0] interpolant_q,
 
+  output logic               converter_valid,
   output logic signed [13:0] converter_x,
   output logic signed [13:0] converter_y
 );
@@ -178,6 +179,7 @@ module ctr_derotator
     raw_q <= arrived_q;
   end
 
+  assign converter_valid = valid[11] || acquiring[10];
   assign converter_x = acquiring[10] ? raw_i : derotated_i;
   assign converter_y = acquiring[10] ? raw_q : derotated_q;
 

@@ -2,6 +2,9 @@ module ctr_rect_to_polar
   import ctr_pkg::*;
 (
   input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_mode,
+  input  logic               valid,
   input  logic signed [13:0] x,
   input  logic signed [13:0] y,
   output logic        [15:0] angle,
@@ -352,6 +355,31 @@ module ctr_rect_to_polar
     endcase
   endfunction
 
+  // Each stage loads only in the cycle that carries a conversion in use and holds in the
+  // others. The valid bit travels beside the stages in flops clocked in every cycle.
+  logic [8:1] busy;
+  logic [9:1] load;
+  logic [9:1] stage_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= {busy[7:1], valid};
+    end
+  end
+
+  assign load = {busy, valid};
+
+  for (genvar k = 1; k <= 9; k++) begin : g_gate
+    ctr_clock_gate u_gate (
+      .clk(clk),
+      .enable(load[k]),
+      .scan_mode(scan_mode),
+      .gclk(stage_clock[k])
+    );
+  end
+
   // stage 1: octant fold
   logic [13:0] x_abs;
   logic [13:0] y_abs;
@@ -365,7 +393,7 @@ module ctr_rect_to_polar
   assign swap = y_abs > x_abs;
 
   // octant bits are swap, x negative, y negative
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[1]) begin
     fold_x <= swap ? y_abs : x_abs;
     fold_y <= swap ? x_abs : y_abs;
     fold_octant <= {swap, x[13], y[13]};
@@ -395,7 +423,7 @@ module ctr_rect_to_polar
   assign shift2_y = shift[1] ? shift4_y << 2 : shift4_y;
   assign shift[0] = !shift2_x[13];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[2]) begin
     norm_x <= shift[0] ? shift2_x << 1 : shift2_x;
     norm_y <= shift[0] ? shift2_y << 1 : shift2_y;
     norm_shift <= shift;
@@ -409,7 +437,7 @@ module ctr_rect_to_polar
   logic [3:0]  coarse_shift;
   logic [2:0]  coarse_octant;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[3]) begin
     coarse_x <= norm_x;
     coarse_y <= norm_y;
     coarse_z <= reciprocal(norm_x[12:8]);
@@ -429,7 +457,7 @@ module ctr_rect_to_polar
   assign tangent_product = coarse_y * coarse_z + 23'd16384;
   assign tangent_rounded = tangent_product[22:15];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     tangent_x <= coarse_x;
     tangent_y <= coarse_y;
     tangent <= tangent_rounded > 8'd128 ? 8'd128 : tangent_rounded;
@@ -449,7 +477,7 @@ module ctr_rect_to_polar
   assign x1_sum = {1'b0, tangent_x, 7'd0} + tangent_y * tangent;
   assign y1_difference = {1'b0, tangent_y, 7'd0} - tangent_x * tangent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[5]) begin
     rotated_x <= x1_sum;
     rotated_y <= y1_difference[15:0];
     rotated_tangent <= tangent;
@@ -473,7 +501,7 @@ module ctr_rect_to_polar
   assign wide = rotated_x[21];
   assign fine_x_next = wide ? rotated_x[21:6] : rotated_x[20:5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[6]) begin
     fine_x <= fine_x_next;
     fine_y <= wide ? rotated_y >>> 1 : rotated_y;
     fine_z <= reciprocal(fine_x_next[14:10]);
@@ -503,7 +531,7 @@ module ctr_rect_to_polar
   assign magnitude_product = fine_x * fine_cosine;
 
   // the ones' complement gives 2 - X1*Z1 one LSB low
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[7]) begin
     newton <= ~newton_product[24:9];
     quotient <= quotient_product[28:14];
     magnitude_scaled <= magnitude_product[30:15];
@@ -526,7 +554,7 @@ module ctr_rect_to_polar
   assign magnitude_first = newton_wide ? magnitude_scaled : magnitude_scaled >> 1;
   assign magnitude_shifted = magnitude_first >> newton_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[8]) begin
     final_fine_angle <= fine_product[29:17];
     final_coarse_angle <= arctangent(newton_tangent);
     final_magnitude <= magnitude_shifted[14:0];
@@ -546,7 +574,7 @@ module ctr_rect_to_polar
   assign half_angle = final_octant[1] ? 16'd32768 - folded_angle : folded_angle;
   assign magnitude_rounded = final_magnitude + 15'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[9]) begin
     angle <= final_octant[0] ? -half_angle : half_angle;
     magnitude <= magnitude_rounded[14:1];
   end

@@ -162,6 +162,7 @@ module snowcap_ctr
   carrier_group_t          wr1_data;
   logic                    derotator_valid;
   logic [23:0]             derotator_phase;
+  logic                    converter_valid;
   logic signed [13:0]      converter_x;
   logic signed [13:0]      converter_y;
   logic [15:0]             angle;
@@ -202,12 +203,16 @@ module snowcap_ctr
     .phase(derotator_phase),
     .interpolant_i(interpolant_i),
     .interpolant_q(interpolant_q),
+    .converter_valid(converter_valid),
     .converter_x(converter_x),
     .converter_y(converter_y)
   );
 
   ctr_rect_to_polar u_converter (
     .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .valid(converter_valid),
     .x(converter_x),
     .y(converter_y),
     .angle(angle),
