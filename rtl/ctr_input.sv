@@ -216,6 +216,8 @@ module ctr_input
   logic [1:0]              pending_memory;
   logic [7:0]              pending_row;
   logic [47:0]             pending_data;
+  logic                    pending_clock;
+  logic                    capture_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,10 +229,27 @@ module ctr_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  ctr_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(capture),
+    .scan_mode(scan_mode),
+    .gclk(pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     pending_memory <= capture_carrier[3:2];
     pending_row <= {capture_carrier[1:0], capture_index};
     pending_data <= {snapshot[6], snapshot[7]};
+  end
+
+  ctr_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_pending),
+    .scan_mode(scan_mode),
+    .gclk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture_memory <= pending_memory;
     capture_row <= pending_row;
     capture_data <= pending_data;
