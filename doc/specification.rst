@@ -576,6 +576,12 @@ The derotated symbol has 14-bit signed parts::
    zI = (yI*c + yQ*s + 2048) >>> 12
    zQ = (yQ*c - yI*s + 2048) >>> 12
 
+The registers of ``c``, ``s`` and the interpolant at the multiply's inputs load
+only with the on-time interpolant and hold through the mid-symbol interpolant
+and the free cycles, so the multiply switches once a slot. The raw register
+that the acquisition converts takes the on-time interpolant from the same
+input register.
+
 Converter
 ~~~~~~~~~
 
@@ -585,12 +591,12 @@ angle in fractions of a turn (0 on the positive x axis, counter-clockwise) and a
 fold, normalization, coarse reciprocal table and multiply, arctangent table, X1
 and Y1, a fine stage with one Newton-Raphson step on a second copy of the
 reciprocal table (two multiplies), a final multiply, sum and unfold. The
-separate copy of the table lets it accept one conversion a cycle. It has no
-reset and no valid, and inputs presented in cycle t give registered outputs in
-cycle t + ``CONVERTER_LATENCY`` (10 at most). The angle is within one LSB of
-exact for all inputs except (0, 0), which gives angle 0 and magnitude 0. The
-integer algorithm and the definition of the magnitude are those of the model,
-and an exhaustive sweep of all inputs shows the one-LSB bound.
+separate copy of the table lets it accept one conversion a cycle. Inputs
+presented in cycle t give registered outputs in cycle t + ``CONVERTER_LATENCY``
+(10 at most). The angle is within one LSB of exact for all inputs except
+(0, 0), which gives angle 0 and magnitude 0. The integer algorithm and the
+definition of the magnitude are those of the model, and an exhaustive sweep of
+all inputs shows the one-LSB bound.
 
 From release 2.1 the raw on-time interpolant is converted only in acquiring
 slots, the only slots whose raw conversion is used. The derotator carries burst
@@ -600,6 +606,15 @@ other slot, and in cycles with no slot, the converter is given the derotated
 register, which still holds the previous slot's symbol, so the converter's
 datapath does not switch. Neither the carrier loop nor the acquisition uses the
 conversion of such a cycle.
+
+The converter also has a ``valid`` input, which the derotator asserts in the
+cycle of every slot's tracking input and in the free cycle of an acquiring
+slot. The bit travels beside the nine stages through flops that are clocked in
+every cycle and reset with the core, and each stage is clocked through a gate
+opened by the bit of the cycle in which it loads. A stage and the output
+therefore hold the last conversion in use, and the latency is unchanged. In a
+slot that does not acquire, the acquisition's raw angle is an older
+conversion, which it does not use.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -1324,7 +1339,8 @@ and interpolator by their slot cycle. From release 2.1 the groups below are
 gated by the load condition that the RTL already computes for them. Each holds
 in every cycle the value that it held when it was clocked in every cycle,
 except the derotator's two registers, which hold the converter's input as
-described in `Converter`_.
+described in `Converter`_, and the converter's stages, which hold the last
+conversion in use as described there.
 
 .. list-table:: Groups gated by their load
    :header-rows: 1
@@ -1367,11 +1383,82 @@ described in `Converter`_.
    * - ``u_derotator``: ``derotated_i``, ``derotated_q``
      - ``clk``
      - The cycle before the tracking conversion of a slot
+   * - ``u_converter``: each of the nine stages
+     - ``clk``
+     - The converter's valid bit of the cycle in which the stage loads
+
+Other slot registers load at the end of one offset of the slot and are read
+only in the next offset. From release 2.1 these are clocked through a gate
+opened by their unit's slot-position bit of that offset, so with a slot every
+two cycles each such gate is open in one cycle of two. The input unit's
+capture registers are gated by the capture instead and load only in a slot
+that captures. Registers of a unit that load at the same offset share a gate,
+which is the slot stage's own where a stage loads at that offset. In the other
+cycles such a register holds where it used to follow its inputs, and no reader
+takes its value then, neither after a core reset nor outside a burst. The timing loop's
+``clamp`` and ``timing_lock`` are taken by burst control at offset 14, and the
+lock average in ``wr1_data`` by burst control's result record at offset 24,
+both in the cycle after their load. Offsets are those of `Slot pipeline
+schedule`_.
+
+.. list-table:: Slot registers gated by their offset
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Unit
+     - Registers
+     - Load at offset
+   * - ``u_timing_loop``
+     - ``mid_i``, ``mid_q``
+     - 8, the mid-symbol interpolant
+   * - ``u_timing_loop``
+     - ``product_i``, ``product_q``
+     - 10
+   * - ``u_timing_loop``
+     - ``error``
+     - 11
+   * - ``u_timing_loop``
+     - ``integrator``, ``proportional``, ``error_size``
+     - 12
+   * - ``u_timing_loop``
+     - ``mu_next``, ``base_next``, ``clamp``, ``lock_next``, ``integrator_held``
+     - 13
+   * - ``u_timing_loop``
+     - ``result``, ``result_carrier``
+     - 14
+   * - ``u_timing_loop``
+     - ``wr0_carrier``, ``wr0_data``
+     - 15
+   * - ``u_derotator``
+     - ``sine``, ``cosine``, ``arrived_i``, ``arrived_q``
+     - 9, the on-time interpolant
+   * - ``u_derotator``
+     - ``product_ic``, ``product_qs``, ``product_qc``, ``product_is``
+     - 10
+   * - ``u_carrier_loop``
+     - ``pad``, the converter's output padded to the detector
+     - 21
+   * - ``u_carrier_loop``
+     - ``filter_carrier``, ``filter_data``, ``filter_ack``, ``filter_clock``,
+       ``filter_freq``, ``filter_phase``, ``proportional``, ``push_data``
+     - 22
+   * - ``u_carrier_loop``
+     - ``wr1_carrier``, ``wr1_data``
+     - 23
+   * - ``u_input``
+     - ``pending_memory``, ``pending_row``, ``pending_data``
+     - 4, in a slot that captures (``capture``)
+   * - ``u_input``
+     - ``capture_memory``, ``capture_row``, ``capture_data``
+     - 5, in a slot that captures (``capture_pending``)
 
 The tree reaches a gate's clock pin earlier than its flops, so a gate's enable
-is launched from a flop and passes at most a few gates. Two enables take a pin
-instead: the queue's output register takes ``out_ready`` through two gates, and
-the held registers take ``reg_req`` on the 20 ns ``reg_clk``. ``reg_rdata`` and ``out_data`` keep their asynchronous reset, which acts
+is launched from a flop and passes at most a few gates. The timing loop's
+``capture``, which opens the first capture gate, compares the round with the
+burst's start and decodes the burst state, all from the timing loop's arrival
+registers. Two enables take a pin instead: the queue's output register takes
+``out_ready`` through two gates, and the held registers take ``reg_req`` on the
+20 ns ``reg_clk``. ``reg_rdata`` and ``out_data`` keep their asynchronous reset, which acts
 behind a closed gate. Each gate takes ``scan_mode`` as its test enable, so scan
 shift and capture are unchanged and every flop stays on a chain.
 
