@@ -12,14 +12,7 @@ foreach library $fast_libs {
   read_liberty -corner fast $library
 }
 
-# The tool's own commands, where a step can use them, lie in hook scripts outside the flow.
-proc hook {name} {
-  if {![info exists ::env(FLOW_HOOKS)]} return
-  set script [file join $::env(FLOW_HOOKS) $name.tcl]
-  if {[file exists $script]} {
-    uplevel #0 [list source $script]
-  }
-}
+source [file join [file dirname [info script]] hook.tcl]
 
 proc read_physical_views {} {
   global tech_lef cell_lefs

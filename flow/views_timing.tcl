@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] hook.tcl]
 
 set run_dir $env(FLOW_RUN_DIR)
 set views_dir $env(VIEWS_DIR)
@@ -36,6 +37,11 @@ set ::clock_tree_built 1
 read_sdc $constraints_dir/$design_top.func.sdc
 set_propagated_clock [all_clocks]
 read_spef $views_dir/${design_top}_$corner_name.spef
+
+# The chip's timer, like sign-off's, times each input of a gate by the cell's tables alone,
+# even where two inputs carry one signal. The model is timed so too, or such a gate's early
+# edge reads up to 40 ps faster than those timers read it (run w1, in_carrier[0]).
+hook views_timing
 
 # insertion delay of each clock, for the chip's clock budget
 set report [open $views_dir/${design_top}_${corner_name}_clocks.txt w]
