@@ -381,3 +381,83 @@ of about 5.35 ns with the data-path derate, the memory read into its register
 with about 0.5 ns of margin, the register-port outputs against 11 ns, static IR
 drop at about 0.15% with power scaled by 150/133, and the loop bound, which is
 counted in cycles and does not change with the clock.
+
+
+Release 2.1 plan
+----------------
+
+The plan for release 2.1, which brings the 150 MHz grade within release 1.1's
+power budget of 88.9 mW at the workload, was reviewed against the requirements,
+the plan, release 2.0's RTL and records and its power table, for faults in
+ordinary operation, at resets, scan and mode changes, and against the power,
+timing and clock budgets. Findings W1 to W4 come from that review. The runs
+named under Covered by are recorded in runs/recovery.rst: r20 is release 2.0's
+layout rebuilt, tree1 that layout with the new slew aim, g1, a1 and w1 the
+layouts after each group of RTL changes, f21 the function checks of the frozen
+RTL, and ag1 the acquisition check on release 2.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - Port 2 wrote the acquisition's seven fields back in every slot,
+       carrying port 1's read of them through a slot that does not acquire.
+       Gated by the acquiring slot, the last stage would keep carrier 3's last
+       preamble symbol, and carrier 4's next data slot would write carrier 3's
+       seed and sequence into carrier 4's entry. A stage's acquiring bit that
+       opens the next stage's gate could only ever be loaded with 1.
+     - The seven fields form a fourth field group with its own gate per
+       entry, written only in the write-back of an acquiring slot and by the
+       host's seed post. The acquiring flag travels in an ungated pipeline
+       beside the slot position and opens the stage gates. The result record
+       takes its seed phase from the register file, since the acquisition's
+       outputs now hold another slot's values.
+     - the twelve bench runs at 6.667 ns on the frozen RTL, every burst after
+       the first preamble compared bit-exact (f21); the register-file gating
+       check with 40 gates in four groups (w1); the acquisition check, failing
+       on release 2.0's RTL (ag1) and passing on the frozen RTL (w1)
+   * - W2
+     - serious
+     - Cloning gates at the fanout limit of 8 would turn 74 gates into about
+       1,100, about 3 mW of gate clock pins, and would break the one gate per
+       register-file group and entry that the gating check holds.
+     - No gate is cloned. The tree's leaves aim at the clock pins' limit
+       again, without the 100 ps aim of release 1.0's closure.
+     - tree1 against r20 at sign-off: clock trees 17.12 to 15.33 mW, 4,520 to
+       4,165 buffers and inverters, latency 2.223 to 2.649 ns, skew 0.169 to
+       0.191 ns, port skew 0.074 to 0.082 ns, clock slew 67 to 107 ps, setup
+       +0.280 to +0.073 ns, hold +0.087 to +0.088 ns; w1: 127 gates, 40 of
+       them in the register file
+   * - W3
+     - serious
+     - The levers as first written came to about 7.5 mW against the 9.5 mW
+       needed.
+     - Each lever was derived at the workload's duty. The added lever, read
+       registers trimmed to the fields used, gave nothing: synthesis already
+       builds only 103, 221 and 321 read bits on ports 0 to 2, and a read type
+       per port gave the same flops and 130 more cells. The slot stages that
+       loaded in every cycle, the derotator's multiply inputs and the
+       converter's stages were gated instead, by the slot position and a valid
+       bit that the RTL already carries.
+     - sign-off's power at each step: r20 98.42 mW, tree1 96.56, g1 89.53,
+       a1 79.66, w1 72.54 mW, against the goal of 88.9 mW
+   * - W4
+     - serious
+     - With only the register file's hierarchy kept, a table by unit would put
+       all combinational logic in the top level, so no change to the
+       converter's or the Farrow interpolator's logic could show a gain.
+     - The flow's estimate counts each combinational cell to the units of the
+       registers, memories, gates and outputs that it feeds, and was compared
+       with sign-off's per-instance table of release 2.0 class by class.
+     - r20 (estimate runs pw1 and pw2 against sign-off's r20power, in
+       runs/power.rst): logic 23.11 against 22.98 mW, clock tree 16.95 against
+       16.66 mW, memories equal; flip-flops 39.19 against 57.07 mW, since the
+       estimate counts the flip-flops' unconditioned internal power only where
+       no state group applies
