@@ -7,7 +7,8 @@ corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty. Hold is at the fas
 before a clock tree it is given for information only, because hold repair follows the tree.
 Up to route5, and for dcap, c1 and c2, the timing is the flow's own after extraction; for rel,
 ir1, clock1 and rel2 it is sign-off's. Up to ci9 the core clock is 7.5 ns, and from t1 on it is
-6.667 ns (release 2.0, recorded in `grade <grade.rst>`_).
+6.667 ns (release 2.0, recorded in `grade <grade.rst>`_). From r20 on the runs are those of
+release 2.1's power recovery, recorded in `recovery <recovery.rst>`_.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -436,3 +437,73 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - not routed
      - not counted
      - this table
+   * - r20
+     - 0ab3326 in the working tree
+     - GDS and views (release 2.0 rebuilt, DEF equal to t4's); sign-off --only power
+     - +0.310
+     - 0.000
+     - +0.070
+     - 80 entries
+     - 0
+     - 1.228
+     - `recovery <recovery.rst>`_
+   * - tree1
+     - d5cda12 in the working tree
+     - GDS; sign-off --only power,slack,clocks
+     - +0.073 (sign-off)
+     - 0.000
+     - +0.088 (sign-off)
+     - 7 entries
+     - 0
+     - 1.221
+     - `recovery <recovery.rst>`_
+   * - g1
+     - f0f1f8c in the working tree
+     - GDS; sign-off --only power
+     - +0.149
+     - 0.000
+     - +0.063
+     - 283 entries
+     - 0
+     - 1.215
+     - `recovery <recovery.rst>`_
+   * - a1
+     - c1cda6d in the working tree
+     - GDS, views by the view scripts alone; sign-off --only power,slack,clocks; own checks (views check failed)
+     - +0.167 (sign-off)
+     - 0.000
+     - +0.054 (sign-off)
+     - 81 entries
+     - 0
+     - 1.204
+     - `recovery <recovery.rst>`_
+   * - w1
+     - 28a1910 in the working tree
+     - GDS and views; sign-off --only power,slack,clocks,electrical; own checks (views check failed)
+     - +0.325 (sign-off)
+     - 0.000
+     - +0.070 (sign-off)
+     - 7 entries
+     - 0
+     - 1.206
+     - `recovery <recovery.rst>`_
+   * - w2
+     - 28a1910 with a leaf slew aim of 0.15 ns, in a worktree
+     - GDS and views; views check (failed)
+     - +0.138
+     - 0.000
+     - +0.080
+     - 9 entries
+     - 0
+     - 1.211
+     - `recovery <recovery.rst>`_
+   * - rb3
+     - 26170c9, in a worktree at ff33882
+     - release 2.0 to GDS, whole sign-off with --release, own checks, DEF and GDS digest compared
+     - +0.280 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 80 entries
+     - 0
+     - 1.229
+     - `recovery <recovery.rst>`_
