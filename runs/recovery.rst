@@ -268,6 +268,62 @@ to 5.42 mW, the carrier loop 4.23 to 3.69, the derotator 4.18 to 2.76, the conve
      - 16.68
      - 10.80
 
+Views and the final layout
+--------------------------
+
+The views check failed on a1 and w1: the slow timing model's hold arc for ``in_carrier[0]``
+read -1.783 ns where flat timing in OpenSTA read -1.756 ns (27 ps, the check's bound is 20 ps;
+39 ps on a1), and 18 ps at the fast corner. Run w2, w1's RTL with the leaves aimed at 0.15 ns,
+failed the same way (39 ps), so the tree was not the cause. The layout tool's own flat timing
+gave -1.783 ns, equal to its model: it times an ``sg13g2_a221oi_1`` on that path, two of whose
+inputs carry ``in_carrier[0]``, as switching together. Its falling edge then reads 0.107 ns
+with the early derate, where OpenSTA reads 0.149 ns from the cell's tables. The layout tool's
+delay report of that arc at the slow corner, before the derate::
+
+    B1 ^ -> Y v
+    Table value = 0.1555
+    Delay = 0.1555
+    Inputs that switch together: delay -0.0415, slew -0.0291
+
+Sign-off's timer and the chip's read each input by the tables alone, so the timing models are
+now written with the inputs of a gate timed one by one (``flow/views_timing.tcl`` and its hook).
+The layout tool's flat timing then reads -1.755 ns. The layout itself is unchanged.
+
+Run w3 is ``make flow views FLOW_RUN=w3`` at 16083a7, with that change. Its routed DEF equals
+w1's byte for byte, so w1's sign-off figures are w3's. Its views check passes within 4.1 ps of
+flat timing at the slow corner and 2.5 ps at the fast one, and every other own check passes:
+
+.. code-block:: text
+
+    pass regfile_gating 40 gates for 10 entries x 4 groups, 3210 flops (83, 68, 44, 126 bits a group)
+    pass floorplan_utilization 51.76% (1603828 of 3098373 um2)
+    pass clock_tree_clk_registers 11859 sinks, insertion 2.328 to 2.488 ns (mean 2.415), spread 0.160 ns
+    pass loop_bound_acquisition acquisition group written at 21, port 2's write-back at 21
+    pass acquisition_gating 12 runs at 6.667 ns, 10833 acquiring slots, 25916 other slots, 64995 stage clock edges, 0 violations
+    pass views_liberty_slow 320 port checks within 20 ps of flat timing, worst +4.1 ps at out_data[7] clock-to-output (setup)
+    floorplan check: all passed
+
+The abstract of w3 equals release 2.0's in every line but the ``ANTENNAGATEAREA`` of 22 inputs.
+
+Release 2.0 rebuilt
+-------------------
+
+Run rb3 is ``make release-2 SIGNOFF_JOBS=4`` (at ff33882, beside other runs, 61 minutes): release
+2.0's commit 26170c9 in a worktree under ``build/``, its ``make signoff SIGNOFF_FLAGS=--release``
+there, and the comparison with release 2.0's layout::
+
+    SIGNOFF PASS snowcap_ctr: 30 passed; not applicable: lock, frozen, levels, faults
+    views: 0
+    signoff: 0
+    checks: 0
+    floorplan: 0
+    bench_1_0: 0
+    make signoff at 26170c9: exit 0
+    build/flow/main/final.def: OK
+
+The GDS digest without dates equalled release 2.0's too. The lock is not compared in the
+worktree, which has no locked limits beside it.
+
 Function at each change
 -----------------------
 
