@@ -7,10 +7,11 @@ leaves TopMetal2 to the chip. It has two asynchronous clocks, ``clk`` for the co
 ``reg_clk`` for the register port, and two modes, functional (``func``) and scan shift
 (``shift``).
 
-These notes describe release 2.0, with its core clock at 150 MHz. Every figure below
-names the run that made it. Run t4 is the layout of release 2.0, built by ``make flow
-views`` from its RTL and scripts, and its views are the committed ones. The notes of
-releases 1.0 and 1.1 (run c2, 7.5 ns) stand at commit da23b42.
+These notes describe release 2.1, with its core clock at 150 MHz. Every figure below
+names the run that made it. Run w3 is the layout of release 2.1, built by ``make flow
+views`` from its RTL and scripts, and its views are the committed ones. Release 2.0's
+notes (run t4) stand at commit 26170c9, and those of releases 1.0 and 1.1 (run c2,
+7.5 ns) at commit da23b42.
 
 
 Views
@@ -99,7 +100,7 @@ The block is 3538.08 um by 903.42 um with its origin at the lower left corner, a
 the core is 3517.92 um by 880.74 um, fixed at RTL freeze. Signal pins are 0.2 um wide and reach
 0.72 um into the block from its edge.
 
-.. list-table:: Pins by edge (run t4, the same as release 1.0's)
+.. list-table:: Pins by edge (run w3, the same as release 1.0's)
    :header-rows: 1
    :widths: 12 44 12 12 20
 
@@ -133,13 +134,12 @@ each output pin the diffusion area of its driver (``ANTENNADIFFAREA``). Both are
 written on the pin's own layer, so that the chip's antenna check counts them for the
 wire that reaches the pin. The view generator writes them from the routed database in
 place of any antenna figures of the layout tool's abstract, which need not be on the
-pin's layer. Gate areas are 0.109 to 1.616 um2, and every output is driven by a cell
-with 0.709 um2 of diffusion (run t4). These gate areas are the only difference from
-release 1.0's abstract: repair chose the cells behind 17 inputs again at the new
-period (``clk`` and ``reg_clk`` 1.934 to 0.967 um2, ``scan_mode`` 2.341 to 1.616,
-``rst_n`` 0.725 to 0.181, ``out_ready`` 0.213 to 0.725, and 12 other inputs within
-0.109 to 0.213). Antenna diodes inside the block, where there
-are any, are not counted.
+pin's layer. Gate areas are 0.109 to 3.869 um2, and every output is driven by a cell
+with 0.709 um2 of diffusion (run w3). These gate areas are the only difference from
+release 2.0's abstract: repair chose the cells behind 22 inputs again on the new
+netlist (``clk`` 0.967 to 3.869 um2, ``reg_clk`` 0.967 to 1.934, ``scan_mode`` 1.616 to
+1.934, ``out_ready`` and ``reg_req`` 0.725 to 0.315, and 17 other inputs within 0.109 to
+0.315). Antenna diodes inside the block, where there are any, are not counted.
 
 The pins in order along each edge follow, generated from the committed abstract.
 
@@ -163,17 +163,15 @@ points on ``VDD`` and 235 on ``VSS``, which the sign-off configuration uses as t
 grid's sources (``signoff/snowcap_ctr.sources.toml``, written by
 ``scripts/power_sources.py``).
 
-About 1 nF of decoupling capacitance is placed in the block (run t4: 25,968
-``sg13g2_decap_8`` and 4,131 ``sg13g2_decap_4``, 995 pF at the typical corner and
-1.2 V).
+About 1 nF of decoupling capacitance is placed in the block (run w3: 26,220 ``sg13g2_decap_8`` and 3,822 ``sg13g2_decap_4``, 998 pF at the
+typical corner and 1.2 V).
 
-Power at the sustained workload is 98.4 mW at the typical corner (run s2 on the layout of
-run t4, sign-off's ``power`` over the workload run's measurement window, at 6.667 ns), of which
-the clock trees take 17.1 mW and the memories 1.2 mW. Fed at the crossings above, the static IR
-drop is 0.098% (1.17 mV) on ``VDD`` and 0.085% (1.01 mV) on ``VSS`` (run s2, ``ir``). The
-specification allows 3% on each rail for the block and the chip grid together, so the chip's
-grid up to the crossings may drop up to
-2.8% at the block's power.
+Power at the sustained workload is @POWER@ mW at the typical corner (run s21 on the layout of
+run w3, sign-off's ``power`` over the workload run's measurement window, at 6.667 ns), of which
+the clock trees take @CLOCK@ mW and the memories 1.2 mW. Fed at the crossings above, the static
+IR drop is @IRVDD@ on ``VDD`` and @IRVSS@ on ``VSS`` (run s21, ``ir``). The specification
+allows 3% on each rail for the block and the chip grid together, so the chip's grid up to the
+crossings may drop up to 2.8% at the block's power.
 
 Clocks
 ------
@@ -187,7 +185,7 @@ constraints and propagated clocks). The block is closed with 5% on-chip variatio
 every corner, and the report carries it: the earliest arrival is taken with the early
 derate (0.95) and the latest with the late one (1.05), so the spread holds both.
 
-.. list-table:: Insertion delay with 5% OCV (run t4)
+.. list-table:: Insertion delay with 5% OCV (run w3)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -198,24 +196,24 @@ derate (0.95) and the latest with the late one (1.05), so the spread holds both.
      - Spread (ns)
    * - ``clk``
      - slow
-     - 2.004
-     - 2.392
-     - 0.388
+     - 2.245
+     - 2.679
+     - 0.434
    * - ``clk``
      - fast
-     - 0.848
-     - 1.060
-     - 0.212
+     - 0.877
+     - 1.062
+     - 0.185
    * - ``reg_clk``
      - slow
-     - 0.477
-     - 0.541
-     - 0.064
+     - 1.027
+     - 1.187
+     - 0.160
    * - ``reg_clk``
      - fast
-     - 0.213
-     - 0.254
-     - 0.041
+     - 0.424
+     - 0.503
+     - 0.079
 
 
 Resets
@@ -295,11 +293,11 @@ only to output ports (the scan outputs) are left out of the models and stay in t
 constraints.
 
 Timed in OpenSTA with the functional constraints, every setup and hold slack through
-a port in the Liberty files was within 7.1 ps of flat timing of the routed netlist at
-the slow corner and within 2.7 ps at the fast corner, in 320 checks each against a
-tolerance of 20 ps (run t4, ``make checks-views``). The Liberty files rest on the
-views' own extraction, which takes the technology LEF's via resistances, as sign-off's
-does; sign-off's slack on t4 was 30 ps below the flow's own last figure.
+a port in the Liberty files was within 4.1 ps of flat timing of the routed netlist at
+the slow corner and within 2.5 ps at the fast corner, in 320 checks each against a
+tolerance of 20 ps (run w3, ``make checks-views``). The models time the inputs of a gate
+one by one by the cells' tables, as OpenSTA does. The Liberty files rest on the views' own
+extraction, which takes the technology LEF's via resistances, as sign-off's does.
 
 The constraints ``snowcap_ctr.func.sdc`` and ``snowcap_ctr.shift.sdc`` are written
 back by the layout tool after the block's own constraints were read. They hold plain
@@ -320,7 +318,7 @@ Scan
 Scan is full, with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
 ``reg_clk``, with ``scan_in[n]`` and ``scan_out[n]`` at the ends of chain n.
 
-.. list-table:: Scan chains (run t4)
+.. list-table:: Scan chains (run w3)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -329,10 +327,10 @@ Scan is full, with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
      - Flops
    * - 0 to 5
      - ``clk``
-     - 1,692 each
+     - 1,694 each
    * - 6
      - ``clk``
-     - 1,693
+     - 1,695
    * - 7
      - ``reg_clk``
      - 88

@@ -8,8 +8,8 @@ the channelizer, recovers symbol timing and carrier phase for each carrier, and
 hands soft symbols to the LDPC decoder. It is one flat block on IHP SG13G2 with
 a core clock of 6.667 ns (150 MHz) at the slow corner, about 32,000 cells and
 seven SRAM macros. The targets are those of the Snowcap-CTR requirements, with
-the core clock at the 150 MHz speed grade of release 2.0. Releases 1.0 and 1.1
-were closed at 7.5 ns. The
+the core clock at the 150 MHz speed grade of release 2.0 and the power budget
+of release 2.1. Releases 1.0 and 1.1 were closed at 7.5 ns. The
 rectangular-to-polar converter follows Fu and Willson, "A High-Speed Processor
 for Rectangular-to-Polar Conversion with Applications in Digital
 Communications", sections 3 to 5.
@@ -1059,6 +1059,17 @@ keeps the block's name and limits, and its own goals hold the core clock
 period to at most 6.667 ns and the workload's throughput to at least
 74.99 Msym/s.
 
+Release 2.1 brings the 150 MHz grade within release 1.1's power budget: at
+most 88.9 mW at the workload, at the typical corner over the throughput's
+window, held by a goal of the configuration beside the period and throughput.
+Its function, testbench and model are release 2.0's. Registers that load
+seldom, the acquisition's stages outside acquiring slots, the slot stages in
+the cycles that carry no used value and the converter's stages in free cycles
+whose conversion is unused are clocked through gates, as the sections on each
+unit describe, and the acquisition's fields form a fourth field group of the
+register file. The floorplan, macro places, pins, grid, feed points and
+decoupling are release 2.0's.
+
 A later functional change on a routed layout uses the ECO flow in ``flow/``:
 the changed RTL is synthesized, its changed logic is copied into the routed
 database, unchanged cells keep their places, and only the nets whose pins
@@ -1469,10 +1480,12 @@ Each clock enters at the west edge and is built by the tree builder with no
 deliberate skew. The memories' clock pins are balanced with the registers,
 and hold into the memories is kept by 0.1 ns of hold uncertainty at their
 clock pins in the layout rather than by an early clock. Leaves are aimed at
-100 ps of slew, below the clock pins' own limit, which takes about 0.5 ns off
-the insertion delay along the 3.5 mm core and takes the memories' early
-outlier into the registers' band. Clusters hold at most eight sinks because of
-the library's fanout limit.
+the clock pins' own limit, about 154 ps of slew at the slow corner and about
+100 ps at the typical one, against sign-off's limit of 150 ps there. Release
+2.0 aimed them at 100 ps at the slow corner, which took about 0.4 ns off the
+insertion delay but cost about 1.8 mW in the trees. Clusters hold at most
+eight sinks because of the library's fanout limit, and no clock gate is cloned,
+so each register-file group of each entry keeps its one gate.
 
 The tree's own spread is measured at the slow corner without derates, for
 registers and memories apart. A latency report with the 5% OCV derates sets
