@@ -507,3 +507,43 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - 0
      - 1.229
      - `recovery <recovery.rst>`_
+   * - f21
+     - 28a1910 in the working tree
+     - function checks (bench, coverage, mutants with the extra bench)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `recovery <recovery.rst>`_
+   * - ci13
+     - 16083a7
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 781 s, beside s21)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
+   * - w3
+     - 16083a7 in the working tree
+     - GDS and views (DEF equal to w1's); own checks
+     - +0.293
+     - 0.000
+     - +0.061
+     - 7 entries
+     - 0
+     - 1.206
+     - `recovery <recovery.rst>`_
+   * - eq21
+     - 16083a7 in the working tree
+     - equivalence of r20's synthesized netlist with the frozen RTL (not equivalent at a memory's pins)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `recovery <recovery.rst>`_

@@ -346,6 +346,14 @@ slots, 25,916 others and no stage clocked outside an acquiring slot.
 Not run or not checked
 ----------------------
 
+Run eq21 tried to prove release 2.0's synthesized netlist (r20) equal to the frozen RTL with the
+equivalence checker, registers free. It reported a first difference at the descriptor memory's
+``A_ADDR[7]`` and named the input unit's capture registers, now gated, among its suspects. The
+checker compares a memory's pins in every cycle, enabled or not, and a gated register holds a
+value that release 2.0 replaced in cycles that did not use it. No trace was read and the proof
+was not pursued further, so the outputs' equality with release 2.0 rests on the bench's runs.
+
+
 The estimate's per-unit figures move by up to 0.3 mW between layouts in units that no change
 touched, and the Farrow interpolator's logic read 1.3 mW less from the slot change on, with its
 toggles within 2%, so the difference lies in its nets' capacitance and is not counted as a gain.
