@@ -166,10 +166,10 @@ grid's sources (``signoff/snowcap_ctr.sources.toml``, written by
 About 1 nF of decoupling capacitance is placed in the block (run w3: 26,220 ``sg13g2_decap_8`` and 3,822 ``sg13g2_decap_4``, 998 pF at the
 typical corner and 1.2 V).
 
-Power at the sustained workload is @POWER@ mW at the typical corner (run s21 on the layout of
+Power at the sustained workload is 72.5 mW at the typical corner (run s21 on the layout of
 run w3, sign-off's ``power`` over the workload run's measurement window, at 6.667 ns), of which
-the clock trees take @CLOCK@ mW and the memories 1.2 mW. Fed at the crossings above, the static
-IR drop is @IRVDD@ on ``VDD`` and @IRVSS@ on ``VSS`` (run s21, ``ir``). The specification
+the clock trees take 11.5 mW and the memories 1.2 mW. Fed at the crossings above, the static
+IR drop is 0.096% (1.15 mV) on ``VDD`` and 0.080% (0.96 mV) on ``VSS`` (run s21, ``ir``). The specification
 allows 3% on each rail for the block and the chip grid together, so the chip's grid up to the
 crossings may drop up to 2.8% at the block's power.
 
