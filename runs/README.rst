@@ -547,3 +547,23 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `recovery <recovery.rst>`_
+   * - s21
+     - 561de8b in the working tree
+     - whole sign-off of w3 with --record beside the locked limits (6,619 s): SIGNOFF PASS, 30 passed
+     - +0.325 (sign-off)
+     - 0.000
+     - +0.070 (sign-off)
+     - 7 entries
+     - 0
+     - 1.206 (sign-off)
+     - `recovery <recovery.rst>`_
+   * - b21
+     - 35a1fcb in the working tree
+     - release 1.0's twelve bench runs on the frozen RTL (all pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `recovery <recovery.rst>`_

@@ -305,6 +305,44 @@ flat timing at the slow corner and 2.5 ps at the fast one, and every other own c
 
 The abstract of w3 equals release 2.0's in every line but the ``ANTENNAGATEAREA`` of 22 inputs.
 
+Whole sign-off of w3
+--------------------
+
+Run s21 is ``signoff run signoff/snowcap_ctr.toml -D run=w3 -j 8 --record`` at 561de8b in the
+working tree, beside the locked limits, from 17:45 to 19:36 (6,619 s, most of it in DRC, whose
+longest deck took over 100 minutes on one core). It wrote ``runs/signoff.csv``. Excerpts of its
+report:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 310 s
+    PASS  clocks       16 of 16 items passed, 551 s
+    PASS  power        4 of 4 items passed, 1616 s
+    PASS  lvs          12 of 12 items passed, 2048 s
+    PASS  ir           2 of 2 items passed, 2078 s
+    PASS  mutants      2 of 2 items passed, 2144 s
+    PASS  drc          3 of 3 items passed, 6611 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS snowcap_ctr: 30 passed; not applicable: frozen, levels, faults, record
+
+    setup/func/slow_1p08V_125C   0.32505 ns, u_regfile.g_read[2].held[151]/Q to u_reg_port.core_read_data[0]/D
+    hold/func/fast_1p32V_m40C    0.076407 ns, reg_wdata[5] to u_reg_port.held_wdata[5]/D
+    hold/shift/fast_1p32V_m40C   0.069965 ns, rst_n to u_core_reset_sync.meta/D
+    power total                  72.54 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    clock_power_mw 11.49  sequential_power_mw 41.97  combinational_power_mw 17.86  macro_power_mw 1.22
+    drop/VDD                     0.096167 % (at most 3), 1.15 mV
+    drop/VSS                     0.07975 % (at most 3), 0.957 mV
+    clocks slew/func/typ         105.39 ps (at most 150)
+    clock_latency_ns 2.522  clock_skew_ns 0.179  port_skew_ns 0.090
+    drc deck                     ran 862 KLayout rules; drc_violations 0, router_violations 0
+    lvs top/snowcap_ctr          compared 183081 instances, 61242 nets and 168 ports
+    mutants                      93.3% and 90.0% by the design's own bench alone
+
+Its figures equal w1's in power, slack and clocks, as the layouts are the same. At a release
+the mutants count the held bench alone: 28 of 30 and 18 of 20, with survivors 16 (the queue
+memory's block input), 90 (``capture_pending`` never reset) and 107 (the first slot's snapshot
+select), all known from release 2.0.
+
 Release 2.0 rebuilt
 -------------------
 
@@ -337,7 +375,8 @@ on the frozen RTL (28a1910): coverage 99.6% of lines and 99.0% of branches, muta
 ``tests/entry_window_tb.sv``, which catches the one new survivor that the acquisition change
 left to the held bench (``slot_wr2_en`` stuck at 1 in ``rf_in_flight``: a seed post inside an
 update is no longer overwritten by the slot's write-back, so the held runs no longer see it).
-An extra bench does not count at a release, where the score is 27 of 30 and 18 of 20.
+An extra bench does not count at a release: with the held bench alone, run s21 gave 93.3% and
+90%.
 
 The acquisition check (``make checks-acquisition``) failed on release 2.0's RTL (run ag1,
 `acquisition_gating <acquisition_gating.rst>`_) and passes on the frozen RTL: 10,833 acquiring

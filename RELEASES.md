@@ -1,0 +1,317 @@
+# Snowcap-CTR: earlier releases
+
+Releases 1.0, 1.1 and 2.0 as the README described them when each was named. Release 2.1 and
+the main line are described in the [README](README.md).
+
+**Release 2.0** closes release 1.1's function at the 150 MHz speed grade as a new base layout, built from synthesis with the floorplan, memory places, pins, grid and feed points of release 1.0. The RTL is release 1.1's, unchanged since commit b35e2f6. **Release 2.0** is commit 26170c9. Run rel7, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit beside the locked limits, ended `SIGNOFF PASS snowcap_ctr: 31 passed` (frozen, levels and faults not applicable), with the lock and the committed `runs/signoff.csv` compared and both goals met (`period_ns` 6.667, `bench_msym_per_s` 75.0); every one of the project's own checks passed, and release 1.0's twelve bench runs passed on this RTL at 6.667 ns, in 46 minutes. Release 2.0 is signed off. Its layout equals run t4's byte for byte in the routed DEF. The record is [runs/grade.rst](runs/grade.rst).
+
+Releases 1.0 and 1.1, at 7.5 ns, are built from commit da23b42, whose `make` builds release 1.0
+and whose `make eco` builds release 1.1 on it. `make releases-1` checks that commit out in a
+worktree under `build/`, runs its `make signoff SIGNOFF_FLAGS=--release` there, and compares the
+routed DEF of both layouts byte for byte with run rel6's (`runs/releases_1.sha256`) and their GDS
+by a digest without the writer's dates (`runs/releases_1.gds_digest`). Run rb2 did so at
+06c2a1a: `SIGNOFF PASS` for both, every own check passed, and both DEFs equal to rel6's
+([runs/grade.rst](runs/grade.rst)). The sections on releases 1.0 and 1.1 below describe that
+commit.
+
+**Release 1.0** is commit c9325be. Run rel4, `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of that commit beside the locked limits, ended `SIGNOFF PASS snowcap_ctr: 31 passed`
+(frozen, levels and faults not applicable) in 42 minutes, compared against the committed
+`runs/signoff.csv`, and every one of the project's own checks passed. The block is signed off.
+The record of the release runs is [runs/release.rst](runs/release.rst).
+
+**Release 1.1** adds one function as an ECO on release 1.0's routed layout: a register write to
+the high half of a `RESULT` row clears the row, so the host can tell a finished burst, and the
+register port's memory grant waits out the cycle in which a core reset blocks the memories
+(findings U1 to U5 of the [design review](doc/design_review.rst)). At da23b42 the RTL,
+testbench and model changes are patches in `eco/` that make applies to a copy.
+**Release 1.1** is commit da23b42. Run rel6,
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit beside the locked
+limits, ended `SIGNOFF PASS snowcap_ctr_eco: 32 passed` (levels and faults not applicable) and,
+in the same run, `SIGNOFF PASS snowcap_ctr: 31 passed` for release 1.0, both compared against
+the committed `runs/signoff.csv`; the project's own checks passed on both layouts, and release
+1.0's twelve bench runs passed on the patched RTL, in 57 minutes. Release 1.1 is signed off.
+The ECO's runs are recorded in [runs/eco.rst](runs/eco.rst).
+## Targets and results of release 2.0
+
+Figures come from run rel7 unless the run column says otherwise. Run rel7 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 26170c9 beside the locked limits: the flow to GDS, the hand-off views, the whole `signoff run signoff/snowcap_ctr.toml --release`, the project's own checks, and release 1.0's twelve bench runs on this RTL. Its routed DEF equals that of run t4 (`make flow views FLOW_RUN=t4` at 4d6547d in the working tree), and runs/signoff.csv was recorded from t4 by run s2, whose figures rel7 repeated.
+Records are in [runs/](runs/README.rst); the grade's runs are in
+[runs/grade.rst](runs/grade.rst).
+
+| Target | Specification | Measured | Run (commit) |
+| --- | --- | --- | --- |
+| Core clock, slow corner, OCV, extracted | 6.667 ns, setup slack >= 0 | +0.280 ns, worst over both modes and all corners (func, slow, `u_input.capture_memory[0]` to the preamble memory 1's inputs); goal `period_ns` 6.667 met | rel7 (26170c9) |
+| Hold, fast corner | slack >= 0 | +0.087 ns (func and shift, fast, between two register-file flops); the reset's shift-mode hold from `rst_n` +0.277 ns at the slow corner | rel7 (26170c9) |
+| Register-port clock | 20 ns, asynchronous to the core | crossings listed and bounded at 6.667 ns; `crossings`, `constrained`, `exceptions` pass | rel7 (26170c9) |
+| Scan shift | 25 MHz, modes func and shift | both modes timed at slow, typical and fast (`slack`, 42 items); all eight chains shift in simulation of the routed netlist | rel7 (26170c9) |
+| Uncertainty | 225 ps setup, 50 ps hold | in the SDC; `sdc` passes | rel7 (26170c9) |
+| Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass; outputs' worst +1.855 ns (`out_data[6]`, flow's timing of t4) | rel7 (26170c9) |
+| Sustained workload | 75.0 Msym/s; goal at least 74.99 | 75.0 Msym/s (`bench_msym_per_s`), 2,335 data symbols delivered bit-exact against the model | rel7 (26170c9) |
+| Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, asserted on every read and write-back of every run | rel7 (26170c9) |
+| Cells | about 32,000, ceiling 64,000 | 48,679 after synthesis | rel7 (26170c9) |
+| Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (51.92% at the floorplan), die 3538.08 x 903.42 um, as release 1.0 | rel7 (26170c9) |
+| Edges | channelizer north, decoder south, register port and clocks west | 166 signal pins at release 1.0's places and layers, in the abstract too | rel7 (26170c9) |
+| Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | rel7 (26170c9) |
+| Static IR drop | 3% per rail | 0.098% (VDD, 1.17 mV) and 0.085% (VSS, 1.01 mV), fed only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, memories included | rel7 (26170c9) |
+| Register file | gated per write, in its region | 30 clock gates for 10 entries x 3 groups, each opened by its own port's write; all its cells inside the region | rel7 (26170c9) |
+| Clock tree | IHP fanout limit of 8 | clk: registers 2.069 to 2.224 ns, memories 2.101 to 2.147 ns (own check, extracted, slow corner, no derates); `clocks` passes (latency 2.223 ns, skew 0.169 ns, port skew 0.074 ns, slew 67 ps); reg_clk: registers 0.544 to 0.556 ns | rel7 (26170c9) |
+| Power | | 98.4 mW (clock trees 17.1 mW, memories 1.2 mW) at the workload, over the same window as the throughput | rel7 (26170c9) |
+| Decoupling | | 995 pF of decap cells, placed before detailed routing | t4 (4d6547d), the layout that rel7 rebuilt |
+| DRC and LVS | clean | DRC with the extra rules (862 rules): 0 markers; LVS passes; router violations 0; antenna passes | rel7 (26170c9) |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | rel7 (26170c9) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | rel7 (26170c9) |
+| Hand-off views | GDS, netlist, Liberty slow and fast, LEF, SPEF, SDC | built by `make views`; `rebuilt` proves the committed LEF and Liberty current; own views check passes (Liberty within 7.1 ps of flat timing at the slow corner, 2.7 ps at the fast one) | rel7 (26170c9) |
+| Release 1.0's bench runs on this RTL | all twelve pass | all twelve pass at 6.667 ns (`bench_1_0: 0`), among them `drift_pos`, `drift_neg`, `tags` and `seed_race` | rel7 (26170c9); b1 (47e93c6) |
+
+The throughput is the workload run's count of accepted input symbols per microsecond with
+`in_ready` high over its measurement window. The same window gives the activity for the power
+figure. Every delivered word of every run is compared with the bit-exact model, and the loop
+bound is asserted at every register-file read and write-back.
+
+## Release 2.0 beside release 1.1
+
+Release 2.0's figures from run rel7, release 1.1's from run rel6 (da23b42). Release 2.0 is
+a new layout of release 1.1's RTL, unchanged, built from synthesis at the 6.667 ns clock with
+the floorplan, memory places, pins, grid and feed points of release 1.0.
+
+| Figure | Release 1.1 (7.5 ns) | Release 2.0 (6.667 ns) |
+| --- | --- | --- |
+| Sign-off | `SIGNOFF PASS snowcap_ctr_eco: 32 passed` | `SIGNOFF PASS snowcap_ctr: 31 passed` (lock and record compared) |
+| Setup slack, worst | +0.422 ns (`core_state[1]` to `core_read_data[11]`) | +0.280 ns (`u_input.capture_memory[0]` to preamble memory 1) |
+| Hold slack, worst | +0.011 ns (shift, fast, `rst_n` to its synchronizer) | +0.087 ns (fast, register file to register file) |
+| Cells after synthesis | 48,447 | 48,679 |
+| Placed cells, cell area | 61,668, 1.2263 mm2 | 62,700, 1.2286 mm2 |
+| Power at the workload | 88.93 mW (clock 15.83 mW) | 98.42 mW (clock 17.12 mW) |
+| IR drop at the feed points | 0.116% (1.39 mV) | 0.098% (1.17 mV) |
+| Clock latency, skew, port skew | 2.119, 0.162, 0.073 ns | 2.223, 0.169, 0.074 ns |
+| Clock insertion, own check (registers, memories) | 1.880 to 2.027, 1.886 to 1.930 ns | 2.069 to 2.224, 2.101 to 2.147 ns |
+| Wire length | 4.767 m | 4.729 m |
+| Router violations, DRC markers, LVS | 0, 0, pass | 0, 0, pass |
+| Workload | 66.67 Msym/s, 2,335 data symbols | 75.0 Msym/s, 2,335 data symbols |
+| Mutants, coverage | 93.3% and 90%; 99.6% and 99.0% | 93.3% and 90%; 99.6% and 99.0% (the same four survivors) |
+| Register-port race runs (hits) | `seed_race` 10 of 10, `desc_race` 6 of 8, `result_poll` 4 of 6, `grant_block` 4 of 20; `desc_idle` worst 8.5 `reg_clk` cycles | 10 of 10, 3 of 8, 4 of 6, 4 of 20; 7.5 cycles (bound 12) |
+| Views | LEF, Liberty slow and fast | the same LEF but the gate areas of 17 inputs; Liberty of t4 |
+| Own checks | all pass | all pass in rel7 (scan shift through all eight chains, reset outputs, register-file gating, utilization, clock trees, loop bound, views, floorplan check) |
+
+Setup keeps 0.280 ns at 0.833 ns less period, and the worst path has moved from the register
+port's read data to the input's capture into the preamble memory. Hold is wider because the
+port nets are now kept buffered, so the reset's path into its synchronizer in shift mode, which
+set release 1.0's and 1.1's figure, keeps its buffer (+0.277 ns at the slow corner).
+
+## Release 1.0: targets and results at 7.5 ns
+
+Figures come from run rel4 unless the run column says otherwise. Run rel4 is
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of c9325be: the flow to GDS, the
+hand-off views, the whole `signoff run signoff/snowcap_ctr.toml --release`, and the project's
+own checks. Run c2 built the same layout database in the working tree
+(`make flow views FLOW_RUN=c2`), and runs/signoff.csv was recorded from it and from c3, the
+same database with the routed DEF's paths rewritten. Records are in
+[runs/](runs/README.rst).
+
+| Target | Specification | Measured | Run (commit) |
+| --- | --- | --- | --- |
+| Core clock, slow corner, OCV, extracted | 7.5 ns, setup slack >= 0 | +0.425 ns, worst over both modes and all corners (func, slow, a register-port path) | rel4 (c9325be) |
+| Hold, fast corner | slack >= 0 | +0.011 ns (shift, fast, `rst_n` to its synchronizer); +0.052 ns in func | rel4 (c9325be) |
+| Register-port clock | 20 ns, asynchronous to the core | crossings listed and bounded at 7.5 ns; `crossings`, `constrained`, `exceptions` pass | rel4 (c9325be) |
+| Scan shift | 25 MHz, modes func and shift | both modes timed at slow, typical and fast (`slack`, 42 items); all eight chains shift in simulation | rel4 (c9325be) |
+| Uncertainty | 225 ps setup, 50 ps hold | in the SDC; `sdc` passes | rel4 (c9325be) |
+| Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass | rel4 (c9325be) |
+| Sustained workload | 66.5 Msym/s | 66.67 Msym/s (`bench_msym_per_s`), 2,335 data symbols delivered bit-exact against the model | rel4 (c9325be) |
+| Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, asserted on every read and write-back of the workload and every other run | rel4 (c9325be) |
+| Cells | about 32,000, ceiling 64,000 | 48,704 at ten carriers (11: 49,868, 12: 50,611, both at fe7a3c6) | rel4 (c9325be), count11 and count12 (fe7a3c6) |
+| Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (52.02% at the floorplan), die 3538.08 x 903.42 um | rel4 (c9325be) |
+| Edges | channelizer north, decoder south, register port and clocks west | 166 signal pins on their edges, in the abstract too | rel4 (c9325be) |
+| Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | rel4 (c9325be) |
+| Static IR drop | 3% per rail | 0.116% (VDD, 1.39 mV) and 0.099% (VSS, 1.19 mV), fed only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, memories included | rel4 (c9325be) |
+| Register file | gated per write, in its region | 30 clock gates for 10 entries x 3 groups, each opened by its own port's write; all its cells inside the region | rel4 (c9325be) |
+| Clock tree | IHP fanout limit of 8 | clk: registers 1.879 to 2.020 ns, memories 1.883 to 1.930 ns (own check, extracted, slow corner, no derates); `clocks` passes (latency 2.117 ns, skew 0.156 ns, port skew 0.053 ns, slew 70 ps); reg_clk: 0.457 to 0.462 ns | rel4 (c9325be) |
+| Power | | 88.9 mW (clock trees 15.8 mW, memories 1.1 mW) at the workload, over the same window as the throughput | rel4 (c9325be) |
+| Decoupling | | 998 pF of decap cells, placed before detailed routing | c2 (aed3a4c) |
+| DRC and LVS | clean | DRC with the extra rules (590 rules): 0 markers; LVS passes; router violations 0; antenna passes; parasitics on all 62,150 nets | rel4 (c9325be) |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | rel4 (c9325be) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | rel4 (c9325be) |
+| Hand-off views | GDS, netlist, Liberty slow and fast, LEF, SPEF, SDC | built by `make views`; `rebuilt` proves the committed LEF and Liberty current; own views check passes (Liberty within 7.8 ps of flat timing) | rel4 (c9325be), c2 (aed3a4c) |
+
+The throughput is the workload run's count of accepted input symbols per microsecond with
+`in_ready` high over its measurement window (19,916 to 76,159 ns). The same window gives the
+activity for the power figure. Every delivered word of every run is compared with the
+bit-exact model, and the loop bound is asserted at every register-file read and write-back.
+
+## Release 1.1 beside release 1.0
+
+Figures from run rel6 (commit da23b42), both configurations in the same run. Release 1.1's
+layout is release 1.0's routed database with the ECO of `make eco` (`flow/eco_patch.py`,
+`flow/eco_layout.tcl`); rel6 rebuilt it byte for byte as run e6 had, and rebuilt release 1.0's
+layout as rel4 had.
+
+![Cells added by the ECO and their nets](doc/images/snowcap_ctr_eco.png)
+
+The picture shows what the ECO changed (`make eco-picture`, run e6, the layout that rel6
+rebuilt): the 87 new cells (small boxes) and the wiring of their nets over the area that holds
+them, between the register port's next-state logic near the top and the result memory's data
+pins along its upper edge at the bottom; every other cell is left out of the picture.
+
+| Figure | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Sign-off | `SIGNOFF PASS snowcap_ctr: 31 passed` | `SIGNOFF PASS snowcap_ctr_eco: 32 passed` (adds `frozen`) |
+| ECO size (`frozen`) | | 87 cells added, 143 removed, 0 resized, 0 moved; 375 nets rerouted; no flop added |
+| Setup slack, worst | +0.425 ns (`access_address[0]` to `core_read_data[11]`) | +0.422 ns (`core_state[1]` to `core_read_data[11]`); from `access_address[0]` +0.647 ns (run e6) |
+| Hold slack, worst | +0.011 ns (shift, fast, `rst_n`) | +0.011 ns (the same path) |
+| Cells after synthesis | 48,704 | 48,447 (the patched copy resynthesized; the layout keeps release 1.0's cells but for the ECO) |
+| Placed cells, cell area | 61,724, 1.2268 mm2 | 61,668, 1.2263 mm2 |
+| Power at the workload | 88.92 mW (clock 15.82 mW) | 88.93 mW (clock 15.83 mW), over the moved window |
+| IR drop at the feed points | 0.116% (1.39 mV) | 0.116% (1.39 mV) |
+| Clock latency, skew, port skew | 2.117, 0.156, 0.073 ns | 2.119, 0.162, 0.073 ns |
+| Clock insertion, own check (registers, memories) | 1.879 to 2.020, 1.883 to 1.930 ns | 1.880 to 2.027, 1.886 to 1.930 ns |
+| Wire length, vias | 4.769 m, 529,495 | 4.767 m, 529,180 |
+| Router violations, DRC markers, LVS | 0, 0, pass | 0, 0, pass |
+| Bench | 12 runs | 12 runs, four of them new (`result_clear`, `result_poll`, `reset_clear`, `grant_block`); release 1.0's 12 runs also pass on the patched RTL |
+| Workload | 66.67 Msym/s, 2,335 data symbols | 66.67 Msym/s, 2,335 data symbols |
+| Mutants, coverage | 93.3% and 90%; 99.6% and 99.0% | 93.3% and 90%; 99.6% and 99.0% (the same four survivors) |
+| Views | LEF, Liberty slow and fast | the same LEF byte for byte; `views/snowcap_ctr_1_1_*.lib` (within 13 ps of 1.0's) |
+| Own checks | all pass | all pass (scan shift through all eight chains of the ECO netlist, reset outputs, register-file gating, utilization, clock trees, loop bound, views, floorplan check) |
+
+The clock skew rose by 6 ps although the tree's cells, places and sinks are frozen (the frozen
+check passes): the router, rerouting the ECO's nets, also moved wiring beside them, and the
+own check's spread over the registers grew from 0.141 to 0.148 ns (rel6).
+
+## Closed and open at each release
+
+### Release 2.0
+
+Release 2.0's RTL is release 1.1's, frozen at b35e2f6: the first placement at 6.667 ns missed only in the register port's read path from the memories, which repair at the clock tree closed, so no RTL change was made. The outline, memory places, pins, grid and feed points are release 1.0's.
+
+Closed for release 2.0: the grade in the design file, constraints (each crossing bound restated
+at 6.667 ns with its reason), sign-off configuration and goals (`period_ns` at most 6.667,
+`bench_msym_per_s` at least 74.99), specification and interface; the fold of release 1.1 into
+the main line, with its testbench equal to the held copy and its RTL, model and cases equal to
+release 1.1's patched copy; triage of the first placement at 6.667 ns by class (no RTL change
+needed); pins held at release 1.0's places; the kit's via resistances in estimates and
+extraction; the timing ECO stage on the routed database; the port nets kept buffered; the layout
+to GDS at 6.667 ns with its picture and views; the project's own checks on it; release 1.0's
+twelve bench runs on this RTL at 6.667 ns; findings V1 to V4 of the design review, each with the
+run that covers it; CI with the grade's function checks and the flow through placement (run
+ci11, 554 s on a clean clone with an empty HOME); the rebuild of releases 1.0 and 1.1 (run rb2);
+the record of s2's figures and the release run rel7.
+
+Open: nothing. `signoff/pending` does not exist, since the release run left no item open. The README's figures come from rel7 and, where a run column names it, from t4, s2 or the runs of runs/grade.rst.
+
+Known weaknesses of release 2.0, each left as it is:
+
+- The testbench is held as release 1.1 left it and reads its cases from
+  `build/eco/src/tests/cases`, the folder of release 1.1's patched copy, so `make bench-data`
+  copies `tests/cases` there before every run that simulates it.
+- The flow's timing still reads 30 ps above sign-off's on t4 and rel7 (+0.310 against +0.280 ns): its own
+  extraction of the routed database and sign-off's, made from the DEF, differ a little on every
+  net. The ECO stage's margin of 0.05 ns covers that; it sized no cell on t4.
+- The ECO stage only sizes cells up: a path that no larger cell can mend is reported and left to
+  sign-off. On t2's database it sized one cell; on t4 none.
+- At placement, the database timed again in a session of its own read 10 endpoints below 0 ns
+  (worst -0.370 ns, 5.5% of the period, all register-port read data from the memories) where the
+  placement session's own report read +0.549 ns (t2); the clock-tree stage repairs them.
+- `desc_race` at 6.667 ns lands 3 of its 8 trials in the race window, against 6 of 8 at 7.5 ns:
+  the crossing now spans more core cycles, and the run's timing constants are release 1.1's. The
+  run still passes; its reach is lower.
+- The abstract's gate areas on 17 inputs differ from release 1.0's, so the chip's antenna check
+  must be repeated.
+- The same four mutants survive as in releases 1.0 and 1.1; no new one.
+- The weaknesses of releases 1.0 and 1.1 below that concern the RTL, the bench and the model
+  hold for release 2.0 too, since its RTL is release 1.1's.
+
+### Release 1.0
+
+The RTL was frozen at 9166321 and changed since once, in 927a19f, after run `desc_idle`
+failed: with every carrier idle at full rate, a host descriptor access waited until the stream
+stopped. The frozen outline is held by the floorplan settings: a core of 3517.92 x 880.74 um and
+a die of 3538.08 x 903.42 um (3.196 mm2), which the specification's limits bound.
+
+Closed: the specification, interface and review documents, with findings R1 to R9, S1 to S5
+and T1 to T6 covered by named runs or assertions; the bit-exact reference model with its
+converter sweep (worst angle error 0.53 LSB over all 2^28 inputs) and its cases; the full-size
+RTL; the self-checking testbench with twelve runs, among them both register-port collisions
+reached cycle for cycle (`seed_race`, `desc_race`) and descriptor accesses with every carrier
+idle at full rate (`desc_idle`); constraints by mode; synthesis, floorplan, scan, placement,
+clock tree, decoupling, routing and GDS; the static IR drop at the chip grid's feed points; the
+hand-off views and their check; the project's own checks (scan shift through all eight chains,
+known control outputs after reset in four-state simulation of the netlist, clock gating per
+write in the register file, utilization at the floorplan, clock insertion of registers and
+memories, the loop bound, the views).
+
+Open: nothing. `signoff/pending` is gone, since the release run left no item open. The
+README's figures come from rel4 and, where a run column names it, from c2, the working-tree
+run that built the same layout database.
+
+Known weaknesses, each left as it is:
+
+- Release 1.0 can grant a register access to a memory in the cycle in which the core reset
+  synchronizer has raised the memory block signal but the core reset has not yet asserted
+  (finding U3). The macro's enables are held off, so the access is not made, while its
+  acknowledge flop is set on the reset's edge and cleared a reset-tree delay later; in the
+  netlist that pulse can reach `reg_ack`, so a `DESC` high-half write can be acknowledged
+  without having been made. In RTL simulation the flop is set and cleared at once, so only the
+  assertion of `eco/01` shows it (`make eco-grant-1-0` at da23b42). Release 1.1 gates the grant.
+
+- Hold slack at sign-off is +0.011 ns, on the path from `rst_n` to its synchronizer's first
+  flop in shift mode at the fast corner (run c2). Functional hold is +0.052 ns. The clock
+  tree's slew aim of 100 ps shortened the insertion delay and moved that margin; no repair
+  targets it.
+- Four mutants survive: a redundant reload of the register port's access registers, the queue
+  memory's reset block (the queue is emptied by the reset), `capture_pending` without reset
+  (cleared a cycle later inside the reset) and the snapshot select of the first slot after a
+  core reset (that slot is always idle). None changes an output in functional mode.
+- Runs `seed_race` and `desc_race` count their hits at the pins, from the slot schedule and the
+  crossing's latency (4.3 to 5.3 core cycles) measured on this RTL, since sign-off allows no
+  probe inside the design. Two of the eight `desc_race` trials land after the write-back.
+- The bound of 12 `reg_clk` cycles in `desc_idle` comes from measured accesses plus a margin,
+  not from a derivation.
+- The acquisition's frequency estimate rests on the preamble's phase differences, so about one
+  burst in 40 slips a cycle at QPSK 9 to 10 dB Es/N0 in the model (none at 12 dB and above).
+- The converter's magnitude bound (-1.29 to +0.70 LSB) is measured by the exhaustive sweep, not
+  derived.
+- The cell count (48,704 at ten carriers) is 52% above the planned 32,000, within the
+  specification's ceiling of 64,000. The converter (about 7,000 cells) and the register file's
+  multiplexers are the largest parts.
+- The kit's extraction rules hold one nominal corner. The views' SPEF and Liberty take max and
+  min RC as that extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does;
+  resistance is not scaled.
+- The timing models can't carry the resets' bound, which ignores clock latency, so their setup
+  arcs for `rst_n` and `reg_rst_n` are optimistic; the integration notes ask for the reset pulse
+  width instead.
+- The clock tree's slew aim raised sign-off's clock skew from 0.149 ns (rel) to 0.156 ns (rel4,
+  0.164 ns in the trial clock1) and the clock trees' power by 2.4 mW; why the skew rose while the
+  spread over all sinks fell was not found.
+- The stricter antenna deck of the kit notes was not run; sign-off's antenna check passes.
+
+### Release 1.1
+
+Closed for release 1.1: the specification and interface of the clear, the host procedure and
+the rows of requests that meet (findings U1 to U5 in the design review, each with the run that
+covers it); the patches in `eco/` and the patched copy; the patched bench with four new runs and
+the grant assertion, seen failing on release 1.0's RTL (`make eco-grant-1-0`, in `make test` at da23b42);
+the ECO stage in `flow/` with a database after each step; its sign-off configuration with the
+frozen table, the list of removed cells and size goals; CI with the ECO's function checks (runs
+ci8, 760 s, and ci9 at abb2d79, 675 s, each on a clean clone with an empty HOME); the views of 1.1 and their check; the release run rel6.
+
+Open: nothing for release 1.1. `signoff/pending` does not exist.
+
+Known weaknesses of release 1.1, each left as it is:
+
+- The bench may hold twelve runs, so the patched list drops `drift_pos`, `drift_neg`, `tags`
+  and `seed_race` for the four new runs; those four run on the patched RTL only through `make
+  eco-bench-1-0` at da23b42 (`make bench-1-0` on the main line), in `make signoff` and not in CI.
+- The interface's rows for a clear in each phase of a register-port reset are stated but not
+  tested: `reg_reset` still resets around `DESC` writes only.
+- `result_poll`, `result_clear` and `grant_block` find their windows from the pins with timing
+  constants of this RTL (the record is written in the 25th cycle of a burst's last slot; the
+  crossing takes 4.3 to 5.3 core cycles), as `seed_race` and `desc_race` do; the record's write
+  cycle is not in the specification's slot schedule. 4 of 6 torn-pair trials, 6 of 8 race
+  trials and 4 of 20 grant trials land in their windows.
+- The ECO's size goals were written after the first trial patch (e1: 87 cells added, 169
+  removed), from the plan's estimate of 64 write-data gates and about 20 for the decode, grant
+  and next state, and the 128 cells of the old multiplexer; they are bounds, not fitted values.
+- The ECO took out 171 fill cells where its new cells had no free span within 10 um, 42 of them
+  decap cells (1.4 pF of release 1.0's 998 pF), and put plain fill back, since decap laid
+  after routing can break Metal1 spacing (run e6).
+- The patched bench's start-up clears move the workload's power window to 48,874 to 105,116 ns
+  (19,916 to 76,159 ns in release 1.0), with the same length and traffic.
+- The same four mutants survive as in release 1.0; no new one.
