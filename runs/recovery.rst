@@ -278,12 +278,7 @@ failed the same way (39 ps), so the tree was not the cause. The layout tool's ow
 gave -1.783 ns, equal to its model: it times an ``sg13g2_a221oi_1`` on that path, two of whose
 inputs carry ``in_carrier[0]``, as switching together. Its falling edge then reads 0.107 ns
 with the early derate, where OpenSTA reads 0.149 ns from the cell's tables. The layout tool's
-delay report of that arc at the slow corner, before the derate::
-
-    B1 ^ -> Y v
-    Table value = 0.1555
-    Delay = 0.1555
-    Inputs that switch together: delay -0.0415, slew -0.0291
+delay report of that arc is kept in ``tools/logs/views_timing.txt``.
 
 Sign-off's timer and the chip's read each input by the tables alone, so the timing models are
 now written with the inputs of a gate timed one by one (``flow/views_timing.tcl`` and its hook).
@@ -369,7 +364,7 @@ Every change passed the bench's twelve runs at 6.667 ns (75.0 Msym/s, 2,335 data
 bit-exact) with the loop-bound assertion, and the race runs kept release 2.0's counts:
 ``desc_race`` 3 of 8, ``result_poll`` 4 of 6, ``grant_block`` 4 of 20, and ``desc_idle``'s worst
 acknowledge at 7.5 ``reg_clk`` cycles against the bound of 12. Release 1.0's twelve runs passed
-after the acquisition change. Run f21 is ``signoff run ... --only lock,design,bench,coverage,mutants``
+after the acquisition change and on the frozen RTL (run b21, ``make bench-1-0``). Run f21 is ``signoff run ... --only lock,design,bench,coverage,mutants``
 on the frozen RTL (28a1910): coverage 99.6% of lines and 99.0% of branches, mutants 96.7% and
 90% in control, with release 2.0's four survivors and no new one. It includes the extra bench
 ``tests/entry_window_tb.sv``, which catches the one new survivor that the acquisition change
