@@ -567,3 +567,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `recovery <recovery.rst>`_
+   * - ci14
+     - 9168649
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 955 s, beside rel8)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
