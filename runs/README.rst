@@ -577,3 +577,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - not routed
      - not counted
      - this table
+   * - rel8
+     - 35a1fcb
+     - release 2.1: GDS, views, whole sign-off with --release beside the locked limits, own checks, release 1.0's bench runs (2,230 s)
+     - +0.325 (sign-off)
+     - 0.000
+     - +0.070 (sign-off)
+     - 7 entries
+     - 0
+     - 1.206
+     - `recovery <recovery.rst>`_

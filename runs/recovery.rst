@@ -338,6 +338,38 @@ the mutants count the held bench alone: 28 of 30 and 18 of 20, with survivors 16
 memory's block input), 90 (``capture_pending`` never reset) and 107 (the first slot's snapshot
 select), all known from release 2.0.
 
+Release run rel8
+----------------
+
+Run rel8 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone of 35a1fcb
+beside the locked limits, from 19:38 to 20:15 (2,230 s). Its flow rebuilt w3's routed DEF byte
+for byte (sha256 ``6b94eed39122...``), with the same GDS digest (``5863680a9efb...``). A
+release run of this size leaves the kit's extra DRC rules out, which s21 had run with no
+marker. The lock and the record were compared::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 362 s
+    PASS  power        4 of 4 items passed, 855 s
+    PASS  mutants      2 of 2 items passed, 1220 s
+    PASS  lvs          12 of 12 items passed, 1329 s
+    PASS  ir           2 of 2 items passed, 1349 s
+    PASS  drc          3 of 3 items passed, 1583 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=72.537 period_ns=6.667 setup_slack_ns=0.32505 hold_slack_ns=0.069965
+    SIGNOFF PASS snowcap_ctr: 31 passed; not applicable: frozen, levels, faults
+    views: 0
+    signoff: 0
+    checks: 0
+    floorplan: 0
+    bench_1_0: 0
+    make signoff: exit 0 after 2230 s
+
+Every own check passed (40 lines: all eight chains, reset outputs, register-file gating in four
+groups, utilization, clock trees, loop bound, acquisition gating, views), the floorplan check
+passed, and release 1.0's twelve bench runs passed on this RTL. Release 2.1 is commit 35a1fcb,
+signed off.
+
 Release 2.0 rebuilt
 -------------------
 

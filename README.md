@@ -19,12 +19,14 @@ and grid of releases 1.0 and 2.0 (`make picture FLOW_RUN=w3`, scaled with ImageM
 release 2.0's function, testbench, outline, pins and grid. Its RTL is frozen at 28a1910: the
 low-activity registers, the acquisition outside acquiring slots, the slot stages in cycles
 that carry no used value and the converter in unused free cycles are clocked through gates,
-and the clock tree's leaves aim at the clock pins' limit again. Run s21, the whole sign-off of
-its layout w3 with the record written, ended `SIGNOFF PASS snowcap_ctr: 30 passed`, with all
-three goals met (`power_mw` 72.54, `period_ns` 6.667, `bench_msym_per_s` 75.0), and every own
-check passed on w3. The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of 35a1fcb beside the locked limits (run rel8), had not ended when this was written, so release
-2.1 is not yet named and release 2.0 (26170c9) remains the signed-off design.
+and the clock tree's leaves aim at the clock pins' limit again. **Release 2.1** is commit
+35a1fcb. Run rel8, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit
+beside the locked limits, ended `SIGNOFF PASS snowcap_ctr: 31 passed` (frozen, levels and
+faults not applicable), with the lock and the committed `runs/signoff.csv` compared and all
+three goals met (`power_mw` 72.54, `period_ns` 6.667, `bench_msym_per_s` 75.0); every one of the
+project's own checks passed, and release 1.0's twelve bench runs passed on this RTL, in 37
+minutes. Release 2.1 is signed off. Its routed DEF equals that of run w3 byte for byte. The
+record is [runs/recovery.rst](runs/recovery.rst).
 
 Releases 1.0, 1.1 and 2.0 are described in [RELEASES.md](RELEASES.md). `make releases-1`
 rebuilds releases 1.0 and 1.1 from da23b42 and `make release-2` rebuilds release 2.0 from
@@ -34,32 +36,32 @@ check passed, and its DEF and GDS digest equal to release 2.0's (runs/recovery.r
 
 ## Targets and results of release 2.1
 
-Figures come from run s21 unless the run column says otherwise. Run s21 is the whole sign-off `signoff run signoff/snowcap_ctr.toml -D run=w3 -j 8 --record` on the layout of run w3 (`make flow views FLOW_RUN=w3` at 16083a7, whose routed DEF equals that of w1), in the working tree beside the locked limits; the project's own checks ran on w3. Records are in
+Figures come from run rel8 unless the run column says otherwise. Run rel8 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 35a1fcb beside the locked limits: the flow to GDS, the hand-off views, the whole `signoff run signoff/snowcap_ctr.toml --release`, the project's own checks, and release 1.0's twelve bench runs on this RTL. Its routed DEF equals that of run w3 (`make flow views FLOW_RUN=w3` at 16083a7), and runs/signoff.csv was recorded from w3 by run s21, whose figures rel8 repeated. Records are in
 [runs/](runs/README.rst); the power recovery's runs are in [runs/recovery.rst](runs/recovery.rst).
 
 | Target | Specification | Measured | Run (commit) |
 | --- | --- | --- | --- |
-| Power at the workload | at most 88.9 mW (goal `power_mw`) | 72.5 mW at the typical corner over the throughput's window (clock trees 11.49 mW, memories 1.22 mW) | s21 (561de8b) |
-| Core clock, slow corner, OCV, extracted | 6.667 ns, setup slack >= 0 | +0.325 ns, worst over both modes and all corners (func, slow, `u_regfile.g_read[2].held[151]` to `u_reg_port.core_read_data[0]`); goal `period_ns` 6.667 met | s21 (561de8b) |
-| Hold, fast corner | slack >= 0 | +0.070 ns (shift, fast, `rst_n` to its synchronizer); +0.076 ns in func (`reg_wdata[5]` to `held_wdata[5]`) | s21 (561de8b) |
-| Register-port clock | 20 ns, asynchronous to the core | crossings listed and bounded at 6.667 ns; `crossings`, `constrained`, `exceptions` pass | s21 (561de8b) |
-| Scan shift | 25 MHz, modes func and shift | both modes timed at slow, typical and fast (`slack`, 42 items); all eight chains (11,947 flops) shift in simulation of the routed netlist | s21 (561de8b) |
-| Uncertainty | 225 ps setup, 50 ps hold | in the SDC; `sdc` passes | s21 (561de8b) |
-| Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass | s21 (561de8b) |
-| Sustained workload | 75.0 Msym/s; goal at least 74.99 | 75.0 Msym/s (`bench_msym_per_s`), 2,335 data symbols delivered bit-exact against the model | s21 (561de8b) |
-| Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, and the acquisition group at port 2's write-back, asserted on every read and write-back of every run | s21 (561de8b) |
-| Cells | about 32,000, ceiling 64,000 | 48,047 after synthesis | s21 (561de8b) |
-| Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (51.76% at the floorplan), die 3538.08 x 903.42 um, as release 1.0 | s21 (561de8b) |
-| Edges | channelizer north, decoder south, register port and clocks west | 166 signal pins at release 1.0's places and layers, in the abstract too | s21 (561de8b) |
-| Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | s21 (561de8b) |
-| Static IR drop | 3% per rail | 0.096% (VDD, 1.15 mV) and 0.080% (VSS, 0.96 mV), fed only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | s21 (561de8b) |
-| Register file | gated per write, in its region | 40 clock gates for 10 entries x 4 groups, each opened by its own port's write (the acquisition group's by its own flag); all its cells inside the region | s21 (561de8b) |
-| Clock tree | IHP fanout limit of 8 | clk: registers 2.328 to 2.488 ns, memories 2.339 to 2.434 ns (own check, extracted, slow corner, no derates); `clocks` passes (latency 2.522 ns, skew 0.179 ns, port skew 0.090 ns, slew 105 ps against 150); reg_clk: registers 1.110 to 1.149 ns | s21 (561de8b) |
-| DRC and LVS | clean | DRC with the extra rules (862 rules): 0 markers; LVS passes; router violations 0; antenna passes | s21 (561de8b) |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the held bench alone (96.7% and 90% with the extra bench, run f21) | s21 (561de8b) |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | s21 (561de8b) |
-| Hand-off views | GDS, netlist, Liberty slow and fast, LEF, SPEF, SDC | built by `make views`; `rebuilt` proves the committed LEF and Liberty current; own views check passes (Liberty within 4.1 ps of flat timing at the slow corner, 2.5 ps at the fast one) | s21 (561de8b) |
-| Release 1.0's bench runs on this RTL | all twelve pass | all twelve pass at 6.667 ns (run b21, `make bench-1-0` at 35a1fcb) | s21 (561de8b) |
+| Power at the workload | at most 88.9 mW (goal `power_mw`) | 72.5 mW at the typical corner over the throughput's window (clock trees 11.49 mW, memories 1.22 mW) | rel8 (35a1fcb) |
+| Core clock, slow corner, OCV, extracted | 6.667 ns, setup slack >= 0 | +0.325 ns, worst over both modes and all corners (func, slow, `u_regfile.g_read[2].held[151]` to `u_reg_port.core_read_data[0]`); goal `period_ns` 6.667 met | rel8 (35a1fcb) |
+| Hold, fast corner | slack >= 0 | +0.070 ns (shift, fast, `rst_n` to its synchronizer); +0.076 ns in func (`reg_wdata[5]` to `held_wdata[5]`) | rel8 (35a1fcb) |
+| Register-port clock | 20 ns, asynchronous to the core | crossings listed and bounded at 6.667 ns; `crossings`, `constrained`, `exceptions` pass | rel8 (35a1fcb) |
+| Scan shift | 25 MHz, modes func and shift | both modes timed at slow, typical and fast (`slack`, 42 items); all eight chains (11,947 flops) shift in simulation of the routed netlist | rel8 (35a1fcb) |
+| Uncertainty | 225 ps setup, 50 ps hold | in the SDC; `sdc` passes | rel8 (35a1fcb) |
+| Port budgets | 3.0 ns, 3.4 ns, 11 ns | from the mean clock arrival; `sdc` and `clocks` pass | rel8 (35a1fcb) |
+| Sustained workload | 75.0 Msym/s; goal at least 74.99 | 75.0 Msym/s (`bench_msym_per_s`), 2,335 data symbols delivered bit-exact against the model | rel8 (35a1fcb) |
+| Loop bound | 20 cycles | write-back 14, 17 and 19 cycles after the read on ports 0, 1 and 2, and the acquisition group at port 2's write-back, asserted on every read and write-back of every run | rel8 (35a1fcb) |
+| Cells | about 32,000, ceiling 64,000 | 48,047 after synthesis | rel8 (35a1fcb) |
+| Outline | 4:1 at 52%, fixed at RTL freeze | core 3517.92 x 880.74 um (51.76% at the floorplan), die 3538.08 x 903.42 um, as release 1.0 | rel8 (35a1fcb) |
+| Edges | channelizer north, decoder south, register port and clocks west | 166 signal pins at release 1.0's places and layers, in the abstract too | rel8 (35a1fcb) |
+| Layers | Metal1 to Metal5 and TopMetal1 | `routing` passes with TopMetal1 as the top layer | rel8 (35a1fcb) |
+| Static IR drop | 3% per rail | 0.096% (VDD, 1.15 mV) and 0.080% (VSS, 0.96 mV), fed only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | rel8 (35a1fcb) |
+| Register file | gated per write, in its region | 40 clock gates for 10 entries x 4 groups, each opened by its own port's write (the acquisition group's by its own flag); all its cells inside the region | rel8 (35a1fcb) |
+| Clock tree | IHP fanout limit of 8 | clk: registers 2.328 to 2.488 ns, memories 2.339 to 2.434 ns (own check, extracted, slow corner, no derates); `clocks` passes (latency 2.522 ns, skew 0.179 ns, port skew 0.090 ns, slew 105 ps against 150); reg_clk: registers 1.110 to 1.149 ns | rel8 (35a1fcb) |
+| DRC and LVS | clean | DRC: 0 markers (rel8, without the kit's extra rules, which a release run of this size leaves out; s21 ran them, 862 rules, 0 markers); LVS passes; router violations 0; antenna passes | rel8, s21 (35a1fcb, 561de8b) |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the held bench alone (96.7% and 90% with the extra bench, run f21) | rel8 (35a1fcb) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | rel8 (35a1fcb) |
+| Hand-off views | GDS, netlist, Liberty slow and fast, LEF, SPEF, SDC | built by `make views`; `rebuilt` proves the committed LEF and Liberty current; own views check passes (Liberty within 4.1 ps of flat timing at the slow corner, 2.5 ps at the fast one) | rel8 (35a1fcb) |
+| Release 1.0's bench runs on this RTL | all twelve pass | all twelve pass at 6.667 ns (`bench_1_0: 0`); b21 in the working tree | rel8 (35a1fcb) |
 
 The throughput is the workload run's count of accepted input symbols per microsecond with
 `in_ready` high over its measurement window. The same window gives the activity for the power
@@ -68,13 +70,13 @@ figure. Every delivered word of every run is compared with the bit-exact model.
 ## Release 2.1 beside release 2.0
 
 Release 2.0's figures come from run rel7 (26170c9), and its power by class and unit from run
-r20, the same layout (s21 for release 2.1). Power by class and unit is sign-off's
+r20, the same layout (rel8 and s21 for release 2.1). Power by class and unit is sign-off's
 per-instance table sorted by `scripts/power_table.py`, which counts each logic cell to the
 units that it feeds.
 
 | Figure | Release 2.0 | Release 2.1 |
 | --- | --- | --- |
-| Sign-off | `SIGNOFF PASS snowcap_ctr: 31 passed` | `SIGNOFF PASS snowcap_ctr: 30 passed` (s21, with the record written) |
+| Sign-off | `SIGNOFF PASS snowcap_ctr: 31 passed` | `SIGNOFF PASS snowcap_ctr: 31 passed` (lock and record compared) |
 | Power at the workload | 98.42 mW | 72.5 mW |
 | Flip-flops behind a gate, clocked from the port | 29.87, 27.20 mW | 34.06, 7.90 mW |
 | Clock trees (sign-off's clock figure), clock gates | 17.12, 0.46 mW | 11.49, 0.70 mW |
@@ -136,11 +138,12 @@ are used; the acquisition check, seen failing on release 2.0's RTL; the tree's s
 timing models timed as sign-off times them; findings W1 to W4 of the design review, each with
 the run that covers it; the layout to GDS with its picture and views; the project's own checks
 on it; release 1.0's twelve bench runs on this RTL; `make release-2` and its run rb3; CI (run
-ci13, 781 s on a clean clone with an empty HOME); the record of s21's figures.
+ci14, 955 s on a clean clone with an empty HOME); the record of s21's figures and the
+release run rel8.
 
-Open: the release run rel8 of 35a1fcb, whose verdict names release 2.1. `signoff/pending` does not
-exist, since run s21 left no item open. The README's figures come from s21 and, where a run
-column names it, from w3, b21, f21 or the runs of [runs/recovery.rst](runs/recovery.rst).
+Open: nothing. `signoff/pending` does not exist, since the release run left no item open. The
+README's figures come from rel8 and, where a run column names it, from w3, s21, b21, f21 or the
+runs of [runs/recovery.rst](runs/recovery.rst).
 
 Known weaknesses of release 2.1, each left as it is:
 
