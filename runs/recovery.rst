@@ -2,9 +2,7 @@ Release 2.1: power recovery at 150 MHz
 =======================================
 
 Release 2.0 drew 98.42 mW at the workload, and release 2.1 must draw at most 88.9 mW, release
-1.1's figure at 133 MHz, with every other target of release 2.0 unchanged. This record gives
-the runs that measured release 2.0, each change with its reason and its gain, and the layout
-that the release is built from. Sign-off's power is the typical corner over the workload's
+1.1's figure at 133 MHz, with every other target of release 2.0 unchanged. Sign-off's power is the typical corner over the workload's
 window (48,253 to 98,256 ns). The flow's estimate (``make flow-power``) is described in
 `power <power.rst>`_.
 
