@@ -587,3 +587,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - 0
      - 1.206
      - `recovery <recovery.rst>`_
+   * - ci15
+     - 21f04ae
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 869 s)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
