@@ -597,3 +597,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - not routed
      - not counted
      - this table
+   * - ci16
+     - 866dde2
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 867 s)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table

@@ -138,7 +138,7 @@ are used; the acquisition check, seen failing on release 2.0's RTL; the tree's s
 timing models timed as sign-off times them; findings W1 to W4 of the design review, each with
 the run that covers it; the layout to GDS with its picture and views; the project's own checks
 on it; release 1.0's twelve bench runs on this RTL; `make release-2` and its run rb3; CI (run
-ci15 at 21f04ae, 869 s on a clean clone with an empty HOME); the record of s21's figures and the
+ci15 at 21f04ae, 869 s, and ci16 at 866dde2, 867 s, each on a clean clone with an empty HOME); the record of s21's figures and the
 release run rel8.
 
 Open: nothing. `signoff/pending` does not exist, since the release run left no item open. The
