@@ -9,7 +9,7 @@ include flow/eco.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
   gds-digest-test \
-  releases-1 release-2
+  releases-1 release-2 release-2-1
 
 # reference model
 cases:
@@ -75,45 +75,37 @@ signoff:
 	  status=$$(cat $(SIGNOFF_STATUS)/$$item 2>/dev/null || echo missing); \
 	  echo "$$item: $$status"; test "$$status" = 0 || failed=1; done; test $$failed -eq 0
 
-# Releases 1.0 and 1.1, rebuilt and signed off at their release commit in a worktree of their
-# own. Release 1.1 is release 1.0's layout with an ECO, so one commit builds both. The routed
-# DEF of each is then compared byte for byte with the release run's (runs/releases_1.sha256),
-# and its GDS, whose writer stamps the time into every library and structure header, by a
-# digest with those dates set to zero (runs/releases_1.gds_digest).
-RELEASES_1_COMMIT := da23b42
-RELEASES_1_TREE := build/releases_1
-RELEASES_1_LOG := build/releases_1.log
-releases-1:
-	rm -rf $(RELEASES_1_TREE)
-	git worktree prune
-	git worktree add --detach $(RELEASES_1_TREE) $(RELEASES_1_COMMIT)
-	mkdir -p $(RELEASES_1_TREE)/build
-	$(MAKE) -C $(RELEASES_1_TREE) signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-	  > $(RELEASES_1_LOG) 2>&1; echo "make signoff at $(RELEASES_1_COMMIT): exit $$?" >> $(RELEASES_1_LOG)
-	grep -E '^SIGNOFF|^make signoff at|: [0-9]+$$' $(RELEASES_1_LOG)
-	cd $(RELEASES_1_TREE) && sha256sum -c $(CURDIR)/runs/releases_1.sha256
-	cd $(RELEASES_1_TREE) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py $$(cut -d' ' -f3 $(CURDIR)/runs/releases_1.gds_digest) \
-	  | diff $(CURDIR)/runs/releases_1.gds_digest -
-	grep -q 'make signoff at $(RELEASES_1_COMMIT): exit 0' $(RELEASES_1_LOG)
+# A release rebuilt and signed off at its release commit in a worktree of its own: $(1) is the
+# commit and $(2) the name of the worktree and of its records. The routed DEF is compared byte
+# for byte with the release run's (runs/$(2).sha256), and the GDS, whose writer stamps the time
+# into every library and structure header, by a digest with those dates set to zero
+# (runs/$(2).gds_digest).
+define rebuild_release
+rm -rf build/$(2)
+git worktree prune
+git worktree add --detach build/$(2) $(1)
+mkdir -p build/$(2)/build
+$(MAKE) -C build/$(2) signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+  > build/$(2).log 2>&1; echo "make signoff at $(1): exit $$?" >> build/$(2).log
+grep -E '^SIGNOFF|^make signoff at|: [0-9]+$$' build/$(2).log
+cd build/$(2) && sha256sum -c $(CURDIR)/runs/$(2).sha256
+cd build/$(2) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py $$(cut -d' ' -f3 $(CURDIR)/runs/$(2).gds_digest) \
+  | diff $(CURDIR)/runs/$(2).gds_digest -
+grep -q 'make signoff at $(1): exit 0' build/$(2).log
+endef
 
-# Release 2.0, rebuilt and signed off at its release commit in a worktree of its own, with its
-# routed DEF compared byte for byte with the release run's (runs/release_2.sha256) and its GDS
-# by the digest without dates (runs/release_2.gds_digest).
+# Release 1.1 is release 1.0's layout with an ECO, so one commit builds both.
+RELEASES_1_COMMIT := da23b42
+releases-1:
+	$(call rebuild_release,$(RELEASES_1_COMMIT),releases_1)
+
 RELEASE_2_COMMIT := 26170c9
-RELEASE_2_TREE := build/release_2
-RELEASE_2_LOG := build/release_2.log
 release-2:
-	rm -rf $(RELEASE_2_TREE)
-	git worktree prune
-	git worktree add --detach $(RELEASE_2_TREE) $(RELEASE_2_COMMIT)
-	mkdir -p $(RELEASE_2_TREE)/build
-	$(MAKE) -C $(RELEASE_2_TREE) signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-	  > $(RELEASE_2_LOG) 2>&1; echo "make signoff at $(RELEASE_2_COMMIT): exit $$?" >> $(RELEASE_2_LOG)
-	grep -E '^SIGNOFF|^make signoff at|: [0-9]+$$' $(RELEASE_2_LOG)
-	cd $(RELEASE_2_TREE) && sha256sum -c $(CURDIR)/runs/release_2.sha256
-	cd $(RELEASE_2_TREE) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py $$(cut -d' ' -f3 $(CURDIR)/runs/release_2.gds_digest) \
-	  | diff $(CURDIR)/runs/release_2.gds_digest -
-	grep -q 'make signoff at $(RELEASE_2_COMMIT): exit 0' $(RELEASE_2_LOG)
+	$(call rebuild_release,$(RELEASE_2_COMMIT),release_2)
+
+RELEASE_2_1_COMMIT := 35a1fcb
+release-2-1:
+	$(call rebuild_release,$(RELEASE_2_1_COMMIT),release_2_1)
 
 # the GDS digest, seen to fail on bad input
 gds-digest-test:
