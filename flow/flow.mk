@@ -24,10 +24,10 @@ define flow_stamp
 endef
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-global flow-place flow-cts flow-grt flow-route flow-eco-timing \
-  flow-gds flow-check flow-picture flow-layout-picture flow-equiv flow-early flow-ci flow flow-signoff \
+  flow-gds flow-check flow-picture flow-layout-picture flow-spares-picture flow-equiv flow-early flow-ci flow flow-signoff \
   flow-stamps flow-power
 
-flow: flow-gds flow-layout-picture
+flow: flow-gds flow-layout-picture flow-spares-picture
 
 flow-synth: $(FLOW_DIR)/synth.v
 flow-floorplan: $(FLOW_DIR)/floorplan.odb
@@ -41,6 +41,7 @@ flow-eco-timing: $(FLOW_DIR)/final.odb
 flow-gds: $(FLOW_DIR)/final.gds
 flow-picture: $(FLOW_DIR)/placed.png
 flow-layout-picture: $(FLOW_DIR)/final.png
+flow-spares-picture: $(FLOW_DIR)/placed_spares.png
 
 # input stamps
 flow-stamps:
@@ -55,7 +56,7 @@ $(FLOW_DIR)/scan.inputs: flow-stamps
 	$(call flow_stamp,flow/scan_swap.tcl $(FLOW_SETUP),$(PNR_RUN))
 
 $(FLOW_DIR)/global.inputs: flow-stamps
-	$(call flow_stamp,flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_SETUP),$(PNR_RUN))
+	$(call flow_stamp,flow/place_global.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_SETUP),$(PNR_RUN))
 
 $(FLOW_DIR)/placed.inputs: flow-stamps
 	$(call flow_stamp,flow/place.tcl $(FLOW_SETUP),$(PNR_RUN))
@@ -129,6 +130,8 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def $(FLOW_DIR)/picture.inputs
 	$(call flow_step,$(FLOW_PICTURE_RUN),$(FLOW_DIR)/picture.log)
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/picture.inputs
 	$(call flow_step,$(FLOW_PICTURE_RUN),$(FLOW_DIR)/layout_picture.log)
+$(FLOW_DIR)/placed_spares.png: $(FLOW_DIR)/placed.def $(FLOW_DIR)/picture.inputs
+	$(call flow_step,PICTURE_SPARES=1 $(FLOW_PICTURE_RUN),$(FLOW_DIR)/spares_picture.log)
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.odb
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 

@@ -132,11 +132,14 @@ foreach band [split_bands [dict get $domains reg_clk] $scan_chains_port] {
 set report [open $run_dir/scan_chains.txt w]
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]
+  # A spare flop has no clock in the functional mode, so no chain ends on one either, which
+  # would leave its scan output untimed there.
   for {set j [expr {[llength $chain] - 1}]} {$j >= 0} {incr j -1} {
-    if {![first_stage [lindex $chain $j]]} break
+    set flop [lindex $chain $j]
+    if {![first_stage $flop] && ![string match spare_* [$flop getName]]} break
   }
   if {$j < 0} {
-    error "scan chain $k holds only first stages of synchronizers"
+    error "scan chain $k holds only first stages of synchronizers and spare flops"
   }
   set chain [concat [lreplace $chain $j $j] [list [lindex $chain $j]]]
 

@@ -44,6 +44,34 @@ set macro_strap_pitch 10.0
 set scan_chains_core 7
 set scan_chains_port 1
 
+# spare cells: one clock gate with its flops, then each logic spare with its count and the
+# polarity of the tie that holds its inputs; the gate's enable and the flops' data are tied low
+set spare_gate sg13g2_slgcp_1
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops 4
+set spare_logic {
+  nand2 sg13g2_nand2_1 6 high
+  nor2 sg13g2_nor2_1 6 low
+  inv sg13g2_inv_1 4 low
+  aoi21 sg13g2_a21oi_1 2 low
+  oai21 sg13g2_o21ai_1 2 low
+  xor2 sg13g2_xor2_1 2 low
+  mux2 sg13g2_mux2_1 2 low
+  buf sg13g2_buf_4 2 low
+  delay sg13g2_dlygate4sd3_1 2 low
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_reset_register u_core_reset_sync.held
+# grid: three staggered rows over the band and one row along each free end of the memory
+# strips, about 160 um apart; a cluster is laid in shelves about 42 um long
+set spare_pitch 160.0
+set spare_band_rows 3
+set spare_cluster_width 42.0
+# no standard-cell site lies farther than this from a spare of each kind (Manhattan)
+set spare_distance_bound 170.0
+
 # placement
 set place_density 0.62
 
