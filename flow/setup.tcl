@@ -54,6 +54,14 @@ proc read_constraints {} {
   set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 
+  # The layout times the spare flops as the shift mode clocks them, so that the tree balances
+  # them and their links in the scan chains get hold repair.
+  set spare_outputs [get_pins -quiet spare_*_flop_*/Q]
+  if {[llength $spare_outputs]} {
+    unset_case_analysis $spare_outputs
+    set_case_analysis 1 [get_pins spare_*_gate/GATE]
+  }
+
   # Sign-off holds clock pins to 150 ps of slew at the typical corner, which is about 230 ps at
   # the slow one. The tree and its repairs aim at the slow corner's setting.
   set_max_transition -clock_path $::clock_slew_limit [all_clocks]
