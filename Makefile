@@ -52,6 +52,7 @@ bench-1-0: $(BENCH_1_0_DESIGN) bench-data
 picture:
 	convert $(FLOW_DIR)/placed.png -resize 1200x doc/images/snowcap_ctr_placed.png
 	convert $(FLOW_DIR)/final.png -resize 1200x doc/images/snowcap_ctr_routed.png
+	convert $(FLOW_DIR)/placed_spares.png -resize 1200x doc/images/snowcap_ctr_spares.png
 
 # The routed design from a clean checkout, its views, the whole sign-off and the project's own
 # checks on its layout, and release 1.0's runs on this RTL. Each item writes its status to a
