@@ -9,6 +9,16 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en is held high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
 
+# spare flops
+set spare_enables [get_pins -quiet spare_*_gate/GATE]
+if {[llength $spare_enables]} {
+  # scan_mode opens the spare flops' gates as it opens every gate, but the timer takes a gate
+  # whose enable is tied low as closed, whatever its test enable. The enable is given the value
+  # that the test enable gives the gate's latch, so that the spare flops are clocked and their
+  # links in the chains are timed.
+  set_case_analysis 1 $spare_enables
+}
+
 source [file join [file dirname [info script]] snowcap_ctr.common.sdc]
 
 # tester budget, 40% of the shift period on every port
