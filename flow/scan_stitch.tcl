@@ -132,8 +132,8 @@ foreach band [split_bands [dict get $domains reg_clk] $scan_chains_port] {
 set report [open $run_dir/scan_chains.txt w]
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]
-  # A spare flop has no clock in the functional mode, so no chain ends on one either, which
-  # would leave its scan output untimed there.
+  # A spare flop has no clock in the functional mode, so no chain starts or ends on one
+  # either, which would leave the chain's scan input or output without a timed path there.
   for {set j [expr {[llength $chain] - 1}]} {$j >= 0} {incr j -1} {
     set flop [lindex $chain $j]
     if {![first_stage $flop] && ![string match spare_* [$flop getName]]} break
@@ -142,6 +142,10 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     error "scan chain $k holds only first stages of synchronizers and spare flops"
   }
   set chain [concat [lreplace $chain $j $j] [list [lindex $chain $j]]]
+  for {set j 0} {$j < [llength $chain] - 1} {incr j} {
+    if {![string match spare_* [[lindex $chain $j] getName]]} break
+  }
+  set chain [concat [list [lindex $chain $j]] [lreplace $chain $j $j]]
 
   set input_port [$block findBTerm "scan_in\[$k\]"]
   set input_net [$input_port getNet]
