@@ -22,6 +22,17 @@ proc read_physical_views {} {
   }
 }
 
+# The layout times the spare flops as the shift mode clocks them, so that the tree balances
+# them and their links in the scan chains get hold repair: their gates' enable is given the
+# value of an open latch, and the functional constraints' hold on their outputs is lifted.
+proc clock_spare_flops {} {
+  set spare_outputs [get_pins -quiet spare_*_flop_*/Q]
+  if {[llength $spare_outputs]} {
+    unset_case_analysis $spare_outputs
+    set_case_analysis 1 [get_pins spare_*_gate/GATE]
+  }
+}
+
 # Object queries are made strict while the constraints are read, so that a constraint that
 # matches nothing stops the flow instead of passing with a warning.
 proc read_constraints {} {
@@ -54,13 +65,7 @@ proc read_constraints {} {
   set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 
-  # The layout times the spare flops as the shift mode clocks them, so that the tree balances
-  # them and their links in the scan chains get hold repair.
-  set spare_outputs [get_pins -quiet spare_*_flop_*/Q]
-  if {[llength $spare_outputs]} {
-    unset_case_analysis $spare_outputs
-    set_case_analysis 1 [get_pins spare_*_gate/GATE]
-  }
+  clock_spare_flops
 
   # Sign-off holds clock pins to 150 ps of slew at the typical corner, which is about 230 ps at
   # the slow one. The tree and its repairs aim at the slow corner's setting.

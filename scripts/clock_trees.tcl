@@ -7,6 +7,8 @@ if {![file readable $db_file]} {
 }
 read_db $db_file
 read_sdc $sdc_file
+# the spare flops as sinks of the tree
+clock_spare_flops
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
