@@ -10,10 +10,10 @@ CHECKS_RTL ?= rtl
 CHECKS_VIEWS_DB ?= $(FLOW_DIR)/final.odb
 
 .PHONY: checks checks-scan checks-reset checks-regfile checks-floorplan checks-clocks checks-loop \
-  checks-acquisition checks-views
+  checks-acquisition checks-views checks-spares checks-spares-fault spares-map
 
 checks: checks-scan checks-reset checks-regfile checks-floorplan checks-clocks checks-loop \
-  checks-acquisition
+  checks-acquisition checks-spares
 
 # netlist simulations
 checks-scan:
@@ -37,6 +37,54 @@ checks-clocks:
 	FLOW_RUN_DIR=$(FLOW_DIR) CHECK_DB=$(CHECKS_DB) $(if $(CHECKS_SPEF),CHECK_SPEF=$(CHECKS_SPEF)) \
 	  $(CHECKS_SESSION) --name clock_trees \
 	  --log $(CHECKS_DIR)/clock_trees.log -- $(PNR_RUN) scripts/clock_trees.tcl
+
+# Spare cells against the recipe, then the distance from every site to the nearest spare of
+# each kind. The distance runs even when the report fails, and the target fails if either does.
+CHECKS_SPARES_DIR := $(CHECKS_DIR)/spares
+CHECKS_SPARE_CLUSTERS ?= $(FLOW_DIR)/spare_clusters.txt
+CHECKS_SPARES_SESSION = CHECK_CLUSTERS=$(CHECKS_SPARE_CLUSTERS) $(CHECKS_SESSION) --name spares_report
+
+checks-spares:
+	rm -rf $(CHECKS_SPARES_DIR)
+	status=0; \
+	CHECK_DB=$(CHECKS_DB) CHECK_FOLDER=$(CHECKS_SPARES_DIR) $(CHECKS_SPARES_SESSION) \
+	  --log $(CHECKS_SPARES_DIR)/report.log -- $(PNR_RUN) scripts/spare_report.tcl || status=1; \
+	$(PYTHON) scripts/spare_report.py --cells $(CHECKS_SPARES_DIR)/spare_cells.txt \
+	  --rows $(CHECKS_SPARES_DIR)/rows.txt --settings flow/settings.tcl || status=1; \
+	exit $$status
+
+# The report on two copies of the database, one with a spare cell removed and one with a
+# spare input untied, passes only when it fails on each with the expected line and passes on
+# the database itself.
+CHECKS_SPARES_FAULT_DIR := $(CHECKS_DIR)/spares_fault
+CHECKS_SPARE_REMOVE ?= spare_b1_03_xor2_1
+CHECKS_SPARE_UNTIE ?= spare_b1_03_nand2_2/B
+
+define checks_spares_fault
+CHECK_DB=$(CHECKS_SPARES_FAULT_DIR)/$(1).odb CHECK_FOLDER=$(CHECKS_SPARES_FAULT_DIR)/$(1) \
+  $(CHECKS_SPARES_SESSION) --log $(CHECKS_SPARES_FAULT_DIR)/$(1)/report.log -- $(PNR_RUN) \
+  scripts/spare_report.tcl > $(CHECKS_SPARES_FAULT_DIR)/$(1).txt; status=$$?; \
+  sed 's/^/  /' $(CHECKS_SPARES_FAULT_DIR)/$(1).txt; \
+  if test $$status -ne 0 && grep -q '^FAIL $(2) .*$(3)' $(CHECKS_SPARES_FAULT_DIR)/$(1).txt; then \
+    echo "pass spares_fault_$(1) the report fails with FAIL $(2) on $(3)"; \
+  else echo "FAIL spares_fault_$(1) the report gave no FAIL $(2) on $(3)"; exit 1; fi
+endef
+
+checks-spares-fault:
+	rm -rf $(CHECKS_SPARES_FAULT_DIR)
+	CHECK_DB=$(CHECKS_DB) CHECK_FOLDER=$(CHECKS_SPARES_FAULT_DIR)/unmodified $(CHECKS_SPARES_SESSION) \
+	  --log $(CHECKS_SPARES_FAULT_DIR)/unmodified/report.log -- $(PNR_RUN) scripts/spare_report.tcl
+	$(call flow_step,CHECK_DB=$(CHECKS_DB) CHECK_FOLDER=$(CHECKS_SPARES_FAULT_DIR) \
+	  CHECK_REMOVE=$(CHECKS_SPARE_REMOVE) CHECK_UNTIE=$(CHECKS_SPARE_UNTIE) \
+	  $(PNR_RUN) scripts/spare_faults.tcl,$(CHECKS_SPARES_FAULT_DIR)/faults.log)
+	$(call checks_spares_fault,missing_cell,spares_complete,$(CHECKS_SPARE_REMOVE))
+	$(call checks_spares_fault,untied_input,spares_logic,$(CHECKS_SPARE_UNTIE))
+
+# The spare map for the chip's metal-only changes comes from the report on the routed database.
+spares-map: CHECKS_DB = $(FLOW_DIR)/final.odb
+spares-map: checks-spares
+	$(PYTHON) scripts/spare_map.py --cells $(CHECKS_SPARES_DIR)/spare_cells.txt \
+	  --csv views/$(FLOW_TOP)_spares.csv --rst doc/integration_spares.rst
 
 # RTL constants
 checks-loop:

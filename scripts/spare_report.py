@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+CELLS_HEADER = "name cluster kind master x y orientation region chain position"
+ROWS_HEADER = "row x y site_width site_height sites"
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--cells", type=Path, required=True)
+parser.add_argument("--rows", type=Path, required=True)
+parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+args = parser.parse_args()
+
+
+def stop(reason):
+    print(f"FAIL spares_distance {reason}")
+    sys.exit(1)
+
+
+def read_table(path, header):
+    if not path.is_file():
+        stop(f"no file {path}")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != header:
+        stop(f"{path} does not begin with the line '{header}'")
+    if len(lines) < 2:
+        stop(f"{path} holds no entries")
+    return list(enumerate(lines[1:], start=2))
+
+
+# recipe
+if not args.settings.is_file():
+    stop(f"no settings {args.settings}")
+settings = args.settings.read_text()
+bound = re.search(r"^set spare_distance_bound ([\d.]+)\s*$", settings, re.MULTILINE)
+logic = re.search(r"^set spare_logic \{\n(.*?)^\}", settings, re.MULTILINE | re.DOTALL)
+if not bound or not logic or len(logic[1].split()) % 4:
+    stop(f"no spare_distance_bound or spare_logic in {args.settings}")
+bound = float(bound[1])
+recipe = logic[1].split()
+polarities = {recipe[k]: recipe[k + 3] for k in range(0, len(recipe), 4)}
+kinds = ["gate", "flop", *polarities, "tielow"]
+if "high" in polarities.values():
+    kinds.append("tiehigh")
+
+# spare cells
+cells = []
+for number, line in read_table(args.cells, CELLS_HEADER):
+    fields = line.split()
+    try:
+        name, cluster, kind, master, x, y, orientation, region, chain, position = fields
+        place = (float(x), float(y))
+        if not all(map(math.isfinite, place)) or kind not in kinds or (chain == "-") != (position == "-"):
+            raise ValueError
+        chain = None if chain == "-" else (int(chain), int(position))
+    except ValueError:
+        stop(f"can't read line {number} of {args.cells}: {line}")
+    cells.append((name, cluster, kind, place, region, chain))
+
+# rows of sites
+rows = []
+for number, line in read_table(args.rows, ROWS_HEADER):
+    fields = line.split()
+    try:
+        name, x, y, site_width, site_height, sites = fields
+        row = (float(x), float(y), float(site_width), float(site_height), int(sites))
+        if not all(map(math.isfinite, row)) or row[2] <= 0 or row[4] <= 0:
+            raise ValueError
+    except ValueError:
+        stop(f"can't read line {number} of {args.rows}: {line}")
+    rows.append(row)
+
+
+# Manhattan distance from each site of a row to the nearest of the given points: with the
+# points sorted by x, the nearest on the left is min(w - px) + x and on the right
+# min(w + px) - x, where w is a point's vertical distance to the row.
+def row_distances(sites_x, row_y, points_x, points_y):
+    order = np.argsort(points_x)
+    px = points_x[order]
+    weight = np.abs(points_y[order] - row_y)
+    left = np.minimum.accumulate(weight - px)
+    right = np.minimum.accumulate((weight + px)[::-1])[::-1]
+    index = np.searchsorted(px, sites_x, side="right")
+    distance = np.full(sites_x.shape, np.inf)
+    has_left = index > 0
+    distance[has_left] = left[index[has_left] - 1] + sites_x[has_left]
+    has_right = index < len(px)
+    distance[has_right] = np.minimum(distance[has_right], right[index[has_right]] - sites_x[has_right])
+    return distance
+
+
+failed = False
+for kind in kinds:
+    points = np.array([place for _, _, other, place, _, _ in cells if other == kind]).reshape(-1, 2)
+    if not len(points):
+        print(f"FAIL spares_distance {kind}: no spare cells of this kind")
+        failed = True
+        continue
+    worst, where = -1.0, None
+    for x, y, site_width, site_height, sites in rows:
+        sites_x = x + (np.arange(sites) + 0.5) * site_width
+        centre_y = y + site_height / 2
+        distance = row_distances(sites_x, centre_y, points[:, 0], points[:, 1])
+        k = int(np.argmax(distance))
+        if distance[k] > worst:
+            worst, where = float(distance[k]), (float(sites_x[k]), centre_y)
+    verdict = "pass" if worst <= bound else "FAIL"
+    failed |= verdict == "FAIL"
+    print(f"{verdict} spares_distance {kind}: {worst:.2f} um at the site ({where[0]:.2f}, {where[1]:.2f}), "
+          f"{len(points)} cells, bound {bound:g} um")
+
+# clusters, centred between their outermost cells
+clusters = {}
+for name, cluster, kind, place, region, chain in cells:
+    clusters.setdefault(cluster, []).append((kind, place, region))
+heading = ["cluster", "x", "y", "region"] + kinds
+print()
+print(" ".join(f"{text:>8}" for text in heading))
+for cluster in sorted(clusters, key=lambda text: (text[0], [int(part) for part in re.findall(r"\d+", text)])):
+    members = clusters[cluster]
+    xs = [place[0] for _, place, _ in members]
+    ys = [place[1] for _, place, _ in members]
+    regions = sorted({region for _, _, region in members})
+    counts = [sum(1 for other, _, _ in members if other == kind) for kind in kinds]
+    fields = [cluster, f"{(min(xs) + max(xs)) / 2:.1f}", f"{(min(ys) + max(ys)) / 2:.1f}", ",".join(regions)]
+    print(" ".join(f"{text:>8}" for text in fields + [str(count) for count in counts]))
+
+sys.exit(1 if failed else 0)
