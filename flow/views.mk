@@ -11,11 +11,13 @@ VIEWS_RUN = FLOW_RUN_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 
-# the committed views and the pin table of the integration notes, after a layout change
+# the committed views, the pin table and the spare map of the integration notes, after a layout
+# change
 views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
 	$(PYTHON) flow/views_pins.py --lef views/$(FLOW_TOP).lef --output doc/integration_pins.rst
+	$(MAKE) spares-map
 
 $(VIEWS_DIR)/views.inputs: flow-stamps
 	$(call flow_stamp,flow/views_layout.tcl flow/views_timing.tcl flow/views_constraints.tcl $(FLOW_SETUP),$(PNR_RUN))

@@ -10,7 +10,7 @@ CHECKS_RTL ?= rtl
 CHECKS_VIEWS_DB ?= $(FLOW_DIR)/final.odb
 
 .PHONY: checks checks-scan checks-reset checks-regfile checks-floorplan checks-clocks checks-loop \
-  checks-acquisition checks-views checks-spares checks-spares-fault spares-map
+  checks-acquisition checks-views checks-spares spares-report checks-spares-fault spares-map
 
 checks: checks-scan checks-reset checks-regfile checks-floorplan checks-clocks checks-loop \
   checks-acquisition checks-spares
@@ -40,11 +40,21 @@ checks-clocks:
 
 # Spare cells against the recipe, then the distance from every site to the nearest spare of
 # each kind. The distance runs even when the report fails, and the target fails if either does.
+# The committed spare map must then be the one that this layout gives.
 CHECKS_SPARES_DIR := $(CHECKS_DIR)/spares
 CHECKS_SPARE_CLUSTERS ?= $(FLOW_DIR)/spare_clusters.txt
 CHECKS_SPARES_SESSION = CHECK_CLUSTERS=$(CHECKS_SPARE_CLUSTERS) $(CHECKS_SESSION) --name spares_report
 
-checks-spares:
+checks-spares: spares-report
+	$(PYTHON) scripts/spare_map.py --cells $(CHECKS_SPARES_DIR)/spare_cells.txt \
+	  --csv $(CHECKS_SPARES_DIR)/map.csv --rst $(CHECKS_SPARES_DIR)/map.rst
+	@if cmp -s $(CHECKS_SPARES_DIR)/map.csv views/$(FLOW_TOP)_spares.csv \
+	  && cmp -s $(CHECKS_SPARES_DIR)/map.rst doc/integration_spares.rst; then \
+	  echo "pass spares_map the committed spare map is this layout's"; \
+	else echo "FAIL spares_map views/$(FLOW_TOP)_spares.csv or doc/integration_spares.rst is not this layout's"; \
+	  exit 1; fi
+
+spares-report:
 	rm -rf $(CHECKS_SPARES_DIR)
 	status=0; \
 	CHECK_DB=$(CHECKS_DB) CHECK_FOLDER=$(CHECKS_SPARES_DIR) $(CHECKS_SPARES_SESSION) \
@@ -70,6 +80,7 @@ CHECK_DB=$(CHECKS_SPARES_FAULT_DIR)/$(1).odb CHECK_FOLDER=$(CHECKS_SPARES_FAULT_
   else echo "FAIL spares_fault_$(1) the report gave no FAIL $(2) on $(3)"; exit 1; fi
 endef
 
+checks-spares-fault: CHECKS_DB = $(FLOW_DIR)/final.odb
 checks-spares-fault:
 	rm -rf $(CHECKS_SPARES_FAULT_DIR)
 	CHECK_DB=$(CHECKS_DB) CHECK_FOLDER=$(CHECKS_SPARES_FAULT_DIR)/unmodified $(CHECKS_SPARES_SESSION) \
@@ -82,7 +93,7 @@ checks-spares-fault:
 
 # The spare map for the chip's metal-only changes comes from the report on the routed database.
 spares-map: CHECKS_DB = $(FLOW_DIR)/final.odb
-spares-map: checks-spares
+spares-map: spares-report
 	$(PYTHON) scripts/spare_map.py --cells $(CHECKS_SPARES_DIR)/spare_cells.txt \
 	  --csv views/$(FLOW_TOP)_spares.csv --rst doc/integration_spares.rst
 
