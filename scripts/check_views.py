@@ -61,6 +61,10 @@ def session(command, script, name, **settings):
     return result.stdout.splitlines()
 
 
+SPARE_ENABLE_WARNING = re.compile(r"propagated logic value 0 differs from constraint value of 1 on pin "
+                                  r"spare_[a-z]\d+_\d+_gate/GATE\.?$")
+
+
 def warnings(lines):
     return [line for line in lines if re.search(r"warning|error", line, re.IGNORECASE)]
 
@@ -371,7 +375,12 @@ for mode, path in constraints.items():
     except CheckError as error:
         report.fail(f"views_constraints_{mode}", error)
         continue
+    # The shift mode gives each spare gate's enable the value of the open latch, against the
+    # constant of its tie, so the timer says once a gate that the two differ. Only that is let
+    # pass, and counted.
     noise = warnings(lines)
+    expected = [line for line in noise if SPARE_ENABLE_WARNING.search(line)]
+    noise = [line for line in noise if line not in expected]
     slack = [line for line in lines if line.startswith("constraints_slack ")]
     if used:
         report.fail(f"views_constraints_{mode}", f"uses '{used[0].strip()}', which the chip team lacks")
@@ -380,8 +389,9 @@ for mode, path in constraints.items():
                     + (f", such as '{noise[0][:120]}'" if noise else ", and timed nothing"))
     else:
         setup, hold = slack[0].split()[1:3]
-        report.passed(f"views_constraints_{mode}", f"plain numbers, read by the timer without a warning "
-                      f"(slow corner, setup slack {setup} ns, hold {hold} ns)")
+        spare_note = f", but for the {len(expected)} on the spare gates' enable" if expected else ""
+        report.passed(f"views_constraints_{mode}", f"plain numbers, read by the timer without a warning"
+                      f"{spare_note} (slow corner, setup slack {setup} ns, hold {hold} ns)")
 
 # each Liberty against flat timing of the routed netlist at its corner
 
