@@ -49,7 +49,7 @@ bench-1-0: $(BENCH_1_0_DESIGN) bench-data
 	  --out build/signoff/bench_1_0
 
 # the README's pictures, scaled from the flow's
-picture:
+picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png $(FLOW_DIR)/placed_spares.png
 	convert $(FLOW_DIR)/placed.png -resize 1200x doc/images/snowcap_ctr_placed.png
 	convert $(FLOW_DIR)/final.png -resize 1200x doc/images/snowcap_ctr_routed.png
 	convert $(FLOW_DIR)/placed_spares.png -resize 1200x doc/images/snowcap_ctr_spares.png
