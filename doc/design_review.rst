@@ -461,3 +461,92 @@ RTL, and ag1 the acquisition check on release 2.0's RTL.
        16.66 mW, memories equal; flip-flops 39.19 against 57.07 mW, since the
        estimate counts the flip-flops' unconditioned internal power only where
        no state group applies
+
+Release 2.2 plan
+----------------
+
+The plan for release 2.2, which adds spare cells for metal-only changes to a new
+base layout of release 2.1's frozen RTL, was reviewed against the requirements,
+the plan, release 2.1's flow scripts and records and the sign-off command's notes,
+for faults in ordinary operation, at resets, scan and mode changes, and against the
+power, timing and placement budgets. Findings X1 to X5 come from that review. The
+runs named under Covered by are recorded in runs/spares.rst: sp1 is the first
+layout with spares, sp2 the same with the final names, sp3 the grid with end
+clusters and quadrant layout, sp6 the layout of release 2.2, s22 its whole
+sign-off and rel9 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - serious
+     - The chains are stitched between the two global placements of the
+       global placement stage. Spares made after that stage would be on no
+       chain: about 264 scan flops outside the chains, which the floorplan
+       check and full scan both fail.
+     - The clusters are made in the global placement stage after the first
+       global placement and before the stitch, held at their grid points
+       through the timing-driven placement and released to detailed
+       placement. No chain starts or ends on a spare flop, which the
+       functional mode does not clock.
+     - floorplan check on sp6 (8 chains hold all 12,303 flops) and the scan
+       shift check through all eight chains of the routed netlist (s22 and
+       rel9, 1,745 flops on each core chain)
+   * - X2
+     - serious
+     - Tying every spare input also ties the spare flops' scan enable and
+       reset, so a spare flop loads its tied data while shifting, and nothing
+       upstream of it reaches ``scan_out``.
+     - Each spare flop takes ``scan_en`` and the core domain's synchronized
+       reset, and only its data input and the gate's enable are tied. The
+       spare report checks these connections rather than unloaded outputs for
+       flops and gates.
+     - scan shift check (s22, rel9); spare report ``spares_flops`` on sp6:
+       356 flops with scan enable, core reset and their own gate's clock
+   * - X3
+     - serious
+     - One tie cell of each polarity per cluster would hold 25 to 55 inputs,
+       over the library's fanout limit of 8. Do-not-touch ties would stay so
+       and fail the electrical check, and free ties would be split into about
+       3,900 cells.
+     - Six tie-low and two tie-high cells per cluster, none holding more than
+       8 inputs, do-not-touch with their nets and counted in the spares' area.
+     - sign-off's ``electrical`` on sp4 and s22; spare report ``spares_ties``
+       on sp6: 712 ties, at most 8 inputs each
+   * - X4
+     - serious
+     - The register file's region fences out every cell outside its group, so
+       clusters on the grid inside it would move to its edges, leaving about
+       1.2 mm of the band's middle far from any spare, beside the worst setup
+       path.
+     - A cluster whose centre lies in the region joins its group, as the
+       memory read registers do, and one that would straddle its edge is moved
+       to the side of its centre. The region and gating checks judge the
+       register file's own cells.
+     - 17 clusters in the region (sp6); floorplan check's region item and the
+       register-file gating check (40 gates for 10 entries x 4 groups) on
+       s22 and rel9; the spare report's distances inside the region
+   * - X5
+     - serious
+     - Three rows over the band leave the free ends of the macro strips up to
+       about 320 um from a spare.
+     - 18 more clusters, one row along each free end at no more than the pitch
+       (11 in the north-west end, 6 between the result and queue memories,
+       1 east of the queue memories), and the report measures every
+       standard-cell site of the core. A site at the band's ends between two
+       rows was then the farthest (181 um to a gate in sp2), so the band's
+       outer rows got a cluster at each end, and each cluster lays the
+       instances of a kind around its centre.
+     - spare report ``spares_distance`` for each kind: sp2 failed the bound
+       of 170 um (gate 181.1 um), sp6 passes (largest 165.0 um, gate)
+
+The review left one question open: whether the equivalence checker of the flow's CI
+step accepts the spare flops, which have no counterpart in the RTL. It does. With
+registers free it proved the placed netlist of sp1, spare flops included, equal to
+the RTL, and CI proves the placed netlist of every landing so.

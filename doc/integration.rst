@@ -7,11 +7,12 @@ leaves TopMetal2 to the chip. It has two asynchronous clocks, ``clk`` for the co
 ``reg_clk`` for the register port, and two modes, functional (``func``) and scan shift
 (``shift``).
 
-These notes describe release 2.1, with its core clock at 150 MHz. Every figure below
-names the run that made it. Run w3 is the layout of release 2.1, built by ``make flow
-views`` from its RTL and scripts, and its views are the committed ones. Release 2.0's
-notes (run t4) stand at commit 26170c9, and those of releases 1.0 and 1.1 (run c2,
-7.5 ns) at commit da23b42.
+These notes describe release 2.2, with its core clock at 150 MHz and spare cells for
+metal-only changes. Every figure below names the run that made it. Run sp6 is the layout
+of release 2.2, built by ``make flow views`` from its RTL and scripts, and its views are
+the committed ones. Release 2.1's notes (run w3) stand at commit 35a1fcb, release 2.0's
+(run t4) at commit 26170c9, and those of releases 1.0 and 1.1 (run c2, 7.5 ns) at commit
+da23b42.
 
 
 Views
@@ -100,7 +101,7 @@ The block is 3538.08 um by 903.42 um with its origin at the lower left corner, a
 the core is 3517.92 um by 880.74 um, fixed at RTL freeze. Signal pins are 0.2 um wide and reach
 0.72 um into the block from its edge.
 
-.. list-table:: Pins by edge (run w3, the same as release 1.0's)
+.. list-table:: Pins by edge (run sp6, the same as release 1.0's)
    :header-rows: 1
    :widths: 12 44 12 12 20
 
@@ -134,12 +135,12 @@ each output pin the diffusion area of its driver (``ANTENNADIFFAREA``). Both are
 written on the pin's own layer, so that the chip's antenna check counts them for the
 wire that reaches the pin. The view generator writes them from the routed database in
 place of any antenna figures of the layout tool's abstract, which need not be on the
-pin's layer. Gate areas are 0.109 to 3.869 um2, and every output is driven by a cell
-with 0.709 um2 of diffusion (run w3). These gate areas are the only difference from
-release 2.0's abstract: repair chose the cells behind 22 inputs again on the new
-netlist (``clk`` 0.967 to 3.869 um2, ``reg_clk`` 0.967 to 1.934, ``scan_mode`` 1.616 to
-1.934, ``out_ready`` and ``reg_req`` 0.725 to 0.315, and 17 other inputs within 0.109 to
-0.315). Antenna diodes inside the block, where there are any, are not counted.
+pin's layer. Gate areas are 0.109 to 1.934 um2, and every output is driven by a cell
+with 0.709 um2 of diffusion (run sp6). These gate areas are the only difference from
+release 2.1's abstract: repair chose the cells behind 40 inputs again on the new layout
+(``clk`` 3.869 to 0.967 um2, as in release 2.0, ``out_ready`` 0.315 to 0.213, and 38 other
+inputs within 0.109 to 0.213). Antenna diodes inside the block, where there are any, are
+not counted.
 
 The pins in order along each edge follow, generated from the committed abstract.
 
@@ -163,14 +164,15 @@ points on ``VDD`` and 235 on ``VSS``, which the sign-off configuration uses as t
 grid's sources (``signoff/snowcap_ctr.sources.toml``, written by
 ``scripts/power_sources.py``).
 
-About 1 nF of decoupling capacitance is placed in the block (run w3: 26,220 ``sg13g2_decap_8`` and 3,822 ``sg13g2_decap_4``, 998 pF at the
-typical corner and 1.2 V).
+About 1 nF of decoupling capacitance is placed in the block (run sp6: 26,010
+``sg13g2_decap_8`` and 4,200 ``sg13g2_decap_4``, 998 pF at the typical corner and 1.2 V).
 
-Power at the sustained workload is 72.5 mW at the typical corner (run s21 on the layout of
-run w3, sign-off's ``power`` over the workload run's measurement window, at 6.667 ns), of which
-the clock trees take 11.5 mW and the memories 1.2 mW. Fed at the crossings above, the static
-IR drop is 0.096% (1.15 mV) on ``VDD`` and 0.080% (0.96 mV) on ``VSS`` (run s21, ``ir``). The specification
-allows 3% on each rail for the block and the chip grid together, so the chip's grid up to the
+Power at the sustained workload is 73.5 mW at the typical corner (run s22 on the layout of
+run sp6, sign-off's ``power`` over the workload run's measurement window, at 6.667 ns), of which
+the clock trees take 12.2 mW, the memories 1.2 mW and the spare cells 0.26 mW. Fed at the
+crossings above, the static IR drop is 0.079% (0.94 mV) on ``VDD`` and 0.075% (0.90 mV) on
+``VSS`` (run s22, ``ir``). The specification allows 3% on each rail for the block and the chip
+grid together, so the chip's grid up to the
 crossings may drop up to 2.8% at the block's power.
 
 Clocks
@@ -185,7 +187,7 @@ constraints and propagated clocks). The block is closed with 5% on-chip variatio
 every corner, and the report carries it: the earliest arrival is taken with the early
 derate (0.95) and the latest with the late one (1.05), so the spread holds both.
 
-.. list-table:: Insertion delay with 5% OCV (run w3)
+.. list-table:: Insertion delay with 5% OCV (run sp6)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -196,24 +198,24 @@ derate (0.95) and the latest with the late one (1.05), so the spread holds both.
      - Spread (ns)
    * - ``clk``
      - slow
-     - 2.245
-     - 2.679
-     - 0.434
+     - 2.223
+     - 2.680
+     - 0.457
    * - ``clk``
      - fast
-     - 0.877
-     - 1.062
-     - 0.185
+     - 0.896
+     - 1.099
+     - 0.203
    * - ``reg_clk``
      - slow
-     - 1.027
-     - 1.187
-     - 0.160
+     - 0.874
+     - 0.997
+     - 0.123
    * - ``reg_clk``
      - fast
-     - 0.424
-     - 0.503
-     - 0.079
+     - 0.370
+     - 0.441
+     - 0.071
 
 
 Resets
@@ -293,9 +295,9 @@ only to output ports (the scan outputs) are left out of the models and stay in t
 constraints.
 
 Timed in OpenSTA with the functional constraints, every setup and hold slack through
-a port in the Liberty files was within 4.1 ps of flat timing of the routed netlist at
-the slow corner and within 2.5 ps at the fast corner, in 320 checks each against a
-tolerance of 20 ps (run w3, ``make checks-views``). The models time the inputs of a gate
+a port in the Liberty files was within 5.0 ps of flat timing of the routed netlist at
+the slow corner and within 3.3 ps at the fast corner, in 320 checks each against a
+tolerance of 20 ps (run sp6, ``make checks-views``). The models time the inputs of a gate
 one by one by the cells' tables, as OpenSTA does. The Liberty files rest on the views' own
 extraction, which takes the technology LEF's via resistances, as sign-off's does.
 
@@ -318,19 +320,16 @@ Scan
 Scan is full, with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
 ``reg_clk``, with ``scan_in[n]`` and ``scan_out[n]`` at the ends of chain n.
 
-.. list-table:: Scan chains (run w3)
+.. list-table:: Scan chains (run sp6)
    :header-rows: 1
    :widths: 30 30 40
 
    * - Chains
      - Clock
      - Flops
-   * - 0 to 5
+   * - 0 to 6
      - ``clk``
-     - 1,694 each
-   * - 6
-     - ``clk``
-     - 1,695
+     - 1,745 each, with 356 spare flops among chains 0, 1, 3, 5 and 6
    * - 7
      - ``reg_clk``
      - 88
@@ -339,7 +338,39 @@ Scan is full, with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
 their test enable and bypasses the reset synchronizers. ``scan_en`` is high for the
 whole shift. Both clocks shift at 25 MHz, and every port has 16 ns (40% of the period)
 as its input or output budget in the shift constraints. A chain's first and last
-flops follow the stitching and may change with the layout.
+flops follow the stitching and may change with the layout, and neither is a spare flop.
+The shift constraints give each spare gate's enable the value that ``scan_mode`` gives
+its latch, because the timer takes a gate whose enable is tied low as closed whatever
+its test enable. OpenSTA then warns once a gate (Warning 1521, 89 in all) that the
+value differs from the tie's, which is intended.
+
+
+Spare cells
+-----------
+
+The block carries 89 clusters of spare cells for metal-only changes, laid out as the
+Snowcap-CTR specification, section Spare cells, describes. Each cluster holds a clock
+gate (``sg13g2_slgcp_1``) with four scan flops (``sg13g2_sdfrbpq_1``) behind it, six
+NAND2, six NOR2, four inverters, two AOI21, two OAI21, two XOR2, two MUX2, two buffers
+(``sg13g2_buf_4``), two delay cells (``sg13g2_dlygate4sd3_1``), six tie-low and two
+tie-high cells. The gate's clock comes from the ``clk`` tree, its enable is tied low
+and its test enable is ``scan_mode``. The spare flops take ``scan_en`` and the core
+reset and are on the scan chains. Every input of the other spares is tied, and their
+outputs are open.
+
+``views/snowcap_ctr_spares.csv`` lists every spare cell with its cluster, kind, cell,
+centre and orientation, and for a flop its chain and its position on the chain
+counted from ``scan_in``. It is written by ``make spares-map`` from the spare report
+on the routed layout, and ``make checks-spares`` fails when the committed file is not
+the layout's. A script for a metal-only change reads it, after its first line, which
+is a comment. The clusters are these:
+
+.. include:: integration_spares.rst
+
+A metal-only change keeps the block's outline, pins, abstract and base layers. A
+change that uses a spare flop keeps it on its chain, so the chain lengths in the
+table of `Scan`_ stay as they are, and the chip's scan patterns load the spare flops
+like every other flop.
 
 
 Keep-outs and limits of the views

@@ -9,7 +9,8 @@ hands soft symbols to the LDPC decoder. It is one flat block on IHP SG13G2 with
 a core clock of 6.667 ns (150 MHz) at the slow corner, about 32,000 cells and
 seven SRAM macros. The targets are those of the Snowcap-CTR requirements, with
 the core clock at the 150 MHz speed grade of release 2.0 and the power budget
-of release 2.1. Releases 1.0 and 1.1 were closed at 7.5 ns. The
+of release 2.1, and from release 2.2 on the block carries spare cells for
+metal-only changes. Releases 1.0 and 1.1 were closed at 7.5 ns. The
 rectangular-to-polar converter follows Fu and Willson, "A High-Speed Processor
 for Rectangular-to-Polar Conversion with Applications in Digital
 Communications", sections 3 to 5.
@@ -1036,7 +1037,8 @@ clock gates transparent through their test enable (``SCE`` of
 ``sg13g2_slgcp_1``) and bypasses the reset synchronizers. ``scan_en`` selects
 the scan path. Scan flops replace the flops after the floorplan, and the
 chains are stitched by location after the first global placement. No chain ends
-on the first stage of a synchronizer. In the RTL ``scan_out`` is tied low until
+on the first stage of a synchronizer, and none starts or ends on a spare flop
+(see `Spare cells`_). In the RTL ``scan_out`` is tied low until
 the chains are stitched.
 
 
@@ -1069,6 +1071,11 @@ whose conversion is unused are clocked through gates, as the sections on each
 unit describe, and the acquisition's fields form a fourth field group of the
 register file. The floorplan, macro places, pins, grid, feed points and
 decoupling are release 2.0's.
+
+Release 2.2 is release 2.1 with spare cells for metal-only changes, described
+in `Spare cells`_: a new base layout built by the main flow from release 2.1's
+frozen RTL (28a1910), with its testbench, model, floorplan, macro places, pins,
+grid, feed points, decoupling and targets. The RTL does not change.
 
 A later functional change on a routed layout uses the ECO flow in ``flow/``:
 the changed RTL is synthesized, its changed logic is copied into the routed
@@ -1235,6 +1242,159 @@ Pins
      - Register port, clocks, resets and scan
      - 101
      - Above the south strip
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a fault found after tape-out can be
+mended in the metal and via layers alone. The changes that a block like this
+gets are a few gates in a decode, an enable or a status term, a register bit
+with its write enable and read-back, a changed multiplexer select, and the hold
+and slew repairs that follow them. The spares are therefore grouped in
+clusters, each with a gated group of flops and a mix of small gates.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 22 24 8 14 32
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+     - Use
+   * - Clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - enable tied low
+     - clock of the cluster's flops, opened by a change that uses them
+   * - Flop
+     - ``sg13g2_sdfrbpq_1``
+     - 4
+     - data tied low
+     - register bits, the design's own scan flop
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 6, 6
+     - tied high, low
+     - decode and enable terms
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 4
+     - tied low
+     - polarity
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 2
+     - tied low
+     - a term added to an existing one, a write enable with a hold path
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 2
+     - tied low
+     - a compare or an inverted bit
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 2
+     - tied low
+     - a changed select, a read-back
+   * - Buffer
+     - ``sg13g2_buf_4``
+     - 2
+     - tied low
+     - slew and load repair on a rerouted net
+   * - Delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - tied low
+     - hold repair, the cell that the flow's hold repair uses most
+   * - Tie-low, tie-high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6, 2
+     - none
+     - at most 8 tied inputs each, the library's fanout limit
+
+A cluster holds 41 cells on 162.72 um of row, 615.1 um2. The spare flops are
+of the type that the design uses, clocked through a gate of the design's type
+whose enable is tied low and whose test enable is ``scan_mode``, like every
+other gate. Each spare flop takes ``scan_en`` and the core domain's synchronized
+reset like every functional flop, and only its data input is tied, so it shifts
+in its chain and a change that uses it gets a tested, reset register. Every
+input of the other spares is tied, and their outputs are left open. Six
+tie-low cells hold the 47 low inputs (the gate's enable, the flops' data and
+the logic spares but the NAND2) and two tie-high cells the 12 NAND2 inputs, so
+a change finds a constant of either value in every cluster. The ties and the
+logic spares are marked do-not-touch, so that repair never removes, resizes or
+splits them. The gate and the flops are left free, since the tree builder
+stops on a clock sink that it may not touch.
+
+A cluster is laid in five rows of 42.24 um: the gate in the middle of the
+middle row, and the other cells in the four quadrants around it, with a flop in
+each outer corner. The instances of a kind go round the quadrants, a pair on a
+diagonal, so that from every direction some instance of each kind is about as
+near as the cluster's centre.
+
+The clusters lie on a grid over the band and along the free ends of the macro
+strips. The band is 3,517.92 um long and 603.2 um high. Its three rows of
+clusters are 159.9 um apart along it (22 pitches) and staggered by half that
+pitch, with the middle row at whole pitches from the west edge. With rows
+s = (603.2 + 159.9/2)/3 = 227.7 um apart and the outer rows
+s/2 - 159.9/4 = 73.9 um from the band's edges, a site on an edge and a site
+midway between two rows are equally far from the nearest cluster's centre,
+73.9 + 80.0 = 153.9 um. The outer rows stop half a pitch short of the band's
+ends, so each gets one more cluster at each end. That gives 24, 23 and 24
+clusters in the band. Each free end of a strip gets one row of clusters at its
+middle height, spaced at no more than the pitch: 11 in the north-west end under
+the channelizer pins (1,628 um long), 6 between the result and queue memories
+(895 um) and 1 east of the queue memories (80 um). The 89 clusters hold 3,649
+cells and 54,742 um2, 1.77% of the core and 4.5% of the standard-cell area.
+The floorplan's utilization of 51.76% does not change, because the spares are
+made after the floorplan.
+
+No standard-cell site of the core lies farther than 170 um (Manhattan, site
+centre to cell centre) from a spare of each kind. The grid gives 153.9 um to a
+cluster's centre in the band and less in the free ends, and the cells of a
+cluster lie up to 21 um and 9 um from its centre.
+
+The register file's region fences out every cell outside its group, so a
+cluster whose centre lies in the region joins the region's group, and one that
+would straddle the region's edge is moved to the side where its centre lies.
+The 17 clusters in the region add 10,457 um2, about 1.8 points, to its density.
+
+Cluster names give their row and column: ``b0`` to ``b2`` are the band's rows
+from south to north, ``n0`` the north strip's free end, and ``s0`` and ``s1``
+the south strip's free ends from west to east, each with columns numbered from
+west to east. A cell is named ``spare_<cluster>_<kind>_<index>`` (the gate
+``spare_<cluster>_gate``), and the ties' nets
+``spare_<cluster>_low_<index>`` and ``spare_<cluster>_high_<index>``.
+
+The clusters are made in the global placement stage, after the first global
+placement and before the scan chains are stitched, at their grid points. They
+are held there through the timing-driven placement and released to detailed
+placement, which legalizes them among the logic. The spare flops join the
+chains when these are stitched by place, so the chains stay balanced, and no
+chain ends on a spare flop. The clock tree reaches every spare gate. With its
+enable low a gate passes no clock, so its four flops draw no clock power, and
+its own clock pin draws about 3 uW.
+
+In functional operation the spare flops are not clocked and hold the value
+that the core reset gave them, and the functional mode's constraints hold
+their outputs there. In scan shift their gates are open through the test
+enable and they are timed as every other flop. The timer takes a gate whose
+enable is tied low as closed whatever its test enable, so the shift mode's
+constraints give the spare gates' enable the value that the test enable gives
+their latch. The layout times the spare flops as the shift mode clocks them,
+so that the tree balances them and their links in the chains get hold repair.
+Both constraints select the spares by name, so a change that puts a spare
+flop or gate to use must take it out of them.
+
+The spare report (``make checks-spares``, one of the project's own checks) reads
+the routed layout and lists each cluster's place and contents. It fails unless
+every cluster is complete, every spare logic cell has its inputs tied and its
+output unloaded, every spare flop is on a chain with its scan enable, reset and
+its own cluster's gated clock, every spare gate's enable is tied low, every tie
+holds at most 8 inputs, and the bound above holds for each kind. The spare map
+in the integration notes is generated from it.
+
 
 Power grid and layers
 ---------------------
