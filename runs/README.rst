@@ -8,7 +8,8 @@ before a clock tree it is given for information only, because hold repair follow
 Up to route5, and for dcap, c1 and c2, the timing is the flow's own after extraction; for rel,
 ir1, clock1 and rel2 it is sign-off's. Up to ci9 the core clock is 7.5 ns, and from t1 on it is
 6.667 ns (release 2.0, recorded in `grade <grade.rst>`_). From r20 on the runs are those of
-release 2.1's power recovery, recorded in `recovery <recovery.rst>`_.
+release 2.1's power recovery, recorded in `recovery <recovery.rst>`_, and from ref21 on those
+of release 2.2's spare cells, recorded in `spares <spares.rst>`_.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -600,6 +601,106 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
    * - ci16
      - 866dde2
      - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 867 s)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
+   * - ref21
+     - 6c6d441 in the working tree
+     - GDS (release 2.1 rebuilt, DEF equal to w3)
+     - +0.293
+     - 0.000
+     - +0.061
+     - 7 entries
+     - 0
+     - 1.206
+     - `spares <spares.rst>`_
+   * - sp1
+     - working tree before 4044552
+     - GDS, 85 spare clusters; sign-off --only slack, electrical, clocks, constrained, structure (constrained failed)
+     - +0.075
+     - 0.000
+     - +0.083
+     - 2 entries
+     - 0
+     - 1.265
+     - `spares <spares.rst>`_
+   * - sp2
+     - working tree before 4044552
+     - GDS, final spare names; spare report (distance failed)
+     - +0.075
+     - 0.000
+     - +0.083
+     - 2 entries
+     - 0
+     - 1.265
+     - `spares <spares.rst>`_
+   * - sp3
+     - working tree before 4044552
+     - GDS, 89 clusters with end clusters and the quadrant layout
+     - +0.088
+     - 0.000
+     - +0.081
+     - 32 entries
+     - 0
+     - 1.273
+     - `spares <spares.rst>`_
+   * - sp4
+     - working tree before 46fbc3b
+     - GDS, DEF equal to sp3; sign-off --only timing, electrical, structure, crossings (sdc failed)
+     - +0.196 (sign-off)
+     - 0.000
+     - +0.068 (sign-off)
+     - 32 entries
+     - 0
+     - 1.273
+     - `spares <spares.rst>`_
+   * - sp5
+     - working tree before 1798f99
+     - GDS; early sign-off
+     - +0.234
+     - 0.000
+     - +0.082
+     - 8 entries
+     - 0
+     - 1.264
+     - `spares <spares.rst>`_
+   * - sp6
+     - 2275a62 in the working tree
+     - GDS, views, pictures, own checks (DEF equal to sp5)
+     - +0.234
+     - 0.000
+     - +0.082
+     - 8 entries
+     - 0
+     - 1.264
+     - `spares <spares.rst>`_
+   * - rb4
+     - 35a1fcb, in a worktree at 9235abc
+     - release 2.1 to GDS, whole sign-off with --release, own checks, DEF and GDS digest compared (62 min)
+     - +0.325 (sign-off)
+     - 0.000
+     - +0.070 (sign-off)
+     - 7 entries
+     - 0
+     - 1.206
+     - `spares <spares.rst>`_
+   * - sf1
+     - efabeb9 in the working tree
+     - spare report on sp6 and on two faulty copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `spares <spares.rst>`_
+   * - ci17
+     - 888a089
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 782 s, beside s22)
      - not timed
      - not timed
      - not timed
