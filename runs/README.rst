@@ -708,3 +708,23 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - not routed
      - not counted
      - this table
+   * - s22
+     - 888a089 in the working tree
+     - whole sign-off of sp6 with --record beside the locked limits (6,620 s): SIGNOFF PASS, 30 passed
+     - +0.259 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - 8 entries
+     - 0
+     - 1.264 (sign-off)
+     - `spares <spares.rst>`_
+   * - rel9
+     - 3bbe6e2
+     - release 2.2: GDS, views, whole sign-off with --release beside the locked limits, own checks, release 1.0's bench runs (2,098 s)
+     - +0.259 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - 8 entries
+     - 0
+     - 1.264
+     - `spares <spares.rst>`_

@@ -264,5 +264,45 @@ SIGNOFF_FLAGS=--release`` there, and the comparison with release 2.1's layout::
 
 The GDS digest without dates equalled release 2.1's too. The lock is not compared in the
 worktree, which has no locked limits beside it. ``make release-2-1`` shares its recipe with
-``make releases-1`` and ``make release-2`` in one make function, which was not run again for
-those two.
+``make releases-1`` and ``make release-2`` in one make function.
+
+Release run rel9
+----------------
+
+Run rel9 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone of
+3bbe6e2 beside the locked limits, from 00:52 to 01:27 (2,098 s). Its flow rebuilt sp6's routed
+DEF byte for byte (sha256 ``81d4a3bfdfe4...``), with the same GDS digest (``d4b1b9a3c80f...``).
+A release run of this size leaves the kit's extra DRC rules out, which s22 had run with no
+marker. The lock and the record were compared::
+
+    PASS  slack        42 of 42 items passed, 388 s
+    PASS  power        4 of 4 items passed, 935 s
+    PASS  mutants      2 of 2 items passed, 1098 s
+    PASS  lvs          12 of 12 items passed, 1223 s
+    PASS  ir           2 of 2 items passed, 1294 s
+    PASS  drc          3 of 3 items passed, 1419 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=73.531 period_ns=6.667 setup_slack_ns=0.2592 hold_slack_ns=0.059681
+    SIGNOFF PASS snowcap_ctr: 31 passed; not applicable: frozen, levels, faults
+    views: 0
+    signoff: 0
+    checks: 0
+    floorplan: 0
+    bench_1_0: 0
+    make signoff: exit 0
+
+Every own check passed (59 lines: all eight chains with the spare flops, reset outputs,
+register-file gating in four groups, utilization, clock trees, loop bound, acquisition gating,
+the spare report with its distances and map, and the views), the floorplan check passed on the
+routed layout (56.9%, 8 chains holding 12,303 flops), and release 1.0's twelve bench runs
+passed on this RTL. Release 2.2 is commit 3bbe6e2, signed off.
+
+Not run or not checked
+----------------------
+
+The spare cells have no function until a change connects them, so no simulation exercises
+them beyond the scan shift check, which shifts through the 356 spare flops, and the reset
+check of the netlist. No metal-only change was tried on this base. ``make releases-1`` and
+``make release-2`` were not run again after their recipes moved into the make function that
+``make release-2-1`` uses; their commands, printed by ``make -n``, equal the old ones.
