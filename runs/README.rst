@@ -728,3 +728,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - 0
      - 1.264
      - `spares <spares.rst>`_
+   * - ci18
+     - 00c0ac4
+     - placement (CI, only /usr/local/bin, /usr/bin and /bin on PATH, empty HOME, 761 s)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table

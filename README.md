@@ -139,8 +139,9 @@ them; the spare report in `make checks`, seen failing on two faulty copies (run 
 the first grid's distances (sp2); the spare map in the integration notes and in `views/`, from
 the routed layout; every own check of release 2.1 on the 2.2 layout; the views, with the LEF
 compared with release 2.1's; `make release-2-1` and its run rb4; findings X1 to X5 of the
-design review, each with the run that covers it; the pictures; CI (run ci17 at 888a089, 782 s
-on a clean clone with an empty HOME); the record of s22's figures and the release run rel9.
+design review, each with the run that covers it; the pictures; CI (run ci17 at 888a089, 782 s,
+and ci18 at 00c0ac4, 761 s, each on a clean clone with an empty HOME); the record of s22's
+figures and the release run rel9.
 
 Open: nothing. `signoff/pending` does not exist, since the release run left no item open. The README's figures come from
 rel9 and, where a run column names it, from sp6, s22 or the runs of
