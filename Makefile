@@ -9,7 +9,7 @@ include flow/eco.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
   gds-digest-test \
-  releases-1 release-2 release-2-1
+  releases-1 release-2 release-2-1 release-2-2
 
 # reference model
 cases:
@@ -107,6 +107,10 @@ release-2:
 RELEASE_2_1_COMMIT := 35a1fcb
 release-2-1:
 	$(call rebuild_release,$(RELEASE_2_1_COMMIT),release_2_1)
+
+RELEASE_2_2_COMMIT := 3bbe6e2
+release-2-2:
+	$(call rebuild_release,$(RELEASE_2_2_COMMIT),release_2_2)
 
 # the GDS digest, seen to fail on bad input
 gds-digest-test:
