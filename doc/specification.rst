@@ -1395,6 +1395,26 @@ its own cluster's gated clock, every spare gate's enable is tied low, every tie
 holds at most 8 inputs, and the bound above holds for each kind. The spare map
 in the integration notes is generated from it.
 
+A metal-only change names the spares that it uses in a list, a CSV file whose
+first line is a comment and whose columns are ``instance``, ``cluster``,
+``kind`` and ``use``. The report takes it in ``CHECKS_SPARES_USED`` and lists
+each used spare with the net on each pin and the loads of each output. It fails
+unless every name on the list is a spare of the kind and cluster given, every
+input of a used logic spare is off its tie and driven, and every output is
+loaded. A used flop takes its data from the design and drives a load beyond the
+next flop of its chain, and it keeps its scan enable, reset, chain and gated
+clock. Its gate must be in use as well, since a closed gate never clocks it. A
+gate is in use when its enable is tied high by a tie-high cell of its cluster
+or comes from the design's logic. The flops behind it that the list does not
+name stay free and are checked as free flops, clocked in every cycle when the
+enable is tied high. Every spare that the list does not name is checked as
+before, and a free flop may drive nothing beyond its chain, so a spare that a
+change uses but leaves off the list fails. The distance bound is held over the
+free spares alone, because a used spare is no longer at hand for the next
+change. The spare map gives each used spare's use, and the integration notes
+list the used spares. The map depends only on the cells' places and the list,
+so release 2.2's layout with the list gives the same map as the changed one.
+
 
 Power grid and layers
 ---------------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import math
 import re
 import sys
@@ -14,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--cells", type=Path, required=True)
 parser.add_argument("--rows", type=Path, required=True)
 parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+parser.add_argument("--used", type=Path)
 args = parser.parse_args()
 
 
@@ -62,6 +64,32 @@ for number, line in read_table(args.cells, CELLS_HEADER):
         stop(f"can't read line {number} of {args.cells}: {line}")
     cells.append((name, cluster, kind, place, region, chain))
 
+# Spares that a metal-only change uses are no longer at hand for the next one, so each kind's
+# distance counts the free spares alone. The idle flops of a used gate stay free.
+USED_HEADER = ["instance", "cluster", "kind", "use"]
+used = set()
+if args.used:
+    if not args.used.is_file():
+        stop(f"no list of used spares {args.used}")
+    listing = args.used.read_text().splitlines()
+    while listing and listing[0].startswith("#"):
+        listing.pop(0)
+    try:
+        entries = list(csv.reader(listing, strict=True))
+    except csv.Error as error:
+        stop(f"can't read {args.used}: {error}")
+    if not entries or entries[0] != USED_HEADER:
+        stop(f"{args.used} does not have the header '{','.join(USED_HEADER)}'")
+    names = {cell[0] for cell in cells}
+    for row in entries[1:]:
+        if len(row) != len(USED_HEADER) or not row[0] or not row[3]:
+            stop(f"can't read the line '{','.join(row)}' of {args.used}")
+        if row[0] not in names:
+            stop(f"{args.used} lists {row[0]}, which is no spare")
+        if row[0] in used:
+            stop(f"{args.used} lists {row[0]} again")
+        used.add(row[0])
+
 # rows of sites
 rows = []
 for number, line in read_table(args.rows, ROWS_HEADER):
@@ -96,9 +124,12 @@ def row_distances(sites_x, row_y, points_x, points_y):
 
 failed = False
 for kind in kinds:
-    points = np.array([place for _, _, other, place, _, _ in cells if other == kind]).reshape(-1, 2)
+    points = np.array([place for name, _, other, place, _, _ in cells if other == kind and name not in used])
+    points = points.reshape(-1, 2)
+    total = sum(1 for _, _, other, _, _, _ in cells if other == kind)
+    counted = f"{len(points)} free cells of {total}" if args.used else f"{len(points)} cells"
     if not len(points):
-        print(f"FAIL spares_distance {kind}: no spare cells of this kind")
+        print(f"FAIL spares_distance {kind}: no {'free ' if args.used else ''}spare cells of this kind")
         failed = True
         continue
     worst, where = -1.0, None
@@ -112,7 +143,7 @@ for kind in kinds:
     verdict = "pass" if worst <= bound else "FAIL"
     failed |= verdict == "FAIL"
     print(f"{verdict} spares_distance {kind}: {worst:.2f} um at the site ({where[0]:.2f}, {where[1]:.2f}), "
-          f"{len(points)} cells, bound {bound:g} um")
+          f"{counted}, bound {bound:g} um")
 
 # clusters, centred between their outermost cells
 clusters = {}

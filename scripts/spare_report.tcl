@@ -63,6 +63,74 @@ if {![llength $listed]} {
   exit 1
 }
 
+# fields of a CSV line, quoted where they hold a comma or a quote
+proc csv_fields {line} {
+  set fields {}
+  set field ""
+  set quoted 0
+  for {set k 0} {$k < [string length $line]} {incr k} {
+    set char [string index $line $k]
+    if {$quoted && $char eq "\"" && [string index $line [expr {$k + 1}]] eq "\""} {
+      append field $char
+      incr k
+    } elseif {$char eq "\""} {
+      set quoted [expr {!$quoted}]
+    } elseif {$char eq "," && !$quoted} {
+      lappend fields $field
+      set field ""
+    } else {
+      append field $char
+    }
+  }
+  if {$quoted} {
+    return {}
+  }
+  lappend fields $field
+  return $fields
+}
+
+# spares that a metal-only change uses, none at release 2.2
+set used [dict create]
+set used_file [expr {[info exists env(CHECK_USED)] ? $env(CHECK_USED) : ""}]
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    fail spares_used "no list of used spares $used_file"
+    exit 1
+  }
+  set source [open $used_file]
+  set text [read $source]
+  close $source
+  set header ""
+  set number 0
+  foreach line [split [string trimright $text \n] \n] {
+    incr number
+    if {$header eq "" && [string match #* $line]} continue
+    if {$header eq ""} {
+      set header $line
+      if {$header ne "instance,cluster,kind,use"} {
+        fail spares_used "$used_file has the header '$header', not 'instance,cluster,kind,use'"
+        exit 1
+      }
+      continue
+    }
+    set fields [csv_fields $line]
+    if {[llength $fields] != 4 || [string trim [lindex $fields 0]] eq "" || [string trim [lindex $fields 3]] eq ""} {
+      fail spares_used "can't read line $number of $used_file: $line"
+      exit 1
+    }
+    set name [lindex $fields 0]
+    if {[dict exists $used $name]} {
+      fail spares_used "line $number of $used_file lists $name again"
+      exit 1
+    }
+    dict set used $name [list $number {*}[lrange $fields 1 end]]
+  }
+  if {$header eq ""} {
+    fail spares_used "$used_file has no header"
+    exit 1
+  }
+}
+
 read_db $db_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -298,9 +366,18 @@ proc spares_of {kinds} {
   return $found
 }
 
+# spares that the list leaves free
+proc free {insts} {
+  lmap inst $insts {
+    if {[dict exists $::used [$inst getName]]} continue
+    set inst
+  }
+}
+set free_label [expr {$used_file eq "" ? "" : "free "}]
+
 # logic spares: inputs tied, outputs free
 set problems {}
-set logic [spares_of [dict keys $polarities]]
+set logic [free [spares_of [dict keys $polarities]]]
 if {![llength $logic]} {
   lappend problems "no spare logic cells"
 }
@@ -320,7 +397,7 @@ foreach inst $logic {
     }
   }
 }
-report spares_logic $problems "[llength $logic] cells, $inputs inputs tied as the recipe gives, outputs unloaded"
+report spares_logic $problems "[llength $logic] ${free_label}cells, $inputs inputs tied as the recipe gives, outputs unloaded"
 
 # scan chains from scan_in to scan_out through repeaters
 set problems {}
@@ -404,55 +481,243 @@ if {[llength $registers] != 1 || [[lindex $registers 0] findITerm Q] eq "NULL"} 
   }
 }
 
+# loads of a flop's output other than the next scan input of its chain
+proc functional_loads {flop} {
+  set net [[$flop findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach entry [loads_through_repeaters $net] {
+    set load [lindex $entry 0]
+    if {[$load getTypeName] eq "dbITerm" ? [[$load getMTerm] getName] ne "SCD" : ![string match scan_out* [$load getName]]} {
+      lappend found [describe $load]
+    }
+  }
+  return $found
+}
+
+# scan enable, core reset, the cluster gate's clock and a place on a chain, as every spare flop has
+proc flop_problems {flop} {
+  set name [$flop getName]
+  set cluster $::cluster_of($name)
+  set problems {}
+  if {![info exists ::chain_of($name)]} {
+    lappend problems "$name is on no scan chain"
+  }
+  set gate [[ord::get_db_block] findInst spare_${cluster}_gate]
+  set clock [expr {$gate eq "NULL" ? "spare_${cluster}_gate/GCLK" : [describe [$gate findITerm GCLK]]}]
+  foreach {pin expected} [list SCE "port scan_en" RESET_B [describe $::reset_driver] CLK $clock] {
+    set problem [source_problem [$flop findITerm $pin] $expected]
+    if {$problem ne ""} {
+      lappend problems $problem
+    }
+  }
+  return $problems
+}
+
+# test enable and clock, as every spare gate has
+proc gate_problems {gate} {
+  set problems {}
+  foreach {pin expected} {SCE "port scan_mode" CLK "port clk"} {
+    set problem [source_problem [$gate findITerm $pin] $expected]
+    if {$problem ne ""} {
+      lappend problems $problem
+    }
+  }
+  return $problems
+}
+
 # spare flops
-set flops [spares_of flop]
+set flops [free [spares_of flop]]
 if {![llength $flops]} {
   lappend problems "no spare flops"
 }
 set chains {}
 foreach flop $flops {
   set name [$flop getName]
-  set cluster $cluster_of($name)
   if {[info exists chain_of($name)]} {
     lappend chains [lindex $chain_of($name) 0]
-  } else {
-    lappend problems "$name is on no scan chain"
   }
-  set gate [$block findInst spare_${cluster}_gate]
-  set clock [expr {$gate eq "NULL" ? "spare_${cluster}_gate/GCLK" : [describe [$gate findITerm GCLK]]}]
-  set pins [list SCE "port scan_en" RESET_B [describe $reset_driver] CLK $clock]
-  foreach {pin expected} $pins {
-    set problem [source_problem [$flop findITerm $pin] $expected]
-    if {$problem ne ""} {
-      lappend problems $problem
-    }
-  }
-  set problem [tie_problem [$flop findITerm D] $cluster low]
+  lappend problems {*}[flop_problems $flop]
+  set problem [tie_problem [$flop findITerm D] $cluster_of($name) low]
   if {$problem ne ""} {
     lappend problems $problem
   }
+  set loads [functional_loads $flop]
+  if {[llength $loads]} {
+    lappend problems "$name/Q drives [lindex $loads 0] beyond its chain"
+  }
 }
 set chains [lsort -integer -unique $chains]
-report spares_flops $problems "[llength $flops] flops on scan chains [join $chains {, }], with scan enable, the core reset [describe $reset_driver], data tied low and their gate's clock"
+report spares_flops $problems "[llength $flops] ${free_label}flops on scan chains [join $chains {, }], with scan enable, the core reset [describe $reset_driver], data tied low, their gate's clock and no load beyond the chain"
 
 # spare gates
 set problems {}
-set gates [spares_of gate]
+set gates [free [spares_of gate]]
 if {![llength $gates]} {
   lappend problems "no spare gates"
 }
 foreach gate $gates {
-  set found [list [tie_problem [$gate findITerm GATE] $cluster_of([$gate getName]) low]]
-  foreach {pin expected} {SCE "port scan_mode" CLK "port clk"} {
-    lappend found [source_problem [$gate findITerm $pin] $expected]
+  set problem [tie_problem [$gate findITerm GATE] $cluster_of([$gate getName]) low]
+  if {$problem ne ""} {
+    lappend problems $problem
   }
-  foreach problem $found {
-    if {$problem ne ""} {
-      lappend problems $problem
+  lappend problems {*}[gate_problems $gate]
+}
+report spares_gates $problems "[llength $gates] ${free_label}gates, enable tied low, test enable from scan_mode, clock from clk through the tree"
+
+# an input of a used spare, driven by a port or by a cell that is no tie
+proc drive_problem {iterm} {
+  set pin [pin_name $iterm]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "$pin is unconnected"
+  }
+  set drivers [concat [lmap bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set bterm
+  }] [lmap other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set other
+  }]]
+  if {![llength $drivers]} {
+    return "$pin is on [$net getName], which nothing drives"
+  }
+  foreach driver $drivers {
+    if {[$driver getTypeName] eq "dbITerm" && [[[$driver getInst] getMaster] getName] in [list $::spare_tie_low $::spare_tie_high]} {
+      return "$pin is still tied by [[$driver getInst] getName]"
     }
   }
+  return ""
 }
-report spares_gates $problems "[llength $gates] gates, enable tied low, test enable from scan_mode, clock from clk through the tree"
+
+# each pin of a used spare with its net, inputs first, and the loads of each output
+proc connections {inst} {
+  set pins {}
+  set iterms [concat [lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }]]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    set text "[[$iterm getMTerm] getName] -> [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [lmap other [$net getITerms] {
+        if {$other eq $iterm} continue
+        pin_name $other
+      }]
+      foreach bterm [$net getBTerms] {
+        lappend loads "port [$bterm getName]"
+      }
+      set shown [join [lrange $loads 0 3] ", "]
+      if {[llength $loads] > 4} {
+        append shown ", ..."
+      }
+      append text [expr {[llength $loads] == 1 ? " (1 load: $shown)" : " ([llength $loads] loads[expr {[llength $loads] ? ": $shown" : ""}])"}]
+    }
+    lappend pins $text
+  }
+  return [join $pins ", "]
+}
+
+# Used spares: inputs off their ties and outputs loaded. A used flop keeps its chain, scan
+# enable, reset and clock, and needs its gate in use too, since a closed gate never clocks it.
+if {$used_file ne ""} {
+  set problems {}
+  set described {}
+  set used_kinds [dict create]
+  set used_clusters {}
+  set idle 0
+  foreach name [dict keys $used] {
+    lassign [dict get $used $name] number cluster kind use
+    if {![info exists kind_of($name)]} {
+      lappend problems "$name on line $number of $used_file is no spare"
+    } elseif {$cluster ne $cluster_of($name) || $kind ne $kind_of($name)} {
+      lappend problems "line $number gives $name as $cluster $kind, not $cluster_of($name) $kind_of($name)"
+    }
+  }
+  foreach name [lsort -dictionary [dict keys $used]] {
+    if {![info exists kind_of($name)]} continue
+    set use [lindex [dict get $used $name] 3]
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne [dict get $masters $kind_of($name)]} continue
+    set cluster $cluster_of($name)
+    set found {}
+    switch $kind_of($name) {
+      tielow - tiehigh {
+        lappend found "$name is a tie, which a change leaves as it is"
+      }
+      gate {
+        # the enable is tied high, or comes from logic that the change adds
+        set enable [$inst findITerm GATE]
+        set problem [tie_problem $enable $cluster high]
+        if {$problem ne "" && [drive_problem $enable] eq ""} {
+          set problem ""
+        }
+        lappend found $problem {*}[gate_problems $inst]
+        foreach flop [free [spares_of flop]] {
+          if {$cluster_of([$flop getName]) eq $cluster} {
+            incr idle
+          }
+        }
+      }
+      flop {
+        lappend found [drive_problem [$inst findITerm D]] {*}[flop_problems $inst]
+        if {![dict exists $used spare_${cluster}_gate]} {
+          lappend found "$name is used behind spare_${cluster}_gate, which the list leaves free"
+        }
+        if {![llength [functional_loads $inst]]} {
+          lappend found "$name/Q drives nothing beyond its chain"
+        }
+      }
+      default {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend found [drive_problem $iterm]
+          } elseif {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || ![loads_of [$iterm getNet]])} {
+            lappend found "[pin_name $iterm] drives nothing"
+          }
+        }
+      }
+    }
+    foreach problem $found {
+      if {$problem ne ""} {
+        lappend problems $problem
+      }
+    }
+    dict incr used_kinds $kind_of($name)
+    if {$cluster ni $used_clusters} {
+      lappend used_clusters $cluster
+    }
+    lappend described "$name \"$use\": [connections $inst]"
+  }
+
+  file mkdir $folder
+  set listing [open $folder/used_spares.txt w]
+  foreach line $described {
+    puts $listing $line
+    puts "used $line"
+  }
+  close $listing
+
+  set count [llength $described]
+  if {!$count} {
+    set summary "no spare is used"
+  } else {
+    set kinds [join [lmap {kind number} $used_kinds {
+      expr {$number == 1 ? "1 $kind" : "$number ${kind}s"}
+    }] ", "]
+    set summary "[expr {$count == 1 ? "1 spare" : "$count spares"}] ($kinds) in\
+      [expr {[llength $used_clusters] == 1 ? "cluster" : "clusters"}] [join [lsort -dictionary $used_clusters] {, }],\
+      inputs off their ties and outputs loaded, [expr {$idle == 1 ? "1 idle flop" : "$idle idle flops"}] behind\
+      the used gates checked as free"
+  }
+  report spares_used $problems $summary
+}
 
 # spare ties
 set problems {}
@@ -484,7 +749,9 @@ foreach tie $ties {
   if {[llength [$net getBTerms]]} {
     lappend problems "$name drives a port"
   }
-  if {$held < 1 || $held > $spare_tie_fanout} {
+  # a tie whose inputs all went to used spares holds none
+  set least [expr {[info exists used_clusters] && $cluster_of($name) in $used_clusters ? 0 : 1}]
+  if {$held < $least || $held > $spare_tie_fanout} {
     lappend problems "$name drives $held inputs"
   }
   set most [expr {max($most, $held)}]
