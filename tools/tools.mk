@@ -18,3 +18,6 @@ SIM_ACTIVITY_RUN = tools/simulate_activity.sh
 # hook scripts that the layout sources where a step can use the tool's own commands
 export FLOW_HOOKS := tools/hooks
 FLOW_HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# synthesis of a metal-only patch onto the spare kinds alone
+SPARE_SYNTH_RUN = $(SYNTH) tools/spare_synth.tcl
