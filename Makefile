@@ -7,6 +7,7 @@ include flow/views.mk
 include scripts/checks.mk
 include flow/eco.mk
 include eco/eco.mk
+include flow/throttle.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
   gds-digest-test \
