@@ -8,6 +8,7 @@ include scripts/checks.mk
 include flow/eco.mk
 include eco/eco.mk
 include flow/throttle.mk
+include flow/metal.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
   gds-digest-test \

@@ -698,7 +698,14 @@ def place(arguments):
     tapped -= rerouted
 
     edits = {"connect": connect, "new_nets": sorted(new_nets), "tapped": sorted(tapped), "rerouted": sorted(rerouted)}
-    Path(arguments.edits).write_text(json.dumps(edits, indent=1) + "\n")
+
+    # the DEF escapes brackets that are part of a name
+    def def_name(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+    written = {key: [def_name(name) for name in names] for key, names in edits.items() if key != "connect"}
+    written["connect"] = [{"instance": def_name(item["instance"]), "pin": item["pin"], "net": def_name(item["net"])}
+                          for item in connect]
+    Path(arguments.edits).write_text(json.dumps(written, indent=1) + "\n")
 
     # the same as a Tcl dictionary for the layout sessions
     def braced(items):

@@ -17,12 +17,22 @@ THROTTLE_FOCUS := --focus u_reg_port.access_address=0x002 --no-load u_reg_port.a
   --keep-out memory: --keep-out register:u_regfile.
 THROTTLE_ENDPOINTS := u_reg_port.core_read_data[2]$$_DFF_P_/D
 
-.PHONY: throttle-start throttle-synth throttle-map throttle-mapped-timing
+# the routing stage of flow/metal.mk, run on the mapping's edits
+METAL_BASE_DEF := $(THROTTLE_START)/final.def
+METAL_EDITS := $(THROTTLE_DIR)/edits.json
+METAL_DIR := $(THROTTLE_DIR)/route
+
+.PHONY: throttle-start throttle-synth throttle-map throttle-mapped-timing throttle-route throttle-finish \
+  throttle-gds throttle
 
 throttle-start: $(THROTTLE_DIR)/start.ok
 throttle-synth: $(THROTTLE_DIR)/synth.v
 throttle-map: $(THROTTLE_DIR)/edits.tcl
 throttle-mapped-timing: $(THROTTLE_DIR)/mapped_timing.txt
+throttle-route: $(METAL_DIR)/check.txt
+throttle-finish: $(THROTTLE_DIR)/final.odb
+throttle-gds: $(THROTTLE_DIR)/final.gds
+throttle: throttle-mapped-timing throttle-gds
 
 # the start layout, byte for byte release 2.2's DEF and the GDS by its digest
 $(THROTTLE_DIR)/start.ok: $(THROTTLE_START)/final.def $(THROTTLE_START)/final.gds runs/release_2_2.sha256 \
@@ -67,3 +77,81 @@ $(THROTTLE_DIR)/mapped_timing.txt: $(THROTTLE_DIR)/timing.inputs $(THROTTLE_DIR)
 	$(call flow_step,FLOW_RUN_DIR=$(THROTTLE_DIR) SPARE_SDC=$(THROTTLE_SDC) SPARE_START_DB=$(THROTTLE_START)/final.odb \
 	  SPARE_EDITS=$(THROTTLE_DIR)/edits.tcl SPARE_ENDPOINTS='$(THROTTLE_ENDPOINTS)' $(PNR_RUN) flow/spare_timing.tcl,$(THROTTLE_DIR)/mapped_timing.log)
 	@grep -E '^(==|worst)|slack \(' $@
+
+# only the changed nets wired, every other wire held
+$(METAL_DIR)/edits.json: $(THROTTLE_DIR)/edits.json
+
+$(THROTTLE_DIR)/finish.inputs: flow-stamps
+	$(call flow_stamp,flow/spare_finish.tcl $(THROTTLE_SDC) $(FLOW_SETUP),$(PNR_RUN))
+
+# the changed layout as a database, a netlist and extracted parasitics, timed
+$(THROTTLE_DIR)/final.def: $(METAL_DIR)/check.txt
+	cp $(METAL_DIR)/final.def $@
+$(THROTTLE_DIR)/final.odb: $(THROTTLE_DIR)/finish.inputs $(THROTTLE_DIR)/final.def $(THROTTLE_DIR)/edits.tcl
+	$(call flow_step,FLOW_RUN_DIR=$(THROTTLE_DIR) SPARE_SDC=$(THROTTLE_SDC) SPARE_EDITS=$(THROTTLE_DIR)/edits.tcl \
+	  SPARE_ENDPOINTS='$(THROTTLE_ENDPOINTS)' $(PNR_RUN) flow/spare_finish.tcl,$(THROTTLE_DIR)/finish.log)
+	@grep -E 'slack \(' $(THROTTLE_DIR)/final_patch_timing.txt
+	@cat $(THROTTLE_DIR)/final_timing.txt
+$(THROTTLE_DIR)/final.v $(THROTTLE_DIR)/final.spef: $(THROTTLE_DIR)/final.odb
+
+$(THROTTLE_DIR)/final.gds: $(FLOW_DIR)/gds.inputs $(THROTTLE_DIR)/final.def
+	$(call flow_step,$(LAYOUT_PYTHON) flow/gds_merge.py --def $(THROTTLE_DIR)/final.def --top $(FLOW_TOP) \
+	  --output $@,$(THROTTLE_DIR)/gds.log)
+
+# views of the changed layout, by the main flow's scripts with the change's constraints
+THROTTLE_VIEWS_DIR := $(THROTTLE_DIR)/views
+THROTTLE_VIEWS_RUN = FLOW_RUN_DIR=$(THROTTLE_DIR) VIEWS_DIR=$(THROTTLE_VIEWS_DIR) \
+  VIEWS_CONSTRAINTS=$(THROTTLE_SRC)/constraints $(PNR_RUN)
+THROTTLE_LIBERTY_VIEWS := $(foreach corner,$(VIEWS_CORNERS),$(FLOW_TOP)_$(corner).lib)
+
+.PHONY: throttle-views throttle-views-commit throttle-checks
+
+throttle-views: $(addprefix $(THROTTLE_VIEWS_DIR)/,$(VIEWS))
+
+$(THROTTLE_VIEWS_DIR)/views.inputs: flow-stamps
+	$(call flow_stamp,flow/views_layout.tcl flow/views_timing.tcl flow/views_constraints.tcl $(FLOW_SETUP) \
+	  $(wildcard $(THROTTLE_SRC)/constraints/*.sdc),$(PNR_RUN))
+
+$(THROTTLE_VIEWS_DIR)/$(FLOW_TOP).gds: $(THROTTLE_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(THROTTLE_VIEWS_DIR)/,$(FLOW_TOP).lef $(FLOW_TOP).v $(FLOW_TOP)_pg.v $(VIEWS_SPEF)) &: \
+  $(THROTTLE_VIEWS_DIR)/views.inputs $(THROTTLE_DIR)/final.odb
+	$(call flow_step,$(THROTTLE_VIEWS_RUN) flow/views_layout.tcl,$(THROTTLE_VIEWS_DIR)/layout.log)
+
+$(THROTTLE_VIEWS_DIR)/$(FLOW_TOP)_slow_%.lib: $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP)_slow_%.spef $(THROTTLE_VIEWS_DIR)/views.inputs
+	$(call flow_step,VIEWS_CORNER=slow $(THROTTLE_VIEWS_RUN) flow/views_timing.tcl,$(THROTTLE_VIEWS_DIR)/timing_slow.log)
+$(THROTTLE_VIEWS_DIR)/$(FLOW_TOP)_fast_%.lib: $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP)_fast_%.spef $(THROTTLE_VIEWS_DIR)/views.inputs
+	$(call flow_step,VIEWS_CORNER=fast $(THROTTLE_VIEWS_RUN) flow/views_timing.tcl,$(THROTTLE_VIEWS_DIR)/timing_fast.log)
+
+$(THROTTLE_VIEWS_DIR)/$(FLOW_TOP).%.sdc: $(THROTTLE_VIEWS_DIR)/views.inputs $(THROTTLE_DIR)/final.odb
+	$(call flow_step,VIEWS_MODE=$* $(THROTTLE_VIEWS_RUN) flow/views_constraints.tcl,$(THROTTLE_VIEWS_DIR)/constraints_$*.log)
+
+# Release 2.3's Liberty models and list of used spares, committed; the abstract must stay
+# release 2.2's, and the spare map marks the used spares.
+throttle-views-commit: throttle-views $(THROTTLE_DIR)/spares_used.csv
+	cmp $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP).lef views/$(FLOW_TOP).lef
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP)_$$corner.lib views/$(FLOW_TOP)_2_3_$$corner.lib; done
+	cp $(THROTTLE_DIR)/spares_used.csv views/$(FLOW_TOP)_spares_used.csv
+	$(MAKE) spares-map
+
+# The project's own checks on the changed layout. The chains, clusters and floorplan are the
+# start's, which a metal-only change keeps. The used spares are those of the committed list,
+# which must be the one that the mapping wrote, and the abstract must be release 2.2's.
+THROTTLE_CHECKS_DIR := build/checks_throttle
+throttle-checks: $(THROTTLE_DIR)/final.odb $(THROTTLE_DIR)/spares_used.csv
+	@status=0; \
+	if cmp -s $(THROTTLE_DIR)/spares_used.csv views/$(FLOW_TOP)_spares_used.csv; then \
+	  echo "pass spares_used_list the committed list of used spares is this mapping's"; \
+	else echo "FAIL spares_used_list views/$(FLOW_TOP)_spares_used.csv is not this mapping's"; status=1; fi; \
+	$(MAKE) -k checks CHECKS_DIR=$(THROTTLE_CHECKS_DIR) CHECKS_NETLIST=$(THROTTLE_DIR)/final.v \
+	  CHECKS_DB=$(THROTTLE_DIR)/final.odb CHECKS_SPEF=$(THROTTLE_DIR)/final.spef \
+	  CHECKS_SPARES_USED=views/$(FLOW_TOP)_spares_used.csv CHECKS_RTL=$(THROTTLE_SRC)/rtl \
+	  CHECKS_DESIGN=$(THROTTLE_SRC)/design.json || status=1; \
+	$(MAKE) checks-spares-used-fault CHECKS_DIR=$(THROTTLE_CHECKS_DIR) CHECKS_DB=$(THROTTLE_DIR)/final.odb \
+	  CHECKS_SPARES_USED=views/$(FLOW_TOP)_spares_used.csv || status=1; \
+	CHECK_DEF=$(THROTTLE_DIR)/final.def $(PNR_RUN) flow/check_floorplan.tcl > $(THROTTLE_DIR)/check.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL|floorplan check)' $(THROTTLE_DIR)/check.log; \
+	exit $$status

@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] views.tcl]
 
 set run_dir $env(FLOW_RUN_DIR)
 set views_dir $env(VIEWS_DIR)
+set constraints_source constraints
+if {[info exists env(VIEWS_CONSTRAINTS)]} {
+  set constraints_source $env(VIEWS_CONSTRAINTS)
+}
 set mode $env(VIEWS_MODE)
 
 define_corners slow fast
@@ -18,5 +22,5 @@ read_db $run_dir/final.odb
 # a procedure of the sign-off installation. Written back, they name the register nearest that
 # mean as the reference pin, with plain numbers throughout.
 set ::clock_tree_built 1
-read_sdc constraints/$design_top.$mode.sdc
+read_sdc $constraints_source/$design_top.$mode.sdc
 write_sdc $views_dir/$design_top.$mode.sdc

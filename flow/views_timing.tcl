@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] hook.tcl]
 
 set run_dir $env(FLOW_RUN_DIR)
 set views_dir $env(VIEWS_DIR)
+set constraints_source constraints
+if {[info exists env(VIEWS_CONSTRAINTS)]} {
+  set constraints_source $env(VIEWS_CONSTRAINTS)
+}
 set corner $env(VIEWS_CORNER)
 
 # This corner's libraries alone, since with several corners loaded the model would take the
@@ -22,7 +26,7 @@ read_db $run_dir/final.odb
 set constraints_dir $views_dir/constraints
 file mkdir $constraints_dir
 foreach name {common func} {
-  set source [open constraints/$design_top.$name.sdc]
+  set source [open $constraints_source/$design_top.$name.sdc]
   set text [read $source]
   close $source
   set output [open $constraints_dir/$design_top.$name.sdc w]

@@ -5,6 +5,8 @@ design = "build/throttle/src/$bench.json"
 
 [vars]
 run = "main"
+# the main flow's run whose routed layout, release 2.2's, is the start
+base = "main"
 # design_2_2_bench runs release 2.2's testbench on the patched RTL
 bench = "design"
 
@@ -32,6 +34,20 @@ to_ns = "workload_end_ns"
 top = "entry_window_tb"
 files = ["tests/entry_window_tb.sv"]
 plusargs = ["+seed=1"]
+
+# hand-off views of release 2.3, built by make throttle-views from the changed layout; the
+# abstract is release 2.2's, since ports, pins and outline are frozen
+[[rebuilt]]
+committed = "views/snowcap_ctr.lef"
+built = "build/throttle/$run/views/snowcap_ctr.lef"
+
+[[rebuilt]]
+committed = "views/snowcap_ctr_2_3_slow_1p08V_125C.lib"
+built = "build/throttle/$run/views/snowcap_ctr_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/snowcap_ctr_2_3_fast_1p32V_m40C.lib"
+built = "build/throttle/$run/views/snowcap_ctr_fast_1p32V_m40C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -92,3 +108,34 @@ min = 74.99
 [[goal]]
 figure = "power_mw"
 max = 88.9
+
+# Release 2.2's routed layout is the start. Only Metal1 to Metal4 and Via1 to Via3 may change:
+# every cell and its place, the fill, the upper layers, the ports, pins and outline and the
+# clock tree stay as they are.
+[frozen]
+start = "build/flow/$base/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+reason = "release 2.3 is a metal-only change on release 2.2's routed layout, made from its spare cells"
+
+# no cell added, removed, resized or moved, and at most 40 nets wired again, as sign-off
+# counts them with any neighbour that moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
