@@ -1,10 +1,14 @@
-# The changed layout read from its DEF, saved as a database and a netlist, and timed as the
+# The changed layout read from its DEF and saved as a database and a netlist, and timed as the
 # main flow's last stage times its layout: extracted, on sign-off's corner scales.
 source [file join [file dirname [info script]] setup.tcl]
 
+# The main flow makes the supply pins after the signal pins, and the abstract lists the pins in
+# the database's order, while a database read from DEF takes the DEF's order, supplies first.
+# The layout is read from a copy with its supply pins last, so that its abstract is the
+# start's.
 set sdc_file $env(SPARE_SDC)
 read_physical_views
-read_def $run_dir/final.def
+read_def $run_dir/final_pins.def
 set ::clock_tree_built 1
 read_constraints
 

@@ -23,7 +23,7 @@ METAL_EDITS := $(THROTTLE_DIR)/edits.json
 METAL_DIR := $(THROTTLE_DIR)/route
 
 .PHONY: throttle-start throttle-synth throttle-map throttle-mapped-timing throttle-route throttle-finish \
-  throttle-gds throttle
+  throttle-gds throttle throttle-picture
 
 throttle-start: $(THROTTLE_DIR)/start.ok
 throttle-synth: $(THROTTLE_DIR)/synth.v
@@ -82,12 +82,14 @@ $(THROTTLE_DIR)/mapped_timing.txt: $(THROTTLE_DIR)/timing.inputs $(THROTTLE_DIR)
 $(METAL_DIR)/edits.json: $(THROTTLE_DIR)/edits.json
 
 $(THROTTLE_DIR)/finish.inputs: flow-stamps
-	$(call flow_stamp,flow/spare_finish.tcl $(THROTTLE_SDC) $(FLOW_SETUP),$(PNR_RUN))
+	$(call flow_stamp,flow/spare_finish.tcl flow/def_supply_pins_last.py $(THROTTLE_SDC) $(FLOW_SETUP),$(PNR_RUN))
 
 # the changed layout as a database, a netlist and extracted parasitics, timed
 $(THROTTLE_DIR)/final.def: $(METAL_DIR)/check.txt
 	cp $(METAL_DIR)/final.def $@
 $(THROTTLE_DIR)/final.odb: $(THROTTLE_DIR)/finish.inputs $(THROTTLE_DIR)/final.def $(THROTTLE_DIR)/edits.tcl
+	$(call flow_step,python3 flow/def_supply_pins_last.py --def $(THROTTLE_DIR)/final.def \
+	  --output $(THROTTLE_DIR)/final_pins.def,$(THROTTLE_DIR)/final_pins.log)
 	$(call flow_step,FLOW_RUN_DIR=$(THROTTLE_DIR) SPARE_SDC=$(THROTTLE_SDC) SPARE_EDITS=$(THROTTLE_DIR)/edits.tcl \
 	  SPARE_ENDPOINTS='$(THROTTLE_ENDPOINTS)' $(PNR_RUN) flow/spare_finish.tcl,$(THROTTLE_DIR)/finish.log)
 	@grep -E 'slack \(' $(THROTTLE_DIR)/final_patch_timing.txt
@@ -155,3 +157,11 @@ throttle-checks: $(THROTTLE_DIR)/final.odb $(THROTTLE_DIR)/spares_used.csv
 	CHECK_DEF=$(THROTTLE_DIR)/final.def $(PNR_RUN) flow/check_floorplan.tcl > $(THROTTLE_DIR)/check.log 2>&1 || status=1; \
 	grep -E '^(pass|FAIL|floorplan check)' $(THROTTLE_DIR)/check.log; \
 	exit $$status
+
+# the used spares, marked, and the changed nets' wiring
+$(THROTTLE_DIR)/changed.png: $(THROTTLE_DIR)/final.def $(THROTTLE_DIR)/edits.tcl flow/spare_picture.tcl flow/views.tcl
+	$(call flow_step,PICTURE_DEF=$< PICTURE_EDITS=$(THROTTLE_DIR)/edits.tcl PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl,$(THROTTLE_DIR)/picture.log)
+
+throttle-picture: $(THROTTLE_DIR)/changed.png
+	convert $< -resize 1600x doc/images/snowcap_ctr_throttle.png

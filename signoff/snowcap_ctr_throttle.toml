@@ -110,12 +110,12 @@ figure = "power_mw"
 max = 88.9
 
 # Release 2.2's routed layout is the start. Only Metal1 to Metal4 and Via1 to Via3 may change:
-# every cell and its place, the fill, the upper layers, the ports, pins and outline and the
-# clock tree stay as they are.
+# every cell and its place, the fill, the ports, pins and outline and the clock tree stay as
+# they are, and so does every layer listed, each above Metal4.
 [frozen]
 start = "build/flow/$base/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 2.3 is a metal-only change on release 2.2's routed layout, made from its spare cells"
 
 # no cell added, removed, resized or moved, and at most 40 nets wired again, as sign-off
