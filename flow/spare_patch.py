@@ -246,7 +246,7 @@ def diff(arguments):
         data = resolve(pins["D"][0])
         reset = pins.get("RESET_B", [None])[0]
         reset_match = pick(new.value(reset)) if reset else None
-        registers[name] = {"cell": cell, "data": data, "reset": reset_match}
+        registers[name] = {"cell": cell, "data": data, "reset": reset_match, "clock": pins["CLK"][0]}
         print(f"register {name}: next state {data}, reset {reset_match}")
 
     # An old register's changed next state is mended at one input pin of its fan-in. The pin
@@ -454,6 +454,9 @@ def place(arguments):
 
     def short(register):
         return re.sub(r"\W", "_", re.sub(r"\$.*$", "", register).rsplit(".", 1)[-1]).strip("_")
+
+    def short_net(register):
+        return re.sub(r"\$.*$", "", register)
 
     # the patch's cells: the mapped copy, then a multiplexer (and inverter) for each mended pin
     cells = {}
@@ -732,6 +735,25 @@ def place(arguments):
         lines.append(f"{name},{spares[name]['cluster']},{spares[name]['kind']},{uses[name]}")
     Path(arguments.used).write_text("\n".join(lines) + "\n")
 
+    # The same patch for release 2.2's synthesized netlist, with the new registers under their
+    # own names: the flops' outputs, clocks and resets are theirs, and the gate is left out,
+    # since the RTL clocks them from the core clock.
+    netlist_patch = {"registers": {}, "cells": {}, "connect": []}
+    renamed = {flop_q[register]: short_net(register) for register in register_flop}
+    for register, flop in register_flop.items():
+        netlist_patch["registers"][register] = {
+            "flop": flop, "q": renamed[flop_q[register]], "d": f"{prefix}_{short(register)}_next",
+            "cell": state["registers"][register]["cell"], "reset": state["registers"][register]["reset"],
+            "clock": state["registers"][register]["clock"]}
+    for cell, spare in chosen.items():
+        netlist_patch["cells"][spare] = KIND_MASTERS[cells[cell]["kind"]]
+    for item in connect:
+        if item["instance"] in register_flop.values() or item["instance"] == gate:
+            continue
+        netlist_patch["connect"].append({"instance": item["instance"], "pin": item["pin"],
+                                         "net": renamed.get(item["net"], item["net"])})
+    Path(arguments.edits).with_name("netlist_patch.json").write_text(json.dumps(netlist_patch, indent=1) + "\n")
+
     # each kind's largest distance over the free spares that are left
     for kind in sorted(free):
         if kind.startswith("tie"):
@@ -742,6 +764,63 @@ def place(arguments):
     for cell, spare in chosen.items():
         print(f"{cell} ({cells[cell]['kind']}) on {spare} at {spares[spare]['place']}")
     print(f"nets: {len(new_nets)} new, {len(tapped)} tapped, {len(rerouted)} rerouted")
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def apply(arguments):
+    """Release 2.2's synthesized netlist with the patch: the new registers under their own names,
+    the spare cells that the layout uses as new cells of the same names, and each moved pin."""
+    patch = json.loads(Path(arguments.patch).read_text())
+    text = Path(arguments.netlist).read_text()
+    netlist = Netlist(arguments.netlist)
+    known = {net for _, pins in netlist.instances.values() for nets in pins.values() for net in nets}
+    known |= {bit for name in netlist.ports for bit in netlist.port_bits(name)}
+
+    lines = []
+    wires = set()
+    pins_of = defaultdict(dict)
+    for item in patch["connect"]:
+        if item["instance"] in patch["cells"]:
+            pins_of[item["instance"]][item["pin"]] = item["net"]
+    for register, data in patch["registers"].items():
+        for net in (data["reset"], data["clock"]):
+            if net not in known:
+                raise PatchError(f"net {net} of register {register} is not in {arguments.netlist}")
+        pins_of[register] = {"CLK": data["clock"], "RESET_B": data["reset"], "D": data["d"], "Q": data["q"]}
+    cells = dict(patch["cells"])
+    cells.update({register: data["cell"] for register, data in patch["registers"].items()})
+    driven = {net for pins in pins_of.values() for pin, net in pins.items() if pin in ("Y", "X", "Q")}
+    for name, pins in pins_of.items():
+        if name in netlist.instances:
+            raise PatchError(f"cell {name} is already in {arguments.netlist}")
+        for pin, net in pins.items():
+            if net not in known and net not in driven:
+                raise PatchError(f"net {net} at {name}/{pin} is neither in {arguments.netlist} nor made by the patch")
+            if net not in known:
+                wires.add(net)
+        connections = ",\n".join(f"    .{pin}({verilog_name(net)})" for pin, net in sorted(pins.items()))
+        lines.append(f"  {cells[name]} {verilog_name(name)} (\n{connections}\n  );")
+
+    # each moved pin of an existing cell
+    for item in patch["connect"]:
+        if item["instance"] in patch["cells"]:
+            continue
+        pattern = re.compile(r"(\n\s*\S+ " + re.escape(verilog_name(item["instance"])) + r"\s*\((?:[^;]*?))"
+                             + r"(\." + re.escape(item["pin"]) + r"\()([^)]*)(\))", re.S)
+        match = pattern.search(text)
+        if not match:
+            raise PatchError(f"no pin {item['instance']}/{item['pin']} in {arguments.netlist}")
+        text = text[:match.start(3)] + verilog_name(item["net"]) + text[match.end(3):]
+
+    end = text.rstrip().rfind("endmodule")
+    declarations = [f"  wire {verilog_name(net)};" for net in sorted(wires)]
+    text = text[:end] + "\n".join(declarations + lines) + "\nendmodule\n"
+    Path(arguments.output).write_text(text)
+    print(f"{arguments.output}: {len(patch['registers'])} registers and {len(patch['cells'])} cells added, "
+          f"{sum(1 for item in patch['connect'] if item['instance'] not in patch['cells'])} pins moved")
 
 
 def main():
@@ -772,11 +851,17 @@ def main():
     second.add_argument("--used", required=True)
     second.add_argument("--own", help="the committed list of the spares that this change uses")
     second.add_argument("--reach", type=float, default=250.0, help="longest connection in um without a buffer")
+    third = commands.add_parser("apply")
+    third.add_argument("--netlist", required=True)
+    third.add_argument("--patch", required=True)
+    third.add_argument("--output", required=True)
     arguments = parser.parse_args()
     if arguments.command == "diff":
         diff(arguments)
-    else:
+    elif arguments.command == "place":
         place(arguments)
+    else:
+        apply(arguments)
 
 
 if __name__ == "__main__":

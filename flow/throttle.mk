@@ -32,7 +32,7 @@ throttle-mapped-timing: $(THROTTLE_DIR)/mapped_timing.txt
 throttle-route: $(METAL_DIR)/check.txt
 throttle-finish: $(THROTTLE_DIR)/final.odb
 throttle-gds: $(THROTTLE_DIR)/final.gds
-throttle: throttle-mapped-timing throttle-gds
+throttle: throttle-mapped-timing throttle-gds $(THROTTLE_DIR)/synth_patched.v
 
 # the start layout, byte for byte release 2.2's DEF and the GDS by its digest
 $(THROTTLE_DIR)/start.ok: $(THROTTLE_START)/final.def $(THROTTLE_START)/final.gds runs/release_2_2.sha256 \
@@ -70,7 +70,16 @@ $(THROTTLE_DIR)/edits.tcl: $(THROTTLE_DIR)/map.inputs $(THROTTLE_DIR)/synth.v $(
 	  --prefix throttle --run $(THROTTLE_RUN) --edits $(THROTTLE_DIR)/edits.json \
 	  --used $(THROTTLE_DIR)/spares_used.csv --own views/$(FLOW_TOP)_spares_used.csv,$(THROTTLE_DIR)/place.log)
 	@grep -hE '^(registers added|changed endpoint|mend|gate|nets:)' $(THROTTLE_DIR)/diff.log $(THROTTLE_DIR)/place.log
-$(THROTTLE_DIR)/edits.json $(THROTTLE_DIR)/spares_used.csv: $(THROTTLE_DIR)/edits.tcl
+$(THROTTLE_DIR)/edits.json $(THROTTLE_DIR)/spares_used.csv $(THROTTLE_DIR)/netlist_patch.json: $(THROTTLE_DIR)/edits.tcl
+
+# The patched RTL synthesized as an ECO: release 2.2's synthesized netlist with the same patch.
+# A whole synthesis of the patched RTL (synth.v) builds the timing loop's multiplier anew, and
+# the equivalence checker can't decide its products against the layout's (run t1), so the
+# layout is proved against this netlist and against the patched RTL itself.
+$(THROTTLE_DIR)/synth_patched.v: $(THROTTLE_DIR)/netlist_patch.json $(THROTTLE_START)/synth.v
+	$(call flow_step,python3 flow/spare_patch.py apply --netlist $(THROTTLE_START)/synth.v \
+	  --patch $(THROTTLE_DIR)/netlist_patch.json --output $@,$(THROTTLE_DIR)/apply.log)
+	@cat $(THROTTLE_DIR)/apply.log
 
 # the mapped patch timed on the start's database before any wiring
 $(THROTTLE_DIR)/mapped_timing.txt: $(THROTTLE_DIR)/timing.inputs $(THROTTLE_DIR)/edits.tcl

@@ -10,8 +10,11 @@ base = "main"
 # design_2_2_bench runs release 2.2's testbench on the patched RTL
 bench = "design"
 
+# Release 2.2's synthesized netlist with the change's patch. The layout is proved equal to it
+# and, by the rtl check, to the patched RTL; a whole synthesis of the patched RTL builds the
+# timing loop's multiplier anew, which no proof against the layout decided.
 [files]
-synth = "build/throttle/$run/synth.v"
+synth = "build/throttle/$run/synth_patched.v"
 def = "build/throttle/$run/final.def"
 gds = "build/throttle/$run/final.gds"
 
