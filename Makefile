@@ -128,4 +128,4 @@ gds-digest-test:
 # every landing
 test: ci
 
-ci: cases-check gds-digest-test sweep function flow-ci
+ci: cases-check gds-digest-test sweep function throttle-bench flow-ci

@@ -3,7 +3,8 @@
 The copy under build/throttle/src holds release 2.2's RTL, testbench, model and cases with the
 patches in eco/ applied. Its design.json is the patched one with its paths moved into the copy.
 design_2_2_bench.json names the same patched RTL with release 2.2's testbench and runs, so that
-every run of release 2.2 can be run on the patched RTL.
+every run of release 2.2 can be run on the patched RTL, and design_bench_on_2_2.json names the
+patched bench with release 2.2's RTL.
 """
 
 import argparse
@@ -34,6 +35,10 @@ def main():
     release_bench = dict(patched)
     release_bench["bench"] = release["bench"]
     Path(copy, "design_2_2_bench.json").write_text(json.dumps(release_bench, indent=2) + "\n")
+
+    bench_on_release = dict(patched)
+    bench_on_release["files"] = release["files"]
+    Path(copy, "design_bench_on_2_2.json").write_text(json.dumps(bench_on_release, indent=2) + "\n")
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ THROTTLE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/ctr_mode
   design.json $(shell find tests/cases -type f | sort)
 THROTTLE_CONFIG := signoff/snowcap_ctr_throttle.toml
 
-.PHONY: throttle-src throttle-bench throttle-bench-2-2 throttle-function
+.PHONY: throttle-src throttle-bench throttle-bench-2-2 throttle-bench-2-2-fault throttle-function
 
 throttle-src: $(THROTTLE_SRC)/patched
 
@@ -32,10 +32,21 @@ $(THROTTLE_SRC)/patched: $(THROTTLE_SRC)/copy.inputs
 throttle-bench: $(THROTTLE_SRC)/patched
 	signoff run $(THROTTLE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/throttle_bench
 
+# Release 2.2's twelve runs on the patched RTL may differ from release 2.2's only where a run
+# reads STATUS after the queue has been almost full, in bit 2. The bench's verdict is left to
+# the run logs, which the script reads.
 throttle-bench-2-2: $(THROTTLE_SRC)/patched bench-data
-	signoff run $(THROTTLE_CONFIG) -D bench=design_2_2_bench --only lock,design,bench -j $(THREADS) \
-	  --out build/signoff/throttle_bench_2_2
+	-signoff run $(THROTTLE_CONFIG) -D bench=design_2_2_bench --only lock,design,bench -j $(THREADS) \
+	  --out build/signoff/throttle_bench_2_2 > build/signoff/throttle_bench_2_2.log 2>&1
+	$(PYTHON) scripts/bench_2_2_differences.py --logs build/signoff/throttle_bench_2_2/bench
+
+# The same script on the patched bench run on release 2.2's RTL, where it must fail.
+throttle-bench-2-2-fault: $(THROTTLE_SRC)/patched
+	-signoff run $(THROTTLE_CONFIG) -D bench=design_bench_on_2_2 --only lock,design,bench -j $(THREADS) \
+	  --out build/signoff/throttle_bench_on_2_2 > build/signoff/throttle_bench_on_2_2.log 2>&1
+	! $(PYTHON) scripts/bench_2_2_differences.py --logs build/signoff/throttle_bench_on_2_2/bench
+	@echo "the difference check fails on the patched bench run on release 2.2's RTL, as it must"
 
 throttle-function: $(THROTTLE_SRC)/patched
-	signoff run $(THROTTLE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 \
+	signoff run $(THROTTLE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/throttle_function
