@@ -79,6 +79,7 @@ signoff:
 	$(MAKE) throttle throttle-views; echo $$? > $(SIGNOFF_STATUS)/throttle_views
 	signoff run $(THROTTLE_CONFIG) -D run=$(THROTTLE_RUN) -D base=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(SIGNOFF_STATUS)/throttle_signoff
+	$(MAKE) throttle-path-report || true
 	$(MAKE) -k throttle-checks > $(THROTTLE_DIR)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/throttle_checks
 	grep -E '^(pass|FAIL|floorplan check)' $(THROTTLE_DIR)/checks.log || true
 	@failed=0; for item in $(SIGNOFF_ITEMS); do \

@@ -23,7 +23,7 @@ METAL_EDITS := $(THROTTLE_DIR)/edits.json
 METAL_DIR := $(THROTTLE_DIR)/route
 
 .PHONY: throttle-start throttle-synth throttle-map throttle-mapped-timing throttle-route throttle-finish \
-  throttle-gds throttle throttle-picture
+  throttle-gds throttle throttle-picture throttle-path-report
 
 throttle-start: $(THROTTLE_DIR)/start.ok
 throttle-synth: $(THROTTLE_DIR)/synth.v
@@ -174,3 +174,14 @@ $(THROTTLE_DIR)/changed.png: $(THROTTLE_DIR)/final.def $(THROTTLE_DIR)/edits.tcl
 
 throttle-picture: $(THROTTLE_DIR)/changed.png
 	convert $< -resize 1600x doc/images/snowcap_ctr_throttle.png
+
+# The path into core_read_data[2], and the one through the read-back multiplexer, on the
+# parasitics of the change's last sign-off run, which sign-off's own reports list only when
+# they are the worst.
+THROTTLE_SIGNOFF_DIR ?= build/signoff/$(FLOW_TOP)_throttle
+throttle-path-report:
+	FLOW_RUN_DIR=$(THROTTLE_DIR) PATH_DB=$(THROTTLE_DIR)/final.odb PATH_SDC=$(THROTTLE_SDC) \
+	  PATH_SPEF=$(THROTTLE_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef PATH_ENDPOINTS='$(THROTTLE_ENDPOINTS)' \
+	  PATH_THROUGH=$$(awk -F, '$$3 == "mux2" { print $$1 "/X"; exit }' views/$(FLOW_TOP)_spares_used.csv) \
+	  $(PNR_RUN) scripts/path_report.tcl > $(THROTTLE_DIR)/signoff_paths.txt 2>&1
+	grep -E 'Startpoint|Endpoint|slack \(' $(THROTTLE_DIR)/signoff_paths.txt

@@ -33,3 +33,20 @@ snowcap_ctr_eco,setup_slack_ns,0.422303
 snowcap_ctr_eco,synth_cells,48447
 snowcap_ctr_eco,timed_endpoints,60968
 snowcap_ctr_eco,wire_length_um,4.76691e+06
+snowcap_ctr_throttle,bench_data_symbols,2335
+snowcap_ctr_throttle,bench_msym_per_s,75
+snowcap_ctr_throttle,bench_workload_end_ns,98256.3
+snowcap_ctr_throttle,bench_workload_start_ns,48253
+snowcap_ctr_throttle,cell_area_um2,1.26449e+06
+snowcap_ctr_throttle,core_area_um2,3.09837e+06
+snowcap_ctr_throttle,die_area_um2,3.19637e+06
+snowcap_ctr_throttle,excepted_endpoints,344
+snowcap_ctr_throttle,exceptions,14
+snowcap_ctr_throttle,hold_slack_ns,0.05972
+snowcap_ctr_throttle,max_delays_ns,6.667
+snowcap_ctr_throttle,period_ns,6.667
+snowcap_ctr_throttle,power_mw,73.5691
+snowcap_ctr_throttle,setup_slack_ns,0.258849
+snowcap_ctr_throttle,synth_cells,48061
+snowcap_ctr_throttle,timed_endpoints,61735
+snowcap_ctr_throttle,wire_length_um,4.70514e+06
