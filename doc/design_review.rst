@@ -550,3 +550,114 @@ The review left one question open: whether the equivalence checker of the flow's
 step accepts the spare flops, which have no counterpart in the RTL. It does. With
 registers free it proved the placed netlist of sp1, spare flops included, equal to
 the RTL, and CI proves the placed netlist of every landing so.
+
+
+Release 2.3 plan
+----------------
+
+The plan for release 2.3, which adds the ``THROTTLED`` status bit as a
+metal-only change made from release 2.2's spare cells, was reviewed against
+the requirements, the plan, release 2.2's RTL, constraints, spare scripts and
+spare map, release 1.1's ECO record and the sign-off command's notes, for
+faults in ordinary operation, at resets, scan and mode changes, and against the
+timing, placement and routing budgets. Findings Y1 to Y5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Y1
+     - serious
+     - Each cluster has one spare gate, and the farthest site from a gate is
+       164.7 um away in release 2.2. Taking the gate of an inner cluster
+       (``b0_01``, ``b2_01``, ``b1_01`` or ``b0_02``) moves the farthest
+       site to between 184 and 229 um from a free gate, and taking both AOI21
+       of ``b0_01`` gives 170.6 um, so the spare report would fail its bound
+       of 170 um on the changed layout. The report would also still take the
+       flops behind a used gate for free flops behind a closed gate.
+     - A spare is taken only where every kind stays within 170 um over the
+       free spares, which the clusters at the corners of the band allow for
+       the gate. The report counts a gate whose enable is tied high as used,
+       checks the flops behind it that the change leaves as free flops clocked
+       in every cycle, and measures each kind's distance over the free spares
+       alone.
+     - the spare report on the changed layout with the change's list, with
+       each kind's largest distance over the free spares, and its fault run
+       with a used spare left off the list (run k1)
+   * - Y2
+     - serious
+     - The set term was to be formed beside the register port from the queue
+       level bits, which come about 3 mm from the queue, and to reach the
+       spare gate's enable through about five spare gates. An enable must
+       leave a flop and pass only a few gates, and no cell can be resized to
+       win the time back. The plan also had ``in_ready`` fall one cycle after
+       the almost-full flag, but the input unit registers the flag in
+       ``almost_full_held`` first, so ``in_ready`` falls two cycles after it
+       and the bit would not have followed ``in_ready``.
+     - The almost-full flag is registered in a spare flop, and the bit's next
+       state is that register, or the bit itself when no clear is made. The
+       spare gate's enable is tied high, so no long path reaches an enable,
+       and the bit reads 1 from the first cycle in which the queue holds
+       ``in_ready`` low.
+     - sign-off's setup and hold slack on the changed layout (run s23);
+       the bench runs ``backpressure`` and ``core_reset``, which judge every
+       ``STATUS`` read against ``in_ready`` and place reads and clears in the
+       cycles around its fall and rise (run s23)
+   * - Y3
+     - serious
+     - A term in front of ``core_read_data[2]`` would put at least one spare
+       cell and a detour of 100 to 200 um on the register port's read path.
+       This is the block's worst path (+0.259 ns in release 2.2), and bit 2
+       was its worst endpoint (-0.370 ns) in release 2.0's placement. Two
+       ``_1`` stages and the detour were estimated at 0.3 to 0.4 ns at the
+       slow corner.
+     - The read-back enters bit 2 of the local read data before it merges
+       with the register-file and memory data, takes its select from the
+       existing ``STATUS`` decode and adds no load to the access address. It
+       is timed on release 2.2's database before any wiring is made.
+     - the mapped patch timed on release 2.2's database before wiring, with
+       the path into ``core_read_data[2]`` (run t1); sign-off's setup
+       slack on the changed layout, with that path in the record
+       (run s23)
+   * - Y4
+     - serious
+     - Release 1.1's ECO removed the wiring of every net that it touched and
+       routed it again on Metal2 to TopMetal1, which gave 334 nets routed and
+       41 neighbours moved, 375 rerouted in all. The router moves neighbours
+       and clock trunks whatever their wire type, the long level nets could
+       take Metal5 or TopMetal1, and no diode can be added for an antenna. The
+       change would then alter frozen layers and miss a goal of 40 nets that
+       counted only the changed ones.
+     - Only the changed nets are wired, and all other wiring is held. A
+       tapped net keeps its wiring and gains a branch on Metal2 to Metal4,
+       antenna repairs use jumpers on the allowed layers, and the goal counts
+       rerouted nets as sign-off counts them, neighbours included.
+     - sign-off's frozen check (base layers, allowed layers, clock tree), its
+       ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+       and ``nets_rerouted`` against the change's goals, and its antenna check
+       (runs q2 and s23)
+   * - Y5
+     - moderate
+     - The functional constraints hold every ``spare_*_flop_*/Q`` at 0. A used
+       flop keeps its spare name, because a rename counts as a removed and an
+       added cell, and a patch of the RTL, model and testbench alone leaves
+       the constraints unchanged. Sign-off would then time neither the
+       read-back into ``core_read_data[2]`` nor the bit's own next state, and
+       the constraints' comments would call the gate's idle flops unclocked.
+     - The constraints are part of the change's patch. They leave out the used
+       flops and gate by name and describe the idle flops as clocked in every
+       cycle.
+     - sign-off's constraint and timing checks on the changed layout, with the
+       endpoints of the two used flops timed (run s23)
+
+The review also found sound the set term, which matches a queue level of 496 or
+more for every 10-bit level, the set that wins over a clear in the same cycle,
+and the separate clears of bits 0 and 2. The spare flops already have their
+reset, scan enable and chain, the change adds no clock crossing, the idle spare
+flops stay at 0, the added power is negligible, and one cluster holds every cell
+kind that the change needs.

@@ -7,10 +7,12 @@ leaves TopMetal2 to the chip. It has two asynchronous clocks, ``clk`` for the co
 ``reg_clk`` for the register port, and two modes, functional (``func``) and scan shift
 (``shift``).
 
-These notes describe release 2.2, with its core clock at 150 MHz and spare cells for
-metal-only changes. Every figure below names the run that made it. Run sp6 is the layout
-of release 2.2, built by ``make flow views`` from its RTL and scripts, and its views are
-the committed ones. Release 2.1's notes (run w3) stand at commit 35a1fcb, release 2.0's
+These notes describe release 2.3, which is release 2.2, with its core clock at 150 MHz and
+spare cells for metal-only changes, and the status bit ``THROTTLED`` made from those spares
+in the metal and via layers alone. Every figure below names the run that made it. Run sp6 is
+the layout of release 2.2, built by ``make flow views`` from its RTL and scripts, and run t1
+is release 2.3's, made from it by ``make throttle``. Release 2.2's views and release 2.3's
+timing models are the committed ones. Release 2.1's notes (run w3) stand at commit 35a1fcb, release 2.0's
 (run t4) at commit 26170c9, and those of releases 1.0 and 1.1 (run c2, 7.5 ns) at commit
 da23b42.
 
@@ -93,6 +95,32 @@ The chip's software must follow the host procedure of release 1.1: clear the res
 rows of the rings in use with the descriptors after power-up and after every core
 reset, poll the high half of a row, read the low half only after bit 31 is set, and
 clear the row after reading it.
+
+Release 2.3 views
+-----------------
+
+Release 2.3 is release 2.2 with the status bit ``THROTTLED`` (``STATUS`` bit 2; see the
+Snowcap-CTR interface, section Status), made in Metal1 to Metal4 and Via1 to Via3 alone
+from the spare cells. Its layout is built by ``make throttle`` into
+``build/throttle/THROTTLE_RUN/`` from the main flow's routed layout, which must be release
+2.2's, and its views by ``make throttle-views`` into ``build/throttle/THROTTLE_RUN/views/``,
+with the same scripts as release 2.2's and the change's constraints.
+
+* The abstract is release 2.2's: ports, pins, pin order, outline and the upper layers are
+  frozen, and ``make throttle-views-commit`` stops unless the LEF built from the changed
+  layout equals ``views/snowcap_ctr.lef`` byte for byte, which it did in run t1. A chip that
+  placed release 2.2's abstract takes release 2.3's without moving a wire, and its antenna
+  areas are release 2.2's.
+* The timing models are ``views/snowcap_ctr_2_3_slow_1p08V_125C.lib`` and
+  ``views/snowcap_ctr_2_3_fast_1p32V_m40C.lib``, beside release 2.2's.
+* The GDS, netlists, SPEF and constraints come from the changed layout and are not
+  committed, as for release 2.2. The base layers of the GDS are release 2.2's.
+
+The chip's software may read ``THROTTLED`` to learn whether the block has held the
+channelizer back since the bit was last cleared, and clears it by writing 1 to bit 2 alone,
+which leaves ``TAG_MISMATCH`` as it is. Release 2.2's software, which never writes bit 2,
+sees the bit set after the queue has been almost full and must mask it when it compares
+``STATUS`` with a fixed value.
 
 Outline and pins
 ----------------
@@ -371,6 +399,14 @@ A metal-only change keeps the block's outline, pins, abstract and base layers. A
 change that uses a spare flop keeps it on its chain, so the chain lengths in the
 table of `Scan`_ stay as they are, and the chip's scan patterns load the spare flops
 like every other flop.
+
+Release 2.3 uses 15 spares in clusters b1_07, b1_14, b1_15, b1_16 and b2_23, which the
+map marks in its ``use`` column and the table above lists. ``views/snowcap_ctr_spares_used.csv``
+names them with their use, and the next change takes every spare on it as used. In b2_23
+the gate's enable is tied high, so its two unused flops are clocked in every cycle and hold
+the 0 that the core reset gave them. Each kind's largest distance from a site to a free
+spare stays within 170 um (the buffers' 162.1 um and the gates' 164.7 um are the largest;
+run k1).
 
 
 Keep-outs and limits of the views

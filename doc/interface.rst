@@ -255,7 +255,9 @@ reset. Memory contents are not reset and are unknown after power-up.
      - R, W1C
      - 0
      - Bit 0 ``TAG_MISMATCH``, sticky, cleared by writing 1. Bit 1
-       ``FRAME_VALID``, read only
+       ``FRAME_VALID``, read only. From release 2.3 bit 2 ``THROTTLED``,
+       sticky, cleared by writing 1 (read as 0 before). See section
+       `Status`_
    * - 0x003
      - ``QUEUE_LEVEL``
      - R
@@ -304,6 +306,32 @@ reset. Memory contents are not reset and are unknown after power-up.
 
 In the memory windows r runs from 0 to 255, and the high half of a row holds
 bits 63:32 of the 64-bit word.
+
+Status
+~~~~~~
+
+``STATUS`` holds three flags of the core. ``TAG_MISMATCH`` (bit 0) is set by a
+sample whose tag does not match its stream position, as section `Sample input`_
+describes, and ``FRAME_VALID`` (bit 1) by the first frame start after a core
+reset. From release 2.3 ``THROTTLED`` (bit 2) shows whether the symbol queue
+has held the channelizer back since the bit was last cleared, so that a short
+excursion of the queue between two reads of ``QUEUE_LEVEL`` is not missed.
+Bits 0 and 2 are sticky. Each is cleared by a write of ``STATUS`` with that bit
+set and is not changed by a write with it clear, so the host can clear them
+together or one at a time. Bit 1 is read only. A core reset clears all three
+bits, and a register-port reset changes none of them.
+
+Once ``in_ready`` has risen after a core reset, it is low only while the queue
+holds it low. ``THROTTLED`` is 1 from the first such cycle on and stays 1 until
+it is cleared. A clear that the core makes in cycle n takes effect only if
+``in_ready`` is high in cycle n + 1. Otherwise the queue sets the bit again in
+the cycle of the clear, and the set wins. A ``STATUS`` read that the
+core makes in cycle n therefore returns bit 2 as 1 exactly when the queue has
+held ``in_ready`` low in some cycle from c + 1 to n, where c is the cycle of the
+last clear of bit 2 or of the last core reset. The rule uses only ``in_ready``
+and the cycle of the access, so the testbench can check it at the ports.
+Release 2.2 and earlier read bit 2 as 0. Apart from this bit, release 2.3 gives
+the same outputs as release 2.2 in every cycle.
 
 Entries
 ~~~~~~~
@@ -495,6 +523,24 @@ Where requests meet
        at the same preamble index.
    * - ``STATUS`` clear, and a tag mismatch in the same cycle
      - ``TAG_MISMATCH`` stays set.
+   * - ``STATUS`` clear of bit 2, and the queue holding ``in_ready`` low
+       (from release 2.3)
+     - ``THROTTLED`` stays set. This is the case whenever ``in_ready`` is
+       still low in the cycle after the one in which the core makes the clear.
+       A clear made after ``in_ready`` has risen again clears the bit.
+   * - ``STATUS`` write of 1 to bits 0 and 2 together (from release 2.3)
+     - Both bits are cleared, each unless its own set falls in the same cycle.
+   * - ``STATUS`` write of 1 to bit 0 alone, or to bit 2 alone (from release
+       2.3)
+     - Only the bit written with 1 is cleared. The other sticky bit keeps its
+       value, and ``FRAME_VALID`` is never changed by a write.
+   * - Core reset with ``THROTTLED`` set (from release 2.3)
+     - The bit is cleared with the rest of ``STATUS``. The queue is empty after
+       the reset, and bit 2 reads 0 until the queue has filled again and held
+       ``in_ready`` low. An access that waited through the reset in phase A
+       therefore reads it as 0.
+   * - Register-port reset with ``THROTTLED`` set (from release 2.3)
+     - The bit keeps its value.
    * - Register access while no samples arrive or the queue is full
      - The access completes, because the memories are free and a port-2
        window opens at once.

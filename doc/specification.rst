@@ -917,14 +917,35 @@ level plus the pushes still to come reaches ``QUEUE_WORDS - QUEUE_MARGIN``, and
 the top holds ``in_ready`` low while ``almost_full`` is set. The margin of 16
 words must hold each symbol that is not yet counted when ``almost_full`` rises.
 In the worst case a symbol is counted only when it is pushed, P cycles after
-its slot starts, and ``in_ready`` follows ``almost_full`` one cycle later. The
-uncounted symbols then come from slots that started within the last P + 1
+its slot starts, and ``in_ready`` follows ``almost_full`` two cycles later,
+since the input unit registers the flag before it registers ``in_ready``. The
+uncounted symbols then come from slots that started within the last P + 2
 cycles, and since slots start at least two cycles apart there are at most
-(P + 1)/2 of them, rounded up. The margin therefore holds for P up to 31
+(P + 2)/2 of them, rounded up. The margin therefore holds for P up to 30
 cycles. A symbol counted earlier, for example when its slot enters the data
 state, only widens the margin. The carrier loop budget places the push about
 16 cycles after the port-1 read, so the bound allows the port-1 read up to
-about 15 cycles after the start of the slot.
+about 14 cycles after the start of the slot.
+
+From release 2.3 the register port keeps the sticky status bit ``THROTTLED``
+(``STATUS`` bit 2), which records that the queue has held the input back. It
+takes two flops on ``clk`` in ``u_reg_port``. ``throttle_seen`` loads the
+almost-full condition, a ``queue_level`` of ``QUEUE_WORDS - QUEUE_MARGIN`` = 496
+words or more, in every cycle. ``throttled`` loads ``throttle_seen`` or its own
+value, and its own value is dropped in the cycle in which the core decodes a
+register write of ``STATUS`` with bit 2 set. A set in the cycle of a clear
+therefore wins, as it does for ``TAG_MISMATCH``. The two clears are decoded from
+their own data bits, so a write of 1 to bit 0 clears only ``TAG_MISMATCH`` and a
+write of 1 to bit 2 only ``THROTTLED``. A core reset clears both flops, and a
+register-port reset does not reach them.
+
+The input unit passes ``almost_full`` through a register of its own
+(``almost_full_held``) before it registers ``in_ready``, so ``in_ready`` falls
+two cycles after ``almost_full`` rises. ``throttled`` is set on the same edge,
+and the bit reads 1 from the first cycle in which the queue holds ``in_ready``
+low. A clear leaves it set while ``in_ready`` is still held low in the next
+cycle. ``STATUS`` reads return ``throttled`` in bit 2, which release 2.2 reads
+as 0.
 
 
 Register-port crossing
@@ -990,9 +1011,10 @@ reset. In ``scan_mode`` the block signal is held low.
 
 A core reset clears the stream position, the round counter, ``FRAME_VALID``,
 ``TAG_MISMATCH``, the sample histories, all register-file entries, the seed
-staging registers, the queue and all samples and symbols in flight. The memory
-writes of slots that the reset cuts off may or may not be made. A descriptor
-whose write-back is lost stays valid, and a preamble or result row written by
+staging registers, the queue and all samples and symbols in flight, and from
+release 2.3 ``THROTTLED`` and its flag register. The memory writes of slots
+that the reset cuts off may or may not be made. A descriptor whose write-back
+is lost stays valid, and a preamble or result row written by
 a slot of the last two rounds before the reset is undefined. All
 carriers are then idle with ring index 0. The core side of the register port
 stays idle during the reset. The first sample accepted after the reset sets the
@@ -1077,10 +1099,43 @@ in `Spare cells`_: a new base layout built by the main flow from release 2.1's
 frozen RTL (28a1910), with its testbench, model, floorplan, macro places, pins,
 grid, feed points, decoupling and targets. The RTL does not change.
 
-A later functional change on a routed layout uses the ECO flow in ``flow/``:
-the changed RTL is synthesized, its changed logic is copied into the routed
-database, unchanged cells keep their places, and only the nets whose pins
-change are routed again.
+Release 2.3 adds the status bit ``THROTTLED``, described in `Symbol queue and
+output`_, as a metal-only change on release 2.2's routed layout, made from its
+spare cells as `Metal-only changes`_ describes. The change starts from release
+2.2's routed database, rebuilt from release 2.2's files and checked against its
+DEF and GDS digests, and alters Metal1 to Metal4 and Via1 to Via3 alone. The
+base layers, every cell with its place and orientation, the fill, the upper
+layers, the ports, pins, outline and the clock tree are release 2.2's. The
+abstract is therefore release 2.2's, and only the Liberty models are new. Every
+output is release 2.2's in every cycle, except that a ``STATUS`` read returns
+``THROTTLED`` in bit 2.
+
+The bit takes two spare flops and the spare gate of their cluster (``b2_23``,
+at the band's north-east corner), whose enable is tied high, and a few spare
+gates, a multiplexer and buffers. The gate clocks the cluster's four flops in
+every cycle. The gate and its four flops draw 34 uW at the workload (run s23),
+and the block's power rose from 73.53 to 73.57 mW. The two flops that the change does not use
+load their tied-low data and hold the 0 that the core reset gave them. All four
+keep their scan enable, reset and chain, so scan shift and capture reach them
+as before. The read-back enters bit 2 of the register port's local read data
+before it merges with the register-file and memory data, and its select is the
+existing decode of ``STATUS``.
+
+As for release 1.1, release 2.2's RTL, model, testbench and constraints stay as
+they are, and the change's RTL, model, testbench and constraints are patches in
+``eco/`` that make applies to a copy. The change has its own sign-off
+configuration with the same limits and the main line's goals of period,
+throughput and power. Its own goals allow no cell to be added, removed, resized
+or moved and at most 40 nets to be rerouted, counted as sign-off counts them
+with any neighbour that moved. Its ``[frozen]`` table starts from release 2.2's
+routed layout and lets only the layers above change. Equivalence is checked
+between the changed layout and the synthesized patched RTL.
+
+A later functional change that adds cells to a routed layout uses the ECO flow
+in ``flow/``: the changed RTL is synthesized, its changed logic is copied into
+the routed database, unchanged cells keep their places, and only the nets whose
+pins change are routed again. A change in the metal and via layers alone is
+made from the spare cells, as release 2.3 is.
 
 
 Floorplan
@@ -1414,6 +1469,59 @@ free spares alone, because a used spare is no longer at hand for the next
 change. The spare map gives each used spare's use, and the integration notes
 list the used spares. The map depends only on the cells' places and the list,
 so release 2.2's layout with the list gives the same map as the changed one.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A metal-only change starts from the patched RTL and the routed layout of the
+release that it changes. The patched RTL is synthesized as the base was, and
+the base's routed netlist and the synthesized netlist are simulated from the
+same random values at their common sources. The registers that the layout lacks
+and the endpoints whose values differ give the logic that changes. In half of
+the patterns, registers named for the change hold a given value, so that a
+changed decode is exercised. For release 2.3 the access address holds
+``STATUS``. The values only choose the patch. At sign-off the changed layout is
+proved equal to the base's synthesized netlist with the same patch, and to the
+patched RTL itself. A whole synthesis of release 2.3's patched RTL built the
+timing loop's multiplier anew, and no proof against the layout decided its
+products (run q1), so the patched synthesized netlist stands in for it.
+
+The next state of each new register is traced back to existing nets of equal
+values, and the logic between them is synthesized onto the spare logic kinds
+alone, with every other cell of the library barred. An existing register whose
+next state changes, such as a read-back, is mended at one input pin of its
+fan-in by a spare multiplexer. The pin lies before the branches that must not
+see the change merge in (for a read-back, the register-file and memory data),
+and the multiplexer selects the new register's output, or its inverse, where an
+existing net is 1. Nets of registers named for the change are not used by the
+patch, so they gain no load. For release 2.3 these are the access address
+bits, which start the block's worst setup path.
+
+Each cell of the patch is then placed on the free spare of its kind nearest to
+the sources of its inputs that keeps its kind within the 170 um bound over the
+free spares. The new registers take flops of the cluster nearest to the
+patch's sources whose gate can be taken under the same rule, and that gate's
+enable moves to a tie-high cell of its cluster. A connection longer than 250 um
+gets a spare buffer at its source. The mapped patch is timed on the base's database, with placement
+estimates, before any wiring is made.
+
+Only the nets whose pins change are wired, the used spares' former tie nets
+included. A new net is routed. An existing net that the patch taps keeps its
+wiring and gains a branch on Metal2 to Metal4, and all other wiring is held.
+The router would move any wiring that it may route, so in its session every
+other net is made special, the tapped nets' old wiring is fixed, and the cut
+layers above a tapped net's Metal5 and TopMetal1 wire are blocked but for
+windows at its own cuts, so that a branch joins it on Metal4 or below. The
+changed nets' wiring is then spliced into a copy of the base's DEF, and the
+stage fails unless every other net, the cells and every section outside the
+nets are the base's.
+Both constraint files select the spares by name, so the change's constraints,
+which are part of its patch, leave out by name the used flops from the
+functional mode's selection and the used gate from the shift mode's. The list
+of used spares is committed beside the spare map as
+``views/snowcap_ctr_spares_used.csv``. The next change is mapped onto the
+spares that it leaves free, and a change mapped again may take its own listed
+spares, so that it gets the same result.
 
 
 Power grid and layers

@@ -8,8 +8,9 @@ before a clock tree it is given for information only, because hold repair follow
 Up to route5, and for dcap, c1 and c2, the timing is the flow's own after extraction; for rel,
 ir1, clock1 and rel2 it is sign-off's. Up to ci9 the core clock is 7.5 ns, and from t1 on it is
 6.667 ns (release 2.0, recorded in `grade <grade.rst>`_). From r20 on the runs are those of
-release 2.1's power recovery, recorded in `recovery <recovery.rst>`_, and from ref21 on those
-of release 2.2's spare cells, recorded in `spares <spares.rst>`_.
+release 2.1's power recovery, recorded in `recovery <recovery.rst>`_, from ref21 on those
+of release 2.2's spare cells, recorded in `spares <spares.rst>`_, and from base on those of
+release 2.3's metal-only change, recorded in `throttle <throttle.rst>`_.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -738,3 +739,93 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - not routed
      - not counted
      - this table
+   * - base
+     - 321459c in the working tree
+     - release 2.2 rebuilt to GDS (3 min 58 s); DEF and GDS digest equal rel9's
+     - +0.234
+     - 0.000
+     - +0.082
+     - 8 entries
+     - 0
+     - 1.264
+     - `throttle <throttle.rst>`_
+   * - k0
+     - d6db264 in the working tree
+     - own checks on base with the spare report that knows used spares
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `throttle <throttle.rst>`_
+   * - t1
+     - 14bcab9 in the working tree
+     - release 2.3: mapping onto 15 spares, 31 nets routed in Metal1 to Metal4, every other net held
+     - +0.234
+     - 0.000
+     - +0.082
+     - not run
+     - 0
+     - 1.264
+     - `throttle <throttle.rst>`_
+   * - q1
+     - 14bcab9 in the working tree
+     - sign-off of t1 --only layout, timing, structure, rtl, equiv, frozen: frozen and equiv failed
+     - +0.259 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - -
+     - 0
+     - 1.264 (sign-off)
+     - `throttle <throttle.rst>`_
+   * - q2
+     - c18f610 in the working tree
+     - sign-off of t1 --only frozen, equiv, size: passed, 0 cells changed, 31 nets rerouted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `throttle <throttle.rst>`_
+   * - k1
+     - c18f610 in the working tree
+     - own checks on t1 with the list of used spares, and its fault runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `throttle <throttle.rst>`_
+   * - bd1, bd2
+     - 946013f in the working tree
+     - release 2.2's bench on the patched RTL (bd1), and the patched bench on release 2.2's RTL (bd2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `throttle <throttle.rst>`_
+   * - ci20
+     - 946013f
+     - placement (CI, empty HOME, 762 s, beside s23)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
+   * - s23
+     - 145960a in the working tree
+     - sign-off of t1 with --record, every check but drc (1,212 s): 30 passed, levels, faults and record not applicable
+     - +0.259 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - -
+     - 0
+     - 1.264 (sign-off)
+     - `throttle <throttle.rst>`_
