@@ -50,7 +50,7 @@ $(THROTTLE_DIR)/map.inputs: flow-stamps
 	$(call flow_stamp,flow/spare_patch.py flow/eco_patch.py tools/spare_synth.tcl views/$(FLOW_TOP)_spares.csv \
 	  $(wildcard views/$(FLOW_TOP)_spares_used.csv) flow/settings.tcl,$(THROTTLE_FOCUS) $(THROTTLE_SPARE_MASTERS) $(SPARE_SYNTH_RUN))
 
-$(THROTTLE_DIR)/timing.inputs: flow-stamps
+$(THROTTLE_DIR)/timing.inputs: flow-stamps $(THROTTLE_SRC)/patched
 	$(call flow_stamp,flow/spare_timing.tcl flow/spare_edits.tcl $(THROTTLE_SDC) $(FLOW_SETUP),$(PNR_RUN))
 
 # the patched RTL, synthesized as the start was
@@ -90,7 +90,7 @@ $(THROTTLE_DIR)/mapped_timing.txt: $(THROTTLE_DIR)/timing.inputs $(THROTTLE_DIR)
 # only the changed nets wired, every other wire held
 $(METAL_DIR)/edits.json: $(THROTTLE_DIR)/edits.json
 
-$(THROTTLE_DIR)/finish.inputs: flow-stamps
+$(THROTTLE_DIR)/finish.inputs: flow-stamps $(THROTTLE_SRC)/patched
 	$(call flow_stamp,flow/spare_finish.tcl flow/def_supply_pins_last.py $(THROTTLE_SDC) $(FLOW_SETUP),$(PNR_RUN))
 
 # the changed layout as a database, a netlist and extracted parasitics, timed
@@ -119,9 +119,9 @@ THROTTLE_LIBERTY_VIEWS := $(foreach corner,$(VIEWS_CORNERS),$(FLOW_TOP)_$(corner
 
 throttle-views: $(addprefix $(THROTTLE_VIEWS_DIR)/,$(VIEWS))
 
-$(THROTTLE_VIEWS_DIR)/views.inputs: flow-stamps
+$(THROTTLE_VIEWS_DIR)/views.inputs: flow-stamps $(THROTTLE_SRC)/patched
 	$(call flow_stamp,flow/views_layout.tcl flow/views_timing.tcl flow/views_constraints.tcl $(FLOW_SETUP) \
-	  $(wildcard $(THROTTLE_SRC)/constraints/*.sdc),$(PNR_RUN))
+	  $(THROTTLE_SRC)/constraints/*.sdc,$(PNR_RUN))
 
 $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP).gds: $(THROTTLE_DIR)/final.gds
 	@mkdir -p $(@D)
