@@ -10,7 +10,8 @@ ir1, clock1 and rel2 it is sign-off's. Up to ci9 the core clock is 7.5 ns, and f
 6.667 ns (release 2.0, recorded in `grade <grade.rst>`_). From r20 on the runs are those of
 release 2.1's power recovery, recorded in `recovery <recovery.rst>`_, from ref21 on those
 of release 2.2's spare cells, recorded in `spares <spares.rst>`_, and from base on those of
-release 2.3's metal-only change, recorded in `throttle <throttle.rst>`_.
+release 2.3's metal-only change, recorded in `throttle <throttle.rst>`_. Run t1 after base is
+the change's layout (``THROTTLE_RUN=t1``), not release 2.0's run t1 of the same name.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -822,6 +823,86 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
    * - s23
      - 145960a in the working tree
      - sign-off of t1 with --record, every check but drc (1,212 s): 30 passed, levels, faults and record not applicable
+     - +0.259 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - -
+     - 0
+     - 1.264 (sign-off)
+     - `throttle <throttle.rst>`_
+   * - t1b
+     - 6961b81 in the working tree
+     - the change rebuilt from an empty change folder after base: DEF sha256 equal to t1's, Liberty, abstract and list of used spares equal to the committed ones (at b19c65e it stopped at the timing stamp)
+     - +0.234
+     - 0.000
+     - +0.082
+     - not run
+     - 0
+     - 1.264
+     - `throttle <throttle.rst>`_
+   * - ci21
+     - 6961b81
+     - placement (CI, empty HOME, 863 s, beside rel10 and d23)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
+   * - t1c
+     - 6961b81 in the working tree
+     - base and the change rebuilt for d23: DEF sha256 equal to t1's, Liberty and abstract equal to the committed ones
+     - +0.234
+     - 0.000
+     - +0.082
+     - not run
+     - 0
+     - 1.264
+     - `throttle <throttle.rst>`_
+   * - d23
+     - 6961b81 in the working tree
+     - sign-off of t1c --only drc, with the kit's extra rules (3,329 s): 862 rules, 0 markers
+     - -
+     - -
+     - -
+     - -
+     - 0 (sign-off, extra rules)
+     - -
+     - `throttle <throttle.rst>`_
+   * - rel10
+     - 6961b81
+     - release run of releases 2.2 and 2.3: both SIGNOFF PASS, own check spares_used_list failed on the list's header (the run's name), so no release
+     - +0.259 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - -
+     - 0
+     - 1.264 (sign-off)
+     - `throttle <throttle.rst>`_
+   * - t2
+     - 3a3b31a in the working tree
+     - the change rebuilt as THROTTLE_RUN=t2: DEF sha256 and Liberty equal to t1's, list of used spares written again with a header that names no run
+     - +0.234
+     - 0.000
+     - +0.082
+     - not run
+     - 0
+     - 1.264
+     - `throttle <throttle.rst>`_
+   * - ci22
+     - 3a3b31a
+     - placement (CI, empty HOME, 565 s, beside rel11 and d23)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - this table
+   * - rel11
+     - 3a3b31a
+     - release run of releases 2.2 and 2.3 (47 min): both SIGNOFF PASS, every goal met, every own check passed; release 2.3 named
      - +0.259 (sign-off)
      - 0.000
      - +0.060 (sign-off)

@@ -248,3 +248,80 @@ and its four flops, now clocked in every cycle, draw 34 uW.
    * - Mutants, coverage
      - 93.3% and 90%; 99.6% and 99.0%
      - 96.7% and 90%; 99.6% and 99.2%
+
+Rebuilds, DRC with the extra rules and the release runs
+-------------------------------------------------------
+
+Run t1b rebuilt the change from an empty change folder at 6961b81 (``make flow FLOW_RUN=base``,
+then ``make throttle throttle-views THROTTLE_RUN=t1 FLOW_RUN=base``). It made the same
+mapping and edits, and its routed DEF has t1's sha256 (``da6342deefde...``); its Liberty files
+at both corners, its abstract and its list of used spares equal the committed ones byte for
+byte. At b19c65e the same command had stopped at the timing stage's stamp, which hashed the
+patched constraints before anything had written them; 6961b81 makes the timing, finish and
+views stamps wait for the patched sources. Run t1c repeated it in a fresh build folder for
+run d23, with the same DEF digest and views.
+
+Run d23 is ``signoff run signoff/snowcap_ctr_throttle.toml -D run=t1 -D base=base -j 4
+--only drc`` on t1c. Outside a release the check runs the kit's extra rules::
+
+    PASS  drc          3 of 3 items passed, 3329 s
+          gds/wires: 0 shapes of the database are missing from the GDS
+          gds/cells: 0 cells differ between the GDS and the database
+          deck: ran 862 KLayout rules; markers in build/signoff/t1_drc/drc
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+Its figure ``drc_violations`` is 0. The memories are checked as black boxes and density is
+not checked. Run s22 ran the same 862 rules on release 2.2, also with 0 markers.
+
+Run rel10 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 6961b81 beside
+the locked limits. It rebuilt release 2.2, which passed in full (``SIGNOFF PASS snowcap_ctr:
+31 passed``, every own check, release 1.0's twelve bench runs), and built the change as run
+``main``, with t1's DEF digest. The change's sign-off passed (``SIGNOFF PASS
+snowcap_ctr_throttle: 32 passed; not applicable: levels, faults``), and one of its own checks
+failed::
+
+    FAIL spares_used_list views/snowcap_ctr_spares_used.csv is not this mapping's
+    throttle_checks: 2
+
+The rows of the two lists were equal; the header of the list named the run that wrote it,
+``t1`` in the committed copy and ``main`` in the release run. Commit 3a3b31a writes a header
+that names no run. Run t2 (``THROTTLE_RUN=t2``, in the working tree at 3a3b31a) rebuilt the
+change under another name with t1's DEF digest and Liberty files and wrote the committed list
+again, whose header is the only line that changed. Run rel10 names no release; CI at 6961b81
+(run ci21, 863 s) passed.
+
+Run rel11 is the same on a clean checkout of 3a3b31a beside the locked limits, in 47 minutes
+(the end of the run, ``make signoff`` printing each item's status)::
+
+    SIGNOFF PASS snowcap_ctr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS snowcap_ctr_throttle: 32 passed; not applicable: levels, faults
+    pass spares_used_list the committed list of used spares is this mapping's
+    views: 0
+    signoff: 0
+    checks: 0
+    floorplan: 0
+    bench_1_0: 0
+    throttle_views: 0
+    throttle_signoff: 0
+    throttle_checks: 0
+
+Release 2.2's routed DEF had rel9's sha256 (``81d4a3bfdfe4...``), and the change's had t1's
+(``da6342deefde...``). The change's goals and frozen table, condensed from its sign-off
+report to one line a group of items::
+
+    goals  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 (at most 0 each)
+    goals  nets_rerouted 31 (at most 40); period_ns 6.667; bench_msym_per_s 75; power_mw 73.569 (at most 88.9)
+    frozen base_layers, ports, pins, pin_order, outline, clock_tree: 0 changes
+    frozen layer/Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2: 0 changes
+
+Its slack and power repeat s23's (setup +0.259 ns, hold +0.060 ns, 73.569 mW), and so does
+its coverage (99.6% of lines, 99.2% of branches). At a release the further bench in ``tests/``
+does not count, so mutants were counted with the patched bench alone: 28 of 30 caught (93.3%)
+and 18 of 20 in control (90%), where s23 with the further bench caught 29 of 30.
+``make throttle-path-report`` on its parasitics gave +0.545 ns into ``core_read_data[2]`` and
++0.592 ns through the read-back multiplexer. Every own check on both layouts passed, among
+them the spare report with the list of used spares (the buffers' largest distance over the
+free spares 162.06 um, the gate's 164.70 um) and its two fault runs. Release 2.3 is
+commit 3a3b31a, named by run rel11. CI at that commit (run ci22, 565 s, with an empty HOME)
+passed.

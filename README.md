@@ -5,9 +5,10 @@ burst demodulator. It takes time-interleaved MF-TDMA carriers from the channeliz
 symbol timing with a Farrow interpolator and a Gardner loop and carrier phase with a
 decision-directed QPSK and 8PSK loop, seeds each burst from its preamble, and hands 32-bit soft
 symbols to the LDPC decoder. It is one flat block on IHP SG13G2 with seven SRAMs, with its core
-clock at 150 MHz (6.667 ns) and ten carriers sharing 75.0 Msym/s. It draws 73.5 mW at the
+clock at 150 MHz (6.667 ns) and ten carriers sharing 75.0 Msym/s. It draws 73.6 mW at the
 sustained workload against a budget of 88.9 mW, and it carries 89 clusters of spare cells for
-metal-only changes.
+metal-only changes. Release 2.3 adds the status bit `THROTTLED`, made from 15 of those spares
+in the metal and via layers alone.
 
 ![Routed layout of snowcap_ctr, release 2.2](doc/images/snowcap_ctr_routed.png)
 
@@ -17,6 +18,34 @@ the south edge, and the register file's region in the middle of the band, at the
 and grid of releases 1.0 to 2.1 (`make picture FLOW_RUN=sp6`, scaled with ImageMagick). The
 spare clusters are marked on the placed layout in
 [doc/images/snowcap_ctr_spares.png](doc/images/snowcap_ctr_spares.png).
+
+**Release 2.3** is release 2.2 with `STATUS` bit 2, `THROTTLED`, which tells the host whether
+the symbol queue has held the channelizer back since the bit was last cleared. It is made in
+Metal1 to Metal4 and Via1 to Via3 alone on release 2.2's routed layout, from two spare flops,
+their cluster's gate with its enable tied high and twelve spare gates, multiplexer and
+buffers, with every other wire, cell, pin and layer of release 2.2 kept. Its RTL, model,
+testbench and constraints are the patches in `eco/`, and `make throttle` builds its layout
+from the main flow's, which must equal release 2.2's digests. Its abstract equals release
+2.2's byte for byte, and every output is release 2.2's in every cycle but the new bit.
+**Release 2.3** is commit 3a3b31a. Run rel11, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of that commit beside the locked limits, rebuilt release 2.2 with rel9's DEF
+digest and ended `SIGNOFF PASS snowcap_ctr: 31 passed` (frozen, levels and faults not
+applicable); it then built the change with t1's DEF digest and ended `SIGNOFF PASS
+snowcap_ctr_throttle: 32 passed` (levels and faults not applicable), with the lock and the
+committed `runs/signoff.csv` compared and every goal met: cells added, removed, resized and
+moved 0, nets rerouted 31 of at most 40, `power_mw` 73.57, `period_ns` 6.667,
+`bench_msym_per_s` 75.0. Every one of the project's own checks passed on both layouts, the
+spare report with the list of used spares among them, and release 1.0's twelve bench runs
+passed, in 47 minutes. Release 2.3 is signed off. The release run before it, rel10 at
+6961b81, failed one own check, the list of used spares, on its header alone, which named the run
+that wrote it. The record is [runs/throttle.rst](runs/throttle.rst).
+
+![Release 2.3's change on release 2.2's layout](doc/images/snowcap_ctr_throttle.png)
+
+The picture shows the change of run t1 over the die's height from x = 1,100 um east: the
+15 used spares, marked, and the wiring of the 31 nets that it changed (`make throttle-picture`).
+The register port's local decode and the almost-full flag lie near x = 2,350 um, and the bit's
+cluster is b2_23 at the north-east corner; the buffer at the far left copies `access_wdata[2]`.
 
 **Release 2.2** is release 2.1 with spare cells, so that a fault found after tape-out can be
 mended in the metal and via layers alone. It is a new base layout built by the main flow from
@@ -34,11 +63,35 @@ compared and all three goals met (`power_mw` 73.53, `period_ns` 6.667, `bench_ms
 DEF equals that of run sp6 byte for byte. The record is [runs/spares.rst](runs/spares.rst).
 
 Releases 1.0, 1.1, 2.0 and 2.1 are described in [RELEASES.md](RELEASES.md). `make releases-1`
-rebuilds releases 1.0 and 1.1 from da23b42, `make release-2` release 2.0 from 26170c9 and
-`make release-2-1` release 2.1 from 35a1fcb, each in a worktree under `build/`, with its release
-run and its routed DEF and GDS digest compared with the release's. Run rb4 rebuilt release 2.1
-so: `SIGNOFF PASS snowcap_ctr: 30 passed` (lock not compared in the worktree), every own check
+rebuilds releases 1.0 and 1.1 from da23b42, `make release-2` release 2.0 from 26170c9,
+`make release-2-1` release 2.1 from 35a1fcb and `make release-2-2` release 2.2 from 3bbe6e2,
+each in a worktree under `build/`, with its release run and its routed DEF and GDS digest
+compared with the release's; `make release-2-2` was not run on its own, since every release
+run of release 2.3 rebuilds release 2.2 and compares it with the same digests. Run rb4 rebuilt
+release 2.1 so: `SIGNOFF PASS snowcap_ctr: 30 passed` (lock not compared in the worktree), every own check
 passed, and its DEF and GDS digest equal to release 2.1's ([runs/spares.rst](runs/spares.rst)).
+
+## Targets and results of release 2.3
+
+Release 2.3 keeps every target of release 2.2, whose table follows, and adds the change's
+own. Figures come from run rel11, the release run of both releases, unless the run column
+says otherwise; its change repeated run t1's layout, and the change's record was written by
+run s23 from t1.
+
+| Target | Specification | Measured | Run (commit) |
+| --- | --- | --- | --- |
+| `THROTTLED` | set from the first cycle in which the queue holds `in_ready` low, cleared by writing 1 to bit 2, a set wins, core reset clears | every `STATUS` access of the twelve runs judged against `in_ready`; set, clear while full, clear after the drain, bits 0 and 2 alone, core reset with the bit set | rel11 (3a3b31a) |
+| Every other output | release 2.2's in every cycle | release 2.2's twelve runs on the patched RTL: 11 pass, `backpressure` differs in one `STATUS` read, in bit 2 alone | bd1 (946013f) |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | rel11 (3a3b31a) |
+| Nets rerouted | at most 40, as sign-off counts them | 31 (12 new, 6 tapped, 13 wired again) | rel11 (3a3b31a) |
+| Layers | Metal1 to Metal4 and Via1 to Via3 alone | `frozen` passes: base layers, ports, pins, pin order, outline, clock tree and Via4 to TopMetal2 unchanged | rel11 (3a3b31a) |
+| Start | release 2.2's routed layout | DEF sha256 and GDS digest equal rel9's before the change starts | rel11 (3a3b31a) |
+| Power | at most 88.9 mW | 73.57 mW | rel11 (3a3b31a) |
+| Core clock and hold | 6.667 ns, slack >= 0 | +0.259 ns and +0.060 ns, release 2.2's paths; into `core_read_data[2]` +0.545 ns, +0.592 ns through the read-back multiplexer (sign-off's parasitics) | rel11 (3a3b31a), s23 |
+| Spare cells | every kind within 170 um of every site over the free spares | 15 used; largest distance 164.7 um (gate), 162.1 um (buffer) | rel11 (3a3b31a) |
+| Abstract | release 2.2's | equal byte for byte (`rebuilt`) | rel11 (3a3b31a) |
+| DRC with the kit's extra rules | clean | 0 markers over 862 rules (sign-off's `drc` outside a release, on the rebuilt t1; memories as black boxes, density not checked); the release run leaves the extra rules out, as for release 2.2 | d23 (6961b81) |
+| Mutants, coverage | 85% and 70%; 90% | 93.3% and 90% with the patched bench alone (96.7% and 90% with the further bench, s23); 99.6% and 99.2% | rel11 (3a3b31a), s23 |
 
 ## Targets and results of release 2.2
 
@@ -73,36 +126,28 @@ The throughput is the workload run's count of accepted input symbols per microse
 `in_ready` high over its measurement window. The same window gives the activity for the power
 figure. Every delivered word of every run is compared with the bit-exact model.
 
-## Release 2.2 beside release 2.1
+## Release 2.3 beside release 2.2
 
-Release 2.1's figures come from run rel8 (35a1fcb) and its power by class from run w1, the same
-layout; release 2.2's from run rel9 and its power by class from run s22, the same layout.
-Power by class is sign-off's per-instance table sorted by `scripts/power_table.py`.
+Release 2.2's figures come from run rel9 (3bbe6e2) and run s22, the same layout; release 2.3's
+from run rel11 (3a3b31a), run s23 on the same layout (t1) and run k1, the own checks on it.
+Release 2.2 beside release 2.1 is in [RELEASES.md](RELEASES.md).
 
-| Figure | Release 2.1 | Release 2.2 |
+| Figure | Release 2.2 | Release 2.3 |
 | --- | --- | --- |
-| Sign-off | `SIGNOFF PASS snowcap_ctr: 31 passed` | `SIGNOFF PASS snowcap_ctr: 31 passed` (lock and record compared) |
-| Cells after synthesis; spare cells | 48,047; none | 48,047; 3,649 (89 clusters) |
-| Spare cells by kind | none | 89 clock gates, 356 flops, 534 NAND2, 534 NOR2, 356 inverters, 178 each of AOI21, OAI21, XOR2, MUX2, buffers and delay cells, 534 tie-low and 178 tie-high |
-| Largest distance from a site to a spare | none | 164.7 um (gate), 148.0 um (flop), 152.0 to 162.6 um for the other kinds, against 170 um |
-| Cell area after routing | 1.2061 mm2 | 1.2645 mm2 (spares 0.0547 mm2) |
-| Utilization after placement, after routing | 53.4%, 55.0% | 55.2%, 56.9% |
-| Power at the workload | 72.54 mW | 73.53 mW |
-| Flip-flops behind a gate, clocked from the port | 34.06, 7.90 mW | 34.00, 7.96 mW |
-| Clock tree, clock gates | 10.78 mW (4,183 cells), 0.70 mW (127 gates) | 11.46 mW (4,339 cells), 0.89 mW (216 gates) |
-| Logic, memories | 17.84, 1.22 mW | 17.96, 1.22 mW |
-| Setup slack, worst | +0.325 ns (func, slow, `u_regfile.g_read[2].held[151]` to `u_reg_port.core_read_data[0]`) | +0.259 ns, worst over both modes and all corners (func, slow, `u_reg_port.access_address[0]` to `u_reg_port.core_read_data[19]`) |
-| Hold slack, worst | +0.070 ns (shift, fast, `rst_n` to its synchronizer); +0.076 ns in func | +0.060 ns (shift, fast, `rst_n` to its synchronizer); +0.080 ns in func (`reg_wdata[18]` to `held_wdata[18]`) |
-| Clock latency, skew, port skew, slew | 2.522, 0.179, 0.090 ns, 105 ps | 2.489, 0.202, 0.120 ns, 102 ps |
-| IR drop at the feed points | 0.096% (1.15 mV) | 0.079% (0.94 mV) |
-| Workload | 75.0 Msym/s, 2,335 data symbols | the same |
-| Mutants, coverage | 93.3% and 90%; 99.6% and 99.0% | the same |
-| Views | LEF, Liberty slow and fast | the same LEF but the gate areas of 40 inputs; Liberty of sp6 |
-
-The spares cost 0.99 mW at the workload: 0.26 mW in the spare cells themselves (0.20 mW at
-the 89 gates' clock pins and 0.07 mW in the spare flops, whose clock is stopped), and 0.68 mW more in the
-clock tree, which reaches 445 more sinks, some in the free ends of the strips where no clock
-ran before.
+| Sign-off | `SIGNOFF PASS snowcap_ctr: 31 passed` | `SIGNOFF PASS snowcap_ctr_throttle: 32 passed` (lock and record compared) |
+| Cells added, removed, resized, moved | (new base layout) | 0, 0, 0, 0 |
+| Nets rerouted | (new base layout) | 31: 12 new, 6 tapped (old wiring kept, a branch added), 13 wired again (the used spares' tie nets and the mended pin's net) |
+| Layers that changed | all | Metal1 to Metal4 and Via1 to Via3; Via4 to TopMetal2, the base layers, pins and clock tree unchanged |
+| Spares used, by kind | none | 15: 1 gate (enable tied high), 2 flops, 1 NAND2, 3 inverters, 1 AOI21, 1 OAI21, 1 MUX2, 5 buffers, in b1_07, b1_14, b1_15, b1_16 and b2_23 |
+| Largest distance from a site to a free spare | gate 164.7, flop 148.0, NAND2 152.0, NOR2 152.8, inverter 158.6, AOI21 155.8, OAI21 157.2, XOR2 157.0, MUX2 154.1, buffer 154.3, delay 157.2 um | the same but the buffer's, 162.1 um; all within 170 um |
+| Setup slack, worst | +0.259 ns (func, slow, `u_reg_port.access_address[0]` to `u_reg_port.core_read_data[19]`) | +0.259 ns, the same path |
+| Path into `core_read_data[2]` | not reported by sign-off | +0.545 ns, +0.592 ns through the read-back multiplexer (s23's parasitics, `make throttle-path-report`) |
+| Hold slack, worst | +0.060 ns (shift, fast, `rst_n` to its synchronizer); +0.080 ns in func | the same, on the same paths |
+| Power at the workload | 73.53 mW | 73.57 mW; the used cluster's gate and four flops, now clocked in every cycle, draw 34 uW |
+| Clock latency, skew, port skew, slew | 2.489, 0.202, 0.120 ns, 102 ps | the same |
+| IR drop | 0.079% and 0.075% | the same |
+| Mutants, coverage | 93.3% and 90%; 99.6% and 99.0% | 93.3% and 90% (96.7% with the further bench, s23); 99.6% and 99.2% (patched bench) |
+| Views | LEF, Liberty of sp6 | the same LEF; Liberty of t1 (`views/snowcap_ctr_2_3_*.lib`) |
 
 ## Hand-off
 
@@ -124,7 +169,69 @@ inputs between 0.1092 and 0.2132 um2). A chip that placed release 2.1's abstract
 The shift constraints give each spare gate's enable the value of its open latch, and OpenSTA
 warns once a gate (89 warnings) that this differs from the tie's value, as intended.
 
+Release 2.3 hands over the same views built from its changed layout by `make throttle-views`
+into `build/throttle/main/views/`, with its constraints. Its abstract equals release 2.2's byte
+for byte, so the committed `views/snowcap_ctr.lef` serves both; its Liberty models are
+`views/snowcap_ctr_2_3_slow_1p08V_125C.lib` and `views/snowcap_ctr_2_3_fast_1p32V_m40C.lib`, and
+the list of the spares that it uses is `views/snowcap_ctr_spares_used.csv`, which the spare
+map marks. The software note of release 2.3 is in the integration notes, section Release 2.3
+views.
+
 ## Closed and open
+
+Release 2.3's function is release 2.2's with `THROTTLED`; its RTL, model, testbench and
+constraints are patches in `eco/` on release 2.2's, which stay as they are, so that make
+rebuilds release 2.2's layout.
+
+Closed for release 2.3: the bit in the specification, the interface (register map, the
+section Status, the requests that meet) and the releases section; the patches of RTL, model,
+testbench and constraints; the bench runs that set the bit against `in_ready`, clear it while
+full and after the drain, write bits 0 and 2 alone and reset the core with the bit set, with
+coverage and mutants on the patched RTL and ten faults planted by hand in the new logic, all
+caught; release 2.2's runs on the patched RTL, one differing in `STATUS` bit 2 alone (bd1), and
+that check failing on the patched bench with release 2.2's RTL (bd2); `make release-2-2` with
+the digests of rel9's DEF and GDS, which the change's start checks; the mapping onto spares,
+timed before any wiring (t1); the metal-only routing with every other wire held (t1); the
+constraints that leave out the used spares; the spare report and map with the used spares,
+seen failing on a used spare left off the list and on a free spare with a load (k1); the
+change's sign-off configuration with its frozen table and goals; every own check on the
+changed layout (k1); the views, with the abstract equal to release 2.2's; the picture; findings
+Y1 to Y5 of the design review, each with its run; the record of s23's figures; DRC with the kit's extra rules on the
+changed layout (d23); CI (run ci22 at 3a3b31a, 565 s, on a clean clone with an empty HOME);
+the release run rel11, after rel10 had failed the list of used spares on its header, which
+named the run (3a3b31a writes a header that names none, and run t2 showed the change the
+same under another run name).
+
+Open: nothing. `signoff/pending` does not exist, since the release run left no item
+open. The README's figures come from rel11 and, where a run column names it, from s23, t1,
+k1, bd1, d23 or the runs of [runs/throttle.rst](runs/throttle.rst) and [runs/spares.rst](runs/spares.rst).
+
+Known weaknesses of release 2.3, each left as it is:
+
+- The plan and the review preferred the clusters at the west end of the band, beside the
+  register port's pins. The register port's local decode and the almost-full flag lie near
+  x = 2,350 um, so the mapping, which takes the nearest cluster whose gate can be taken within
+  the bound, took b2_23 at the north-east corner, 1.1 mm away, where a west corner is 2.3 mm.
+- Sign-off proves the layout against release 2.2's synthesized netlist with the patch, not
+  against a whole synthesis of the patched RTL, whose timing loop multiplier no proof against
+  the layout decided (run q1, 20 registers undecided); the rtl check proves the layout
+  against the patched RTL, 442 of 37,440 compare points in the acquisition unit on random
+  cycles, as for release 2.2.
+- Five spare buffers carry connections of over 250 um; the buffers' largest distance over the
+  free spares rose to 162.1 um, and one used spare (b1_07's buffer) lies 1.2 mm west of the
+  rest, beside `access_wdata[2]`'s wire.
+- The routing stage joins a tapped net's branch to its old wiring mid-segment, with no node
+  written at the joint; extraction and LVS joined every pin (s23), and DRC with the kit's
+  extra rules found no marker (d23).
+- The constraints name the used spares, and the map and list mark them; a further change
+  must add its own spares to both.
+- The held bench's timing of register requests assumes a 6.667 ns clock, where the simulator
+  applies 6.668 ns; the new monitor times clock edges as they come.
+- `make release-2-2` was not run, since the release run rebuilds release 2.2 from this
+  commit's files and compares its layout with the same digests.
+- The weaknesses of release 2.2 hold for release 2.3 too.
+
+## Release 2.2: closed and open
 
 Release 2.2's RTL is release 2.1's, frozen at 28a1910, with its testbench, model and cases
 unchanged. The outline, memory places, pins, grid, feed points and decoupling are release
@@ -174,11 +281,12 @@ tests the GDS digest, sweeps the converter model, runs the sign-off function che
 takes the flow through placement with the floorplan check, equivalence of the placed netlist
 with the RTL and the early sign-off run. `make signoff` rebuilds the layout to GDS, builds the
 hand-off views, runs the whole sign-off command and the project's own checks, and runs release
-1.0's twelve bench runs on this RTL (`make bench-1-0`); `make signoff SIGNOFF_FLAGS=--release`
-is the release run. `make views` builds the views alone and `make checks-views` checks them.
+1.0's twelve bench runs on this RTL (`make bench-1-0`); it then builds release 2.3's change on
+that layout with its views, runs the change's sign-off and the own checks on the changed layout,
+and fails when any of these items fails. `make signoff SIGNOFF_FLAGS=--release` is the release run. `make views` builds the views alone and `make checks-views` checks them.
 `make releases-1` rebuilds and signs off releases 1.0 and 1.1 at their commit and compares
-their layouts with the release's, as `make release-2` and `make release-2-1` do for releases 2.0
-and 2.1. `make flow-power POWER_STAGE=placed` (or `final`) estimates
+their layouts with the release's, as `make release-2`, `make release-2-1` and `make release-2-2` do
+for releases 2.0, 2.1 and 2.2. `make flow-power POWER_STAGE=placed` (or `final`) estimates
 a stage's power at the workload by class and by unit, with each unit's clock duty
 ([runs/power.rst](runs/power.rst)). The flow's last stage, `make flow-eco-timing`, times the routed
 layout on sign-off's corner parasitics and sizes up cells on paths below its margin. The ECO flow for

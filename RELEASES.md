@@ -1,7 +1,8 @@
 # Snowcap-CTR: earlier releases
 
-Releases 1.0, 1.1, 2.0 and 2.1 as the README described them when each was named. Release 2.2
-and the main line are described in the [README](README.md).
+Releases 1.0, 1.1, 2.0 and 2.1 as the README described them when each was named, and release
+2.2 beside release 2.1. Releases 2.2 and 2.3 and the main line are described in the
+[README](README.md).
 
 **Release 2.1** brings the 150 MHz grade within release 1.1's power budget of 88.9 mW, with
 release 2.0's function, testbench, outline, pins and grid. Its RTL is frozen at 28a1910: the
@@ -48,6 +49,38 @@ in the same run, `SIGNOFF PASS snowcap_ctr: 31 passed` for release 1.0, both com
 the committed `runs/signoff.csv`; the project's own checks passed on both layouts, and release
 1.0's twelve bench runs passed on the patched RTL, in 57 minutes. Release 1.1 is signed off.
 The ECO's runs are recorded in [runs/eco.rst](runs/eco.rst).
+
+## Release 2.2 beside release 2.1
+
+Release 2.1's figures come from run rel8 (35a1fcb) and its power by class from run w1, the same
+layout; release 2.2's from run rel9 and its power by class from run s22, the same layout.
+Power by class is sign-off's per-instance table sorted by `scripts/power_table.py`.
+
+| Figure | Release 2.1 | Release 2.2 |
+| --- | --- | --- |
+| Sign-off | `SIGNOFF PASS snowcap_ctr: 31 passed` | `SIGNOFF PASS snowcap_ctr: 31 passed` (lock and record compared) |
+| Cells after synthesis; spare cells | 48,047; none | 48,047; 3,649 (89 clusters) |
+| Spare cells by kind | none | 89 clock gates, 356 flops, 534 NAND2, 534 NOR2, 356 inverters, 178 each of AOI21, OAI21, XOR2, MUX2, buffers and delay cells, 534 tie-low and 178 tie-high |
+| Largest distance from a site to a spare | none | 164.7 um (gate), 148.0 um (flop), 152.0 to 162.6 um for the other kinds, against 170 um |
+| Cell area after routing | 1.2061 mm2 | 1.2645 mm2 (spares 0.0547 mm2) |
+| Utilization after placement, after routing | 53.4%, 55.0% | 55.2%, 56.9% |
+| Power at the workload | 72.54 mW | 73.53 mW |
+| Flip-flops behind a gate, clocked from the port | 34.06, 7.90 mW | 34.00, 7.96 mW |
+| Clock tree, clock gates | 10.78 mW (4,183 cells), 0.70 mW (127 gates) | 11.46 mW (4,339 cells), 0.89 mW (216 gates) |
+| Logic, memories | 17.84, 1.22 mW | 17.96, 1.22 mW |
+| Setup slack, worst | +0.325 ns (func, slow, `u_regfile.g_read[2].held[151]` to `u_reg_port.core_read_data[0]`) | +0.259 ns, worst over both modes and all corners (func, slow, `u_reg_port.access_address[0]` to `u_reg_port.core_read_data[19]`) |
+| Hold slack, worst | +0.070 ns (shift, fast, `rst_n` to its synchronizer); +0.076 ns in func | +0.060 ns (shift, fast, `rst_n` to its synchronizer); +0.080 ns in func (`reg_wdata[18]` to `held_wdata[18]`) |
+| Clock latency, skew, port skew, slew | 2.522, 0.179, 0.090 ns, 105 ps | 2.489, 0.202, 0.120 ns, 102 ps |
+| IR drop at the feed points | 0.096% (1.15 mV) | 0.079% (0.94 mV) |
+| Workload | 75.0 Msym/s, 2,335 data symbols | the same |
+| Mutants, coverage | 93.3% and 90%; 99.6% and 99.0% | the same |
+| Views | LEF, Liberty slow and fast | the same LEF but the gate areas of 40 inputs; Liberty of sp6 |
+
+The spares cost 0.99 mW at the workload: 0.26 mW in the spare cells themselves (0.20 mW at
+the 89 gates' clock pins and 0.07 mW in the spare flops, whose clock is stopped), and 0.68 mW more in the
+clock tree, which reaches 445 more sinks, some in the free ends of the strips where no clock
+ran before.
+
 ## Targets and results of release 2.1
 
 Figures come from run rel8 unless the run column says otherwise. Run rel8 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 35a1fcb beside the locked limits: the flow to GDS, the hand-off views, the whole `signoff run signoff/snowcap_ctr.toml --release`, the project's own checks, and release 1.0's twelve bench runs on this RTL. Its routed DEF equals that of run w3 (`make flow views FLOW_RUN=w3` at 16083a7), and runs/signoff.csv was recorded from w3 by run s21, whose figures rel8 repeated. Records are in
