@@ -24,9 +24,9 @@ cases-check:
 sweep:
 	$(PYTHON) model/sweep_rect_to_polar.py --jobs $(THREADS)
 
-# The testbench, held as release 1.1 left it, reads its cases from the folder where release
-# 1.1's patched copy kept them, so every run that simulates the bench gets a copy there.
-BENCH_DATA := build/eco/src/tests/cases
+# The testbench, held as release 2.3 left it, reads its cases from the folder where release
+# 2.3's patched copy kept them, so every run that simulates the bench gets a copy there.
+BENCH_DATA := build/throttle/src/tests/cases
 bench-data:
 	mkdir -p $(BENCH_DATA)
 	rsync -a --delete tests/cases/ $(BENCH_DATA)/

@@ -32,7 +32,7 @@
     "top": "snowcap_ctr_tb",
     "files": ["tb/snowcap_ctr_tb.sv"],
     "inc": [],
-    "data": ["tests/cases", "build/eco/src/tests/cases"],
+    "data": ["tests/cases", "build/throttle/src/tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

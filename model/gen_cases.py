@@ -31,7 +31,7 @@ SHARED_CONSTANTS = [
     'CARRIERS', 'PREAMBLE_SYMBOLS', 'PREAMBLE_QUADRANTS', 'DESCRIPTORS_PER_CARRIER',
     'TIMING_ERROR_SHIFT', 'TIMING_KP_SHIFT', 'TIMING_KI_SHIFT',
     'CARRIER_KP_SHIFT', 'CARRIER_KI_SHIFT',
-    'HISTORY', 'BASE_CENTRE', 'BASE_LOW', 'BASE_HIGH',
+    'HISTORY', 'BASE_CENTRE', 'BASE_LOW', 'BASE_HIGH', 'QUEUE_WORDS', 'QUEUE_MARGIN',
 ]
 
 WORD = {name: word for word, name, _, _ in FIELDS}
@@ -45,6 +45,11 @@ FLOW_MARGIN = 40
 # A timed access is made while samples flow at the full rate and the input is never held for it,
 # so it may land anywhere in the same span as a flow access. Its outcome must hold wherever it
 # lands, and the bench bounds its acknowledge time at the pins.
+
+# At a throttle event the testbench holds the output until the queue holds the input back, which
+# it does once it holds QUEUE_ALMOST_FULL words, and makes the accesses at that count there. The
+# queue then drains within FLOW_WINDOW samples, and nothing else may happen until it has.
+QUEUE_ALMOST_FULL = k.QUEUE_WORDS - k.QUEUE_MARGIN
 
 # A race write is raised once sample N is accepted, while the slot of that sample is in flight,
 # so no other event may stop the input from sample N until it has been answered.
@@ -147,6 +152,9 @@ class Case:
 
     def reg_reset(self, sample):
         self.events[sample].append(('reg_reset',))
+
+    def throttle(self, sample):
+        self.events[sample].append(('throttle',))
 
     def write_descriptor(self, sample, row, word):
         self.write(sample, DESCRIPTOR_BASE + 2 * row, word & 0xFFFFFFFF)
@@ -300,8 +308,13 @@ class Case:
         checks, fetch_free = self.flow_checks(len(stream))
         for count, more in self.timed_checks(len(stream)).items():
             checks[count].extend(more)
+        for count, more in self.throttle_checks(len(stream)).items():
+            checks[count].extend(more)
         self.race_checks()
         core, lines = self.replay(stream, self.events, checks)
+        for count, end in self.throttle_ends.items():
+            if end is None or end > len(stream):
+                raise ValueError(f'{self.name}: the queue cannot fill and drain after the throttle at {count}')
         for row, first, last, count in fetch_free:
             if any(first <= stamp <= last for stamp in core.descriptors.read_at.get(row, [])):
                 raise ValueError(f'{self.name}: descriptor row {row} written at {count} is fetched in its window')
@@ -336,6 +349,9 @@ class Case:
                 elif kind == 'core_reset':
                     core.core_reset()
                     lines.append(f'{count} core_reset')
+                elif kind == 'throttle':
+                    core.throttle()
+                    lines.append(f'{count} throttle')
                 else:
                     lines.append(f'{count} reg_reset')
             for check in checks.get(count, []):
@@ -420,6 +436,43 @@ class Case:
                     for other in range(first, last + 1):
                         checks[other].append(check)
         return checks
+
+    def throttle_checks(self, total):
+        """Checks, by sample count, that the queue can fill after each throttle event and drain
+        again before any other event, and that STATUS reads the same value all the while.
+
+        The queue may be empty at the event, so it fills at the latest with the slot that pushes
+        the QUEUE_ALMOST_FULL-th word after it.
+        """
+        checks = defaultdict(list)
+        self.throttle_ends = {}
+        for count, events in sorted(self.events.items()):
+            if any(event[0] == 'throttle' for event in events):
+                self.throttle_ends[count] = None
+                check = self.throttle_span(count)
+                for other in range(count, total + 1):
+                    checks[other].append(check)
+        return checks
+
+    def throttle_span(self, at):
+        start = {}
+
+        def check(core, count):
+            end = self.throttle_ends[at]
+            if end is not None and count > end:
+                return
+            words = (len(core.segments), len(core.segments[-1]))
+            if count == at:
+                start.update(words=words, status=core.read(REGISTER_STATUS))
+                return
+            if self.events.get(count):
+                raise ValueError(f'{self.name}: event at {count} before the queue has filled and '
+                                 f'drained after the throttle at {at}')
+            if core.read(REGISTER_STATUS) != start['status']:
+                raise ValueError(f'{self.name}: STATUS changes at {count} after the throttle at {at}')
+            if end is None and words[0] == start['words'][0] and words[1] - start['words'][1] >= QUEUE_ALMOST_FULL:
+                self.throttle_ends[at] = count + FLOW_WINDOW
+        return check
 
     def landing_checks(self, stream, files):
         """The case must not depend on where in its window a timed write lands, so the model is
@@ -593,6 +646,23 @@ def core_reset():
             case.write_descriptor(reset, descriptor_row(carrier, 1), descriptor_word(0, 0, 0, False))
     case.read(reset, REGISTER_STATUS)
     case.read_entry(reset, 1, 'state', 'desc', 'seq')
+    case.read(case.channel.count, REGISTER_STATUS)
+
+    # The queue fills once on each side of the reset. THROTTLED stays set through a clear made
+    # while the queue is full and through a clear of TAG_MISMATCH alone, the reset clears it,
+    # and a clear made once the queue has drained clears it.
+    full = 25 * k.POSITIONS
+    drained = 130 * k.POSITIONS
+    case.throttle(full)
+    case.read(full, REGISTER_STATUS)
+    case.write(full, REGISTER_STATUS, 4)
+    case.read(drained, REGISTER_STATUS)
+    case.write(drained, REGISTER_STATUS, 1)
+    case.read(drained, REGISTER_STATUS)
+    full = reset + 10 * k.POSITIONS
+    case.throttle(full)
+    case.read(full, REGISTER_STATUS)
+    case.write(case.channel.count, REGISTER_STATUS, 4)
     case.read(case.channel.count, REGISTER_STATUS)
     return case
 

@@ -84,8 +84,7 @@ load_ff = 20.0
 figure = "bench_msym_per_s"
 min = 66.5
 
-# outline fixed at RTL freeze: 4:1 at 52% of the frozen design's cells and macros
+# outline of the area-recovered block: a core of 4:1, the die at most 2.72 mm2
 [[goal]]
 figure = "die_area_um2"
-min = 3196000
-max = 3196700
+max = 2720000

@@ -117,6 +117,8 @@ class Core:
         self.seed_phase_stage = None
         self.seed_freq_stage = None
         self.descriptor_low = None
+        self.throttled = False
+        self.queue_full = False
 
     # core reset
 
@@ -138,6 +140,7 @@ class Core:
     # input stream
 
     def accept(self, frame, tag, sample_i, sample_q):
+        self.queue_full = False
         position = self.framing.step(frame, tag)
         carrier = position % k.CARRIERS
         history = self.histories[carrier]
@@ -257,6 +260,14 @@ class Core:
         control['state'] = k.STATE_IDLE
         control['hist'] = 0
 
+    # symbol queue
+
+    def throttle(self):
+        """The queue has held the input back. THROTTLED is set, and a clear cannot take it
+        away until the input moves again, since the queue still sets it in every cycle."""
+        self.throttled = True
+        self.queue_full = True
+
     # register port
 
     def read(self, address):
@@ -265,7 +276,8 @@ class Core:
         if address == REGISTER_CONFIG:
             return k.CARRIERS | (k.PREAMBLE_SYMBOLS << 8)
         if address == REGISTER_STATUS:
-            return int(self.framing.tag_mismatch) | (int(self.framing.frame_valid) << 1)
+            return (int(self.framing.tag_mismatch) | (int(self.framing.frame_valid) << 1)
+                    | (int(self.throttled) << 2))
         if address == REGISTER_QUEUE_LEVEL:
             # the cases read the level only where the queue has drained
             return 0
@@ -300,6 +312,8 @@ class Core:
         if address == REGISTER_STATUS:
             if data & 1:
                 self.framing.tag_mismatch = False
+            if data & 4 and not self.queue_full:
+                self.throttled = False
         elif address == REGISTER_SEED_PHASE:
             self.seed_phase_stage = data & 0xFFFFFF
         elif address == REGISTER_SEED_FREQ:
