@@ -26,23 +26,38 @@ proc microns {value} {
 }
 
 # settings against the specification's targets
-if {$core_utilization != 0.52} { fail "settings: core utilization $core_utilization, target 0.52" }
 if {$core_aspect != 4.0} { fail "settings: aspect $core_aspect, target 4" }
+if {$die_area_limit > 2720000.0} { fail "settings: die area limit $die_area_limit um2, at most 2720000" }
 if {$macro_channel < 40.0} { fail "settings: macro channel $macro_channel um, at least 40" }
 if {2 * $macro_halo < 40.0} { fail "settings: macro halo $macro_halo um leaves channels under 40 um" }
 if {$signal_layers ne "Metal2-TopMetal1"} { fail "settings: signal layers $signal_layers, expected Metal2-TopMetal1" }
 if {$scan_chains_core != 7 || $scan_chains_port != 1} { fail "settings: $scan_chains_core + $scan_chains_port scan chains, expected 7 + 1" }
-pass "settings: utilization, aspect, channels, layers and chains"
+pass "settings: aspect, die area, channels, layers and chains"
 
-# outline and utilization
+# outline: 4:1 in whole rows and sites, the die within 2.72 mm2
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
 set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - 4.0) > 0.04} {
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set rows [expr {[$core dy] / [$site getHeight]}]
+set sites [expr {[$core dx] / [$site getWidth]}]
+set failed_before [llength $failures]
+if {abs($aspect - 4.0) > 0.01} {
   fail [format "outline: aspect %.3f, target 4" $aspect]
-} else {
-  pass [format "outline: core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
+}
+if {$die_area > 2720000.0} {
+  fail [format "outline: die %.2f x %.2f um, %.0f um2, over 2720000 um2" [microns [$die dx]] [microns [$die dy]] $die_area]
+}
+if {[$core dy] % [$site getHeight] || [$core dx] % [$site getWidth]} {
+  fail [format "outline: core %.2f x %.2f um is not whole rows and sites" $core_width $core_height]
+}
+if {[llength $failures] == $failed_before} {
+  pass [format "outline: core %.2f x %.2f um (%d rows of %d sites), aspect %.3f, die %.0f um2" \
+    $core_width $core_height $rows $sites $aspect $die_area]
 }
 set cell_area 0.0
 set macros {}
@@ -54,11 +69,12 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-# The outline gives 52% at the floorplan. Repairs and the clock tree add up to a fifth of the
-# cell area on this kit, so a later stage may read up to 62%.
+# Cells at scan-flop size and the macros fill 61% of the core at the floorplan. Repairs, the
+# clock tree and decoupling add up to a sixth of the cell area on this kit, so a later stage
+# may read up to 70%.
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-if {$utilization < 0.515 || $utilization > 0.62} {
-  fail [format "utilization: %.1f%%, expected 52%% at the floorplan and at most 62%% later" [expr {100 * $utilization}]]
+if {$utilization < 0.55 || $utilization > 0.70} {
+  fail [format "utilization: %.1f%%, expected 61%% at the floorplan and at most 70%% later" [expr {100 * $utilization}]]
 } else {
   pass [format "utilization: %.1f%%" [expr {100 * $utilization}]]
 }
@@ -119,6 +135,21 @@ foreach inst $macros {
     }
   }
 }
+# strip ends: preamble memories at the east end, descriptor and result memories at the west end
+set preamble_east [$core xMin]
+set descriptor_west [$core xMax]
+foreach inst $macros {
+  switch [kind_of $inst] {
+    preamble { set preamble_east [expr {max($preamble_east, [[$inst getBBox] xMax])}] }
+    descriptor { set descriptor_west [expr {min($descriptor_west, [[$inst getBBox] xMin])}] }
+  }
+}
+if {[microns [expr {[$core xMax] - $preamble_east}]] > 1.0} {
+  fail "macros: the preamble strip ends [format %.1f [microns [expr {[$core xMax] - $preamble_east}]]] um short of the east edge"
+}
+if {$descriptor_west != [$core xMin]} {
+  fail "macros: the descriptor and result memories do not start at the west edge"
+}
 if {[llength $failures] == $failed_before} {
   pass "macros: [llength $macros] on their strips, facing the core, on the grid and 40 um apart"
 }
@@ -176,6 +207,40 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {!$misplaced} { pass "pins: [llength [$block getBTerms]] on their edges and layers" }
+
+# pins: release 2.3's order along each edge
+set order_file [file join [file dirname [info script]] pin_order.txt]
+set reference [open $order_file]
+set edges_checked 0
+foreach line [split [read $reference] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set expected [lassign $line edge]
+  set placed {}
+  foreach name $expected {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "pin order: $name is missing"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set along [expr {$edge eq "west" ? [$box yCenter] : [$box xCenter]}]
+    lappend placed [list $along $name]
+  }
+  set found [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
+  if {$found ne $expected} {
+    set index 0
+    while {[lindex $found $index] eq [lindex $expected $index]} { incr index }
+    fail "pin order: the $edge edge differs from release 2.3 at position $index ([lindex $found $index] for [lindex $expected $index])"
+  } else {
+    incr edges_checked
+  }
+}
+close $reference
+if {$edges_checked != 3} {
+  fail "pin order: $edges_checked of 3 edges in release 2.3's order"
+} else {
+  pass "pin order: north, south and west edges in release 2.3's order"
+}
 
 # supply grid layers, TopMetal2 left to the chip
 foreach net [$block getNets] {

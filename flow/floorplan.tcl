@@ -29,21 +29,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline
+# outline: whole rows and sites at 4:1, the most rows whose die fits the limit
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set sized_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set sized_width [expr {$site_width * round(sqrt($sized_area * $core_aspect) / $site_width)}]
-if {abs($sized_width - $core_width) > 0.02 * $core_width} {
-  error [format "the netlist sizes a core %.2f um wide, 2%% or more off the frozen %.2f um" $sized_width $core_width]
+set rows [expr {int(sqrt($die_area_limit / $core_aspect) / $row_height)}]
+while 1 {
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+  set die_right [expr {$core_width + 2 * $core_margin_x}]
+  set die_top [expr {$core_height + 2 * $core_margin_y}]
+  if {$die_right * $die_top <= $die_area_limit} break
+  incr rows -1
 }
-puts [format "outline: cells %.0f um2, macros %.0f um2, frozen core %.2f x %.2f um at %.2f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: %d rows, core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2)" \
+  $rows $core_width $core_height $die_right $die_top [expr {$die_right * $die_top}]]
+puts [format "outline: cells %.0f um2 and macros %.0f um2 at scan-flop size fill %.2f%% of the core" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set die_right [expr {$core_width + 2 * $core_margin_x}]
-set die_top [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_right $die_top] \
   -core_area [list $core_margin_x $core_margin_y [expr {$die_right - $core_margin_x}] [expr {$die_top - $core_margin_y}]]
@@ -154,10 +157,10 @@ foreach inst $macros {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Pins stay where release 1.0 placed them, so that the abstract handed to the chip does not
-# change: channelizer north, west of the preamble strip; decoder south, east of the queue strip;
-# register port, clocks, resets and scan west, within the band. pins.tcl holds the places, read
-# from the committed abstract by pin_places.py.
+# Pins keep release 2.3's edges, layers and order: channelizer north, west of the preamble
+# strip; decoder south, east of the queue strip; register port, clocks, resets and scan west,
+# within the band. pins.tcl holds the places that pin_places.py derived from release 2.3's
+# abstract for this outline.
 source [file join [file dirname [info script]] pins.tcl]
 
 # register file region across the band in the middle of the length

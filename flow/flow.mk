@@ -175,3 +175,16 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 flow-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/synth.v bench-data
 	signoff run signoff/snowcap_ctr.toml -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Pin places for the current outline from release 2.3's abstract. The die and band are those
+# that the floorplan derives (floorplan.log); release 2.3's band ran from 150.12 to 753.30 um.
+PINS_RELEASE := 3a3b31a
+PINS_DIE := 3255.84 831.60
+PINS_BAND := 150.12 681.48
+PINS_OLD_BAND := 150.12 753.30
+.PHONY: flow-pins
+flow-pins:
+	mkdir -p build
+	git show $(PINS_RELEASE):views/$(FLOW_TOP).lef > build/$(FLOW_TOP)_2_3.lef
+	python3 flow/pin_places.py --lef build/$(FLOW_TOP)_2_3.lef --die $(PINS_DIE) --band $(PINS_BAND) \
+	  --old-band $(PINS_OLD_BAND) --output flow/pins.tcl --order flow/pin_order.txt

@@ -14,12 +14,10 @@ set scan_twins {
 }
 
 # floorplan
-set core_utilization 0.52
+# The core is the largest of 4:1 in whole rows and sites whose die, with the margins below,
+# stays within the die-area limit.
 set core_aspect 4.0
-# The outline was sized from these at RTL freeze and is held since, so that a later RTL change
-# can't move it.
-set core_width 3517.92
-set core_height 880.74
+set die_area_limit 2720000.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_channel 40.0

@@ -81,16 +81,16 @@ scheme = "qualified"
 from = ["u_reg_port.core_read_data"]
 reason = "held stable in the core while the acknowledge is high, and taken into reg_rdata only after the synchronized acknowledge"
 
-# outline fixed at RTL freeze
+# outline of release 3.0: 214 rows at 4:1, the largest core whose die is within 2.72 mm2
 [[goal]]
 figure = "core_width_um"
-min = 3517.9
-max = 3518.0
+min = 3235.6
+max = 3235.8
 
 [[goal]]
 figure = "core_height_um"
-min = 880.7
-max = 880.8
+min = 808.9
+max = 809.0
 
 # the 150 MHz grade: the core clock's period and the full rate of one symbol every two cycles
 [[goal]]
