@@ -188,3 +188,8 @@ flow-pins:
 	git show $(PINS_RELEASE):views/$(FLOW_TOP).lef > build/$(FLOW_TOP)_2_3.lef
 	python3 flow/pin_places.py --lef build/$(FLOW_TOP)_2_3.lef --die $(PINS_DIE) --band $(PINS_BAND) \
 	  --old-band $(PINS_OLD_BAND) --output flow/pins.tcl --order flow/pin_order.txt
+
+# sign-off's feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 stripes
+.PHONY: flow-power-sources
+flow-power-sources: $(FLOW_DIR)/final.def
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --output signoff/snowcap_ctr.sources.toml

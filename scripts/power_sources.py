@@ -46,7 +46,8 @@ def main():
              f"# chip {STRAP_LAYER.replace('1', '2')} straps {CHIP_STRAP_WIDTH_UM:g} um wide every "
              f"{CHIP_STRAP_PITCH_UM:g} um per net, VDD from y = {CHIP_STRAP_OFFSET_UM['VDD']:g} um "
              f"and VSS from y = {CHIP_STRAP_OFFSET_UM['VSS']:g} um",
-             "[power]"]
+             ]
+    entries_by_net = {}
     for net, offset in CHIP_STRAP_OFFSET_UM.items():
         low = max(strap[1] for strap in straps[net])
         high = min(strap[2] for strap in straps[net])
@@ -58,6 +59,10 @@ def main():
             y += CHIP_STRAP_PITCH_UM
         points = [(x, y) for x, _, _ in straps[net] for y in rows]
         print(f"{net}: {len(straps[net])} straps x {len(rows)} chip straps = {len(points)} feed points")
+        lines.append(f"# {net} fed from {len(rows)} chip straps, y = " + ", ".join(f"{y:g}" for y in rows) + " um")
+        entries_by_net[net] = points
+    lines.append("[power]")
+    for net, points in entries_by_net.items():
         entries = ", ".join(f'["{STRAP_LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{entries}]")
     with open(args.output, "w") as out:
