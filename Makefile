@@ -6,7 +6,6 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include flow/eco.mk
-include eco/eco.mk
 include flow/throttle.mk
 include flow/metal.mk
 
@@ -58,11 +57,10 @@ picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png $(FLOW_DIR)/placed_spares.
 	convert $(FLOW_DIR)/placed_spares.png -resize 1200x doc/images/snowcap_ctr_spares.png
 
 # The routed design from a clean checkout, its views, the whole sign-off and the project's own
-# checks on its layout, and release 1.0's runs on this RTL; then release 2.3's metal-only change
-# on that layout, its views, its sign-off and the own checks on the changed layout. Each item
-# writes its status to a file, so that one failing does not stop the others.
+# checks on its layout, and release 1.0's runs on this RTL. Each item writes its status to a
+# file, so that one failing does not stop the others.
 SIGNOFF_STATUS := build/signoff_status
-SIGNOFF_ITEMS := views signoff checks floorplan bench_1_0 throttle_views throttle_signoff throttle_checks
+SIGNOFF_ITEMS := views signoff checks floorplan bench_1_0
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
@@ -76,12 +74,6 @@ signoff:
 	  echo $$? > $(SIGNOFF_STATUS)/floorplan
 	grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/check.log || true
 	$(MAKE) bench-1-0; echo $$? > $(SIGNOFF_STATUS)/bench_1_0
-	$(MAKE) throttle throttle-views; echo $$? > $(SIGNOFF_STATUS)/throttle_views
-	signoff run $(THROTTLE_CONFIG) -D run=$(THROTTLE_RUN) -D base=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	  echo $$? > $(SIGNOFF_STATUS)/throttle_signoff
-	$(MAKE) throttle-path-report || true
-	$(MAKE) -k throttle-checks > $(THROTTLE_DIR)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/throttle_checks
-	grep -E '^(pass|FAIL|floorplan check)' $(THROTTLE_DIR)/checks.log || true
 	@failed=0; for item in $(SIGNOFF_ITEMS); do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$item 2>/dev/null || echo missing); \
 	  echo "$$item: $$status"; test "$$status" = 0 || failed=1; done; test $$failed -eq 0
@@ -129,4 +121,4 @@ gds-digest-test:
 # every landing
 test: ci
 
-ci: cases-check gds-digest-test sweep function throttle-bench flow-ci
+ci: cases-check gds-digest-test sweep function flow-ci

@@ -1,9 +1,22 @@
-# Release 2.3: the queue throttle status bit, made from spare cells in the metal and via layers
-# of release 2.2's routed layout. The start is the main flow's routed layout, which must equal
-# release 2.2's (runs/release_2_2.sha256 and .gds_digest).
+# A metal-only change from spare cells on the main line's routed layout, which must equal the
+# release that the change is made on by the digests committed in runs/. Release 2.3's status
+# bit was made so on release 2.2, and its mapping settings below are still that change's.
 THROTTLE_RUN ?= main
 THROTTLE_DIR := build/throttle/$(THROTTLE_RUN)
 THROTTLE_START := $(FLOW_DIR)
+THROTTLE_BASE ?= release_3_0
+THROTTLE_BASE_DIGESTS := runs/$(THROTTLE_BASE).sha256 runs/$(THROTTLE_BASE).gds_digest
+
+# build/throttle/src holds the held bench's cases (make bench-data), so no run may take its name.
+ifeq ($(THROTTLE_RUN),src)
+$(error THROTTLE_RUN=src would write into the bench-data folder build/throttle/src)
+endif
+
+# the change's sources: a copy of the main line's with the patches in eco/, if any
+THROTTLE_SRC := build/change/src
+THROTTLE_PATCHES := $(sort $(wildcard eco/*.patch))
+THROTTLE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/ctr_model/*.py constraints/*.sdc)) \
+  design.json $(shell find tests/cases -type f | sort)
 THROTTLE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(THROTTLE_SRC)/design.json'))['files']))" 2>/dev/null)
 THROTTLE_SDC := $(THROTTLE_SRC)/constraints/$(FLOW_TOP).func.sdc
 THROTTLE_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -32,16 +45,42 @@ throttle-mapped-timing: $(THROTTLE_DIR)/mapped_timing.txt
 throttle-route: $(METAL_DIR)/check.txt
 throttle-finish: $(THROTTLE_DIR)/final.odb
 throttle-gds: $(THROTTLE_DIR)/final.gds
-throttle: throttle-mapped-timing throttle-gds $(THROTTLE_DIR)/synth_patched.v
+throttle: throttle-start throttle-mapped-timing throttle-gds $(THROTTLE_DIR)/synth_patched.v
 
-# the start layout, byte for byte release 2.2's DEF and the GDS by its digest
-$(THROTTLE_DIR)/start.ok: $(THROTTLE_START)/final.def $(THROTTLE_START)/final.gds runs/release_2_2.sha256 \
-  runs/release_2_2.gds_digest
+# The copy's cases come from the patched model, run inside the copy. The stamp 'patched' is
+# written last, so that a failed patch leaves no copy that make takes as current.
+.PHONY: change-src
+change-src: $(THROTTLE_SRC)/patched
+
+$(THROTTLE_SRC)/copy.inputs: flow-stamps
+	$(call flow_stamp,$(THROTTLE_PATCHES) $(THROTTLE_SOURCES) flow/change_copy.py flow/throttle.mk,)
+
+$(THROTTLE_SRC)/patched: $(THROTTLE_SRC)/copy.inputs
+	rm -rf $(THROTTLE_SRC)/rtl $(THROTTLE_SRC)/tb $(THROTTLE_SRC)/model $(THROTTLE_SRC)/tests \
+	  $(THROTTLE_SRC)/constraints $(THROTTLE_SRC)/*.json $@
+	mkdir -p $(THROTTLE_SRC)/tests
+	cp -r rtl tb model constraints design.json $(THROTTLE_SRC)/
+	cp -r tests/cases $(THROTTLE_SRC)/tests/
+	set -e; for patch in $(THROTTLE_PATCHES); do \
+	  patch -d $(THROTTLE_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	cd $(THROTTLE_SRC) && $(PYTHON) model/gen_cases.py
+	$(PYTHON) flow/change_copy.py --copy $(THROTTLE_SRC)
+	touch $@
+
+# The start layout must be the base release's, its DEF byte for byte and its GDS by the digest
+# with the writer's dates set to zero. The digests are listed first, so that a missing one
+# stops make before any layout is built.
+$(THROTTLE_BASE_DIGESTS):
+	@echo "start check: $@ is not committed; commit $(THROTTLE_BASE)'s routed DEF sha256 and GDS digest" \
+	  "before a metal-only change is made on it"
+	@false
+
+$(THROTTLE_DIR)/start.ok: $(THROTTLE_BASE_DIGESTS) $(THROTTLE_START)/final.def $(THROTTLE_START)/final.gds
 	@mkdir -p $(@D)
-	test "$$(sha256sum < $(THROTTLE_START)/final.def | cut -d' ' -f1)" = "$$(cut -d' ' -f1 runs/release_2_2.sha256)"
+	test "$$(sha256sum < $(THROTTLE_START)/final.def | cut -d' ' -f1)" = "$$(cut -d' ' -f1 runs/$(THROTTLE_BASE).sha256)"
 	test "$$($(PYTHON) scripts/gds_digest.py $(THROTTLE_START)/final.gds | cut -d' ' -f1)" \
-	  = "$$(cut -d' ' -f1 runs/release_2_2.gds_digest)"
-	echo "start $(THROTTLE_START) equals release 2.2" > $@
+	  = "$$(cut -d' ' -f1 runs/$(THROTTLE_BASE).gds_digest)"
+	echo "start $(THROTTLE_START) equals $(THROTTLE_BASE)" > $@
 
 $(THROTTLE_DIR)/synth.inputs: flow-stamps $(THROTTLE_SRC)/patched
 	$(call flow_stamp,$(THROTTLE_RTL) $(THROTTLE_SDC) tools/synth.tcl flow/settings.tcl flow/views.tcl,$(SYNTH_RUN))
@@ -58,7 +97,7 @@ $(THROTTLE_DIR)/synth.v: $(THROTTLE_DIR)/synth.inputs
 	$(call flow_step,$(SYNTH_RUN) $(THROTTLE_DIR) $(FLOW_TOP) $(THROTTLE_SDC) $(THREADS) $(THROTTLE_RTL),$(THROTTLE_DIR)/synth.log)
 
 # the logic that differs, mapped onto the spare kinds and given the nearest free spares
-$(THROTTLE_DIR)/edits.tcl: $(THROTTLE_DIR)/map.inputs $(THROTTLE_DIR)/synth.v $(THROTTLE_DIR)/start.ok
+$(THROTTLE_DIR)/edits.tcl: $(THROTTLE_DIR)/start.ok $(THROTTLE_DIR)/map.inputs $(THROTTLE_DIR)/synth.v
 	$(call flow_step,python3 flow/spare_patch.py diff --routed $(THROTTLE_START)/final.v \
 	  --synthesized $(THROTTLE_DIR)/synth.v --liberty $(THROTTLE_LIBERTY) --def $(THROTTLE_START)/final.def \
 	  $(THROTTLE_FOCUS) --module-file $(THROTTLE_DIR)/patch.sv --state $(THROTTLE_DIR)/patch.json,$(THROTTLE_DIR)/diff.log)
@@ -72,7 +111,7 @@ $(THROTTLE_DIR)/edits.tcl: $(THROTTLE_DIR)/map.inputs $(THROTTLE_DIR)/synth.v $(
 	@grep -hE '^(registers added|changed endpoint|mend|gate|nets:)' $(THROTTLE_DIR)/diff.log $(THROTTLE_DIR)/place.log
 $(THROTTLE_DIR)/edits.json $(THROTTLE_DIR)/spares_used.csv $(THROTTLE_DIR)/netlist_patch.json: $(THROTTLE_DIR)/edits.tcl
 
-# The patched RTL synthesized as an ECO: release 2.2's synthesized netlist with the same patch.
+# The patched RTL synthesized as an ECO: the start's synthesized netlist with the same patch.
 # A whole synthesis of the patched RTL (synth.v) builds the timing loop's multiplier anew, and
 # the equivalence checker can't decide its products against the layout's (run t1), so the
 # layout is proved against this netlist and against the patched RTL itself.
@@ -139,8 +178,9 @@ $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP)_fast_%.lib: $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP)_
 $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP).%.sdc: $(THROTTLE_VIEWS_DIR)/views.inputs $(THROTTLE_DIR)/final.odb
 	$(call flow_step,VIEWS_MODE=$* $(THROTTLE_VIEWS_RUN) flow/views_constraints.tcl,$(THROTTLE_VIEWS_DIR)/constraints_$*.log)
 
-# Release 2.3's Liberty models and list of used spares, committed; the abstract must stay
-# release 2.2's, and the spare map marks the used spares.
+# The change's Liberty models, committed under release 2.3's names until a further change
+# names its own, and the list of used spares. The abstract must stay the base release's, and
+# the spare map marks the used spares.
 throttle-views-commit: throttle-views $(THROTTLE_DIR)/spares_used.csv
 	cmp $(THROTTLE_VIEWS_DIR)/$(FLOW_TOP).lef views/$(FLOW_TOP).lef
 	for corner in $(VIEWS_CORNERS); do \
@@ -150,7 +190,7 @@ throttle-views-commit: throttle-views $(THROTTLE_DIR)/spares_used.csv
 
 # The project's own checks on the changed layout. The chains, clusters and floorplan are the
 # start's, which a metal-only change keeps. The used spares are those of the committed list,
-# which must be the one that the mapping wrote, and the abstract must be release 2.2's.
+# which must be the one that the mapping wrote, and the abstract must be the base release's.
 THROTTLE_CHECKS_DIR := build/checks_throttle
 throttle-checks: $(THROTTLE_DIR)/final.odb $(THROTTLE_DIR)/spares_used.csv
 	@status=0; \
@@ -176,8 +216,8 @@ throttle-picture: $(THROTTLE_DIR)/changed.png
 	convert $< -resize 1600x doc/images/snowcap_ctr_throttle.png
 
 # The path into core_read_data[2], and the one through the read-back multiplexer, on the
-# parasitics of the change's last sign-off run, which sign-off's own reports list only when
-# they are the worst.
+# parasitics of the change's last sign-off run (THROTTLE_SIGNOFF_DIR), which sign-off's own
+# reports list only when they are the worst.
 THROTTLE_SIGNOFF_DIR ?= build/signoff/$(FLOW_TOP)_throttle
 throttle-path-report:
 	FLOW_RUN_DIR=$(THROTTLE_DIR) PATH_DB=$(THROTTLE_DIR)/final.odb PATH_SDC=$(THROTTLE_SDC) \
