@@ -9,7 +9,7 @@ include flow/eco.mk
 include flow/throttle.mk
 include flow/metal.mk
 
-.PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 picture signoff \
+.PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 bench-1-0-fault picture signoff \
   gds-digest-test \
   releases-1 release-2 release-2-1 release-2-2
 
@@ -40,15 +40,54 @@ bench: bench-data
 function: bench-data
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# Release 1.0's twelve runs on this RTL. The bench takes twelve runs at most, and release 1.1
-# swapped four of 1.0's (drift_pos, drift_neg, tags, seed_race) for its own.
-BENCH_1_0_DESIGN := build/bench_1_0/design.json
-$(BENCH_1_0_DESIGN): design.json scripts/bench_1_0.py
-	$(PYTHON) scripts/bench_1_0.py --output $@
+# Older releases' runs on this RTL. Release 1.0's twelve runs go on the held bench, which knows
+# THROTTLED, and each must pass. Release 1.0's and release 2.2's twelve also go on release 2.2's
+# bench, taken from its release commit with its cases, which it reads from build/eco/src. That
+# bench expects STATUS bit 2 clear, so a run there may fail only on STATUS reads that differ in
+# bit 2 alone, with the bit set. The verdict is left to scripts/bench_differences.py, which
+# reads each sign-off run's report and run logs.
+BENCH_1_0_RTL ?= rtl
+BENCH_1_0_DIR ?= build/bench_1_0
+BENCH_1_0_OUT ?= build/signoff/bench_1_0
+BENCH_1_0_SETS := held_1_0 older_1_0 older_2_2
+BENCH_2_2 = $(BENCH_1_0_DIR)/snowcap_ctr_tb_2_2.sv
+BENCH_2_2_DATA := build/eco/src/tests/cases
 
-bench-1-0: $(BENCH_1_0_DESIGN) bench-data
-	signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_1_0_DESIGN) --only lock,design,bench -j $(THREADS) \
-	  --out build/signoff/bench_1_0
+bench-1-0: bench-data
+	rm -rf $(BENCH_1_0_DIR) $(BENCH_2_2_DATA)
+	mkdir -p $(BENCH_1_0_DIR) $(dir $(BENCH_2_2_DATA))
+	git show $(RELEASE_2_2_COMMIT):tb/snowcap_ctr_tb.sv > $(BENCH_2_2)
+	git archive $(RELEASE_2_2_COMMIT) tests/cases | tar -x -C build/eco/src
+	$(PYTHON) scripts/bench_1_0.py --rtl $(BENCH_1_0_RTL) --output $(BENCH_1_0_DIR)/held_1_0.json
+	$(PYTHON) scripts/bench_1_0.py --rtl $(BENCH_1_0_RTL) --bench $(BENCH_2_2) --data $(BENCH_2_2_DATA) \
+	  --output $(BENCH_1_0_DIR)/older_1_0.json
+	$(PYTHON) scripts/bench_1_0.py --rtl $(BENCH_1_0_RTL) --bench $(BENCH_2_2) --data $(BENCH_2_2_DATA) \
+	  --runs 2.2 --output $(BENCH_1_0_DIR)/older_2_2.json
+	for set in $(BENCH_1_0_SETS); do \
+	  rm -rf $(BENCH_1_0_OUT)_$$set; \
+	  signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_1_0_DIR)/$$set.json --only lock,design,bench -j $(THREADS) \
+	    --out $(BENCH_1_0_OUT)_$$set > $(BENCH_1_0_DIR)/$$set.log 2>&1; \
+	  echo "$$set: $$(tail -n 1 $(BENCH_1_0_DIR)/$$set.log)"; done
+	$(PYTHON) scripts/bench_differences.py --held $(BENCH_1_0_DIR)/held_1_0.json $(BENCH_1_0_OUT)_held_1_0 \
+	  --older $(BENCH_1_0_DIR)/older_1_0.json $(BENCH_1_0_OUT)_older_1_0 \
+	  --older $(BENCH_1_0_DIR)/older_2_2.json $(BENCH_1_0_OUT)_older_2_2
+
+# The same check on a copy of the RTL that reads THROTTLED back in STATUS bit 3, where it must
+# fail on that difference.
+BENCH_1_0_FAULT := build/bench_1_0_fault
+bench-1-0-fault: bench-data
+	rm -rf $(BENCH_1_0_FAULT)
+	mkdir -p $(BENCH_1_0_FAULT)
+	cp -r rtl $(BENCH_1_0_FAULT)/
+	sed -i "s/{29'd0, throttled, frame_valid/{28'd0, throttled, 1'b0, frame_valid/" \
+	  $(BENCH_1_0_FAULT)/rtl/ctr_reg_port.sv
+	! cmp -s rtl/ctr_reg_port.sv $(BENCH_1_0_FAULT)/rtl/ctr_reg_port.sv
+	-$(MAKE) bench-1-0 BENCH_1_0_RTL=$(BENCH_1_0_FAULT)/rtl BENCH_1_0_DIR=$(BENCH_1_0_FAULT)/designs \
+	  BENCH_1_0_OUT=build/signoff/bench_1_0_fault > $(BENCH_1_0_FAULT)/check.log 2>&1
+	grep -E '^(FAIL|pass) bench_1_0' $(BENCH_1_0_FAULT)/check.log
+	! grep -q '^pass bench_1_0' $(BENCH_1_0_FAULT)/check.log
+	grep -q '^FAIL bench_1_0 .* differs in more than STATUS bit 2' $(BENCH_1_0_FAULT)/check.log
+	@echo "the check fails on the copy with THROTTLED in STATUS bit 3, as it must"
 
 # the README's pictures, scaled from the flow's
 picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png $(FLOW_DIR)/placed_spares.png

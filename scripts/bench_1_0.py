@@ -1,40 +1,36 @@
-"""Writes a design file that runs release 1.0's twelve bench runs on this RTL.
-
-The bench takes twelve runs at most, so design.json lists release 1.1's, and four runs of
-release 1.0 (drift_pos, drift_neg, tags, seed_race) run from this file instead.
-"""
-
+#!/usr/bin/env python3
 import argparse
 import json
 from pathlib import Path
 
-RELEASE_1_0_RUNS = [
-    "workload",
-    "backpressure",
-    "core_reset",
-    "reg_reset",
-    "drift_pos",
-    "drift_neg",
-    "regs",
-    "frame",
-    "tags",
-    "seed_race",
-    "desc_race",
-    "desc_idle",
-]
+# The bench takes twelve runs at most. Release 1.1 swapped four of release 1.0's runs
+# (drift_pos, drift_neg, tags, seed_race) for its own, and releases 1.1 to 2.2 kept that list.
+RUNS = {
+    "1.0": ["workload", "backpressure", "core_reset", "reg_reset", "drift_pos", "drift_neg", "regs",
+            "frame", "tags", "seed_race", "desc_race", "desc_idle"],
+    "2.2": ["workload", "backpressure", "core_reset", "reg_reset", "regs", "frame", "desc_race",
+            "desc_idle", "result_clear", "result_poll", "reset_clear", "grant_block"],
+}
 
+parser = argparse.ArgumentParser()
+parser.add_argument("--output", required=True)
+parser.add_argument("--runs", choices=sorted(RUNS), default="1.0", help="the release whose run names are taken")
+parser.add_argument("--bench", help="testbench that stands in for the held one")
+parser.add_argument("--data", help="case folder of that testbench")
+parser.add_argument("--rtl", help="folder that stands in for rtl/")
+arguments = parser.parse_args()
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
+design = json.loads(Path("design.json").read_text())
+design["bench"]["plusargs"] = [f"+test={name}" for name in RUNS[arguments.runs]]
 
-    design = json.loads(Path("design.json").read_text())
-    design["bench"]["plusargs"] = [f"+test={name}" for name in RELEASE_1_0_RUNS]
-    output = Path(arguments.output)
-    output.parent.mkdir(parents=True, exist_ok=True)
-    output.write_text(json.dumps(design, indent=2) + "\n")
+if arguments.bench:
+    design["bench"]["files"] = [arguments.bench]
+    design["bench"]["data"] = [arguments.data] if arguments.data else []
 
+if arguments.rtl:
+    design["files"] = [f"{arguments.rtl}/{file[len('rtl/'):]}" if file.startswith("rtl/") else file
+                       for file in design["files"]]
 
-if __name__ == "__main__":
-    main()
+output = Path(arguments.output)
+output.parent.mkdir(parents=True, exist_ok=True)
+output.write_text(json.dumps(design, indent=2) + "\n")
