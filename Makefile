@@ -38,7 +38,7 @@ bench: bench-data
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
 function: bench-data
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Older releases' runs on this RTL. Release 1.0's twelve runs go on the held bench, which knows
 # THROTTLED, and each must pass. Release 1.0's and release 2.2's twelve also go on release 2.2's
