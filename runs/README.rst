@@ -11,7 +11,9 @@ ir1, clock1 and rel2 it is sign-off's. Up to ci9 the core clock is 7.5 ns, and f
 release 2.1's power recovery, recorded in `recovery <recovery.rst>`_, from ref21 on those
 of release 2.2's spare cells, recorded in `spares <spares.rst>`_, and from base on those of
 release 2.3's metal-only change, recorded in `throttle <throttle.rst>`_. Run t1 after base is
-the change's layout (``THROTTLE_RUN=t1``), not release 2.0's run t1 of the same name.
+the change's layout (``THROTTLE_RUN=t1``), not release 2.0's run t1 of the same name. From st1 on
+the runs are those of the fold of release 2.3 into the main line, recorded in
+`fold <fold.rst>`_, where run f1 is not release 2.0's run of that name.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -910,3 +912,43 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - 0
      - 1.264 (sign-off)
      - `throttle <throttle.rst>`_
+   * - st1, cs1
+     - 0c47c8e in the working tree
+     - the metal-only flow's start check, which stopped on release 3.0's missing digests (st1), and its copy of the sources (cs1)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `fold <fold.rst>`_
+   * - z4a, z4b, z4c
+     - d9930cd in the working tree
+     - release 1.0's runs on the held bench, all passed (z4a), and on older benches, where backpressure failed on STATUS bit 2 alone (release 2.2's bench, z4b, and release 1.0's, z4c)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `fold <fold.rst>`_
+   * - z4d, z4e
+     - 55b88a8 in the working tree
+     - make bench-1-0, passed with backpressure differing in bit 2 alone on release 2.2's bench (z4d), and make bench-1-0-fault, where the check failed as it must (z4e)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `fold <fold.rst>`_
+   * - f1, m1
+     - 55b88a8 in the working tree
+     - function checks on the folded RTL with mutants at 96.7% and 90% and coverage at 99.6% and 99.2% (f1), and the cases, GDS digest test and sweep, passed (m1)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `fold <fold.rst>`_
