@@ -10,7 +10,8 @@ a core clock of 6.667 ns (150 MHz) at the slow corner, about 32,000 cells and
 seven SRAM macros. The targets are those of the Snowcap-CTR requirements, with
 the core clock at the 150 MHz speed grade of release 2.0 and the power budget
 of release 2.1, and from release 2.2 on the block carries spare cells for
-metal-only changes. Releases 1.0 and 1.1 were closed at 7.5 ns. The
+metal-only changes. Release 3.0 rebuilds the block in a die 15% smaller.
+Releases 1.0 and 1.1 were closed at 7.5 ns. The
 rectangular-to-polar converter follows Fu and Willson, "A High-Speed Processor
 for Rectangular-to-Polar Conversion with Applications in Digital
 Communications", sections 3 to 5.
@@ -1131,6 +1132,35 @@ with any neighbour that moved. Its ``[frozen]`` table starts from release 2.2's
 routed layout and lets only the layers above change. Equivalence is checked
 between the changed layout and the synthesized patched RTL.
 
+Release 3.0 recovers area. It is a new base layout built from RTL in a die of
+at most 2.72 mm2, 15% smaller than the 3.196 mm2 of releases 1.0 to 2.3. Its
+function is release 2.3's, with ``THROTTLED`` folded into the RTL, model and
+testbench of the main line, so everything above describes it. The outline is
+derived from the die-area limit as `Area and outline`_ describes, in place of
+release 1.0's frozen outline and its 52% starting utilization, and the
+floorplan check and the sign-off configuration's core goals follow it. The
+macro strips keep their scheme at the new length, the pins keep release 2.3's
+edges, layers and order at places moved onto the new outline, the register
+file's region is sized again for the lower band, and the feed points follow
+the smaller die. Each spare cluster has two clock gates, so that a change can
+take a gate in any cluster, and the spare grid is derived again for the lower
+band.
+
+Every other target stays: the core clock of 6.667 ns at the slow corner with
+OCV, hold at the fast corner, at most 88.9 mW at the workload, at least
+74.99 Msym/s, bit-exact results, the loop bound, the register-port and shift
+clocks, the port budgets, the layers, 3% of static IR drop, the register file's
+gating and region, and the spares' bound of 170 um. Release 1.0's twelve bench
+runs are run on this RTL as before. A run that reads ``STATUS`` after the queue
+has been almost full sees ``THROTTLED`` set, so their check accepts a
+difference in bit 2 of a ``STATUS`` read and no other. The abstract is new, with the
+smaller outline and the moved pins.
+
+The first layout, run a1 (e836f01), met setup by +0.350 ns and hold by +0.080
+ns on the flow's own extraction after the timing ECO stage, with no router
+violation. Its last global routing left 64 congestion entries, each on
+an edge that still had free tracks, against 8 in release 2.2.
+
 A later functional change that adds cells to a routed layout uses the ECO flow
 in ``flow/``: the changed RTL is synthesized, its changed logic is copied into
 the routed database, unchanged cells keep their places, and only the nets whose
@@ -1144,109 +1174,92 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The outline is a rectangle of 4:1 aspect, sized for 52% utilization at the
-floorplan, with the macro area counted in the utilization. The cell area counts
-scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2), so the area from synthesis is
-increased by 14.5 um2 for each flop. The estimate below gives the starting
-outline. At RTL freeze the outline is fixed from the measured cell area by the
-same calculation.
+The die is at most 2.72 mm2. The core is a rectangle of 4:1 aspect in whole
+rows of 3.78 um and whole sites of 0.48 um, and the die adds margins of
+10.08 um on each side in x and 11.34 um in y. The floorplan takes the most rows
+whose die stays within the limit and makes the core's width the whole number
+of sites nearest to four times its height.
 
-.. list-table:: Area estimate
+.. list-table:: Outline by row count
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 10 36 30 24
 
-   * - Item
-     - Count
-     - Area (mm2)
-   * - Register-file storage, 321 bits x 10 entries
-     - 3,210 flops
-     - 0.20
-   * - Register-file read registers, 3 x 321 bits
-     - 963 flops
-     - 0.06
-   * - Register-file read and bypass multiplexers
-     - 963 ten-input
-     - 0.15
-   * - Sample histories and slot snapshot, 10 x 8 x 24 + 192 bits
-     - 2,112 flops
-     - 0.13
-   * - Datapath, loops, burst control, queue control and register port
-     -
-     - 0.26
-   * - Cells, total (estimate)
-     - about 32,000 cells
-     - 0.80
-   * - Macros (3 x 596.48 x 118.78 um, 2 x 784.48 x 118.78 um,
-       2 x 416.64 x 118.78 um)
-     - 7
-     - 0.50
+   * - Rows
+     - Core (um)
+     - Die (um)
+     - Die area (mm2)
+   * - 214
+     - 3,235.68 x 808.92, 6,741 sites a row
+     - 3,255.84 x 831.60
+     - 2.708
+   * - 215
+     - 3,251.04 x 812.70
+     - 3,271.20 x 835.38
+     - 2.733, over the limit
 
-The core area is (0.80 + 0.50)/0.52 = 2.50 mm2, which at 4:1 gives a core of
-about 3,160 um by 790 um.
+The outline therefore has 214 rows, a core of 2.617 mm2 and a die of
+2,707,557 um2. It is sized by the die-area limit and not by a utilization.
+Counted as at release 1.0, with every flop at its scan flop's area
+(``sg13g2_sdfrbpq_1``, 63.5 um2), the floorplan of run a1 (e836f01) holds
+1.107 mm2 of cells and 0.498 mm2 of macros, which fill 61.3% of the core. The
+floorplan check accepts 55% to 70%, because repairs, the clock tree and
+decoupling add up to a sixth of the cell area on this kit. The sign-off
+configuration holds the core's width and height to this outline and the die to
+the limit.
 
-Frozen outline
-~~~~~~~~~~~~~~
-
-The RTL is frozen. The outline below is fixed from the frozen design's
-synthesis at ten carriers (48,578 cells, 0.938 mm2, or 1.111 mm2 with every
-flop at its scan flop's area) and the macros' 0.498 mm2, at 52% and 4:1,
-rounded to whole sites and rows. The estimate above was about 40% low in cell
-area, mostly in the converter (about 7,000 cells) and the register file's
-multiplexers.
-
-.. list-table:: Frozen outline
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Area
-     - Width (um)
-     - Height (um)
-     - Area (mm2)
-   * - Core
-     - 3517.92
-     - 880.74
-     - 3.098
-   * - Die, with margins of 10.08 um and 11.34 um
-     - 3538.08
-     - 903.42
-     - 3.196
-
-The band between the macro strips is 880.74 - 2 x 118.78 - 2 x 20 = 603.2 um
-high with the 20 um keep-outs. From the freeze on, a change of the RTL needs a
-reason from a report, a review or a failing test.
+Releases 1.0 to 2.3 share the outline that was fixed at release 1.0's RTL
+freeze for 52% utilization at 4:1, from the frozen design's 1.111 mm2 of cells
+at scan-flop area and the macros' 0.498 mm2: a core of 3,517.92 by 880.74 um
+and a die of 3,538.08 by 903.42 um (3.196 mm2), with the margins above. The
+estimate made before the freeze was about 40% low in cell area, mostly in the
+converter and the register file's multiplexers. Release 3.0's die is 15%
+smaller. From the freeze on, a change of the RTL needs a reason from a report,
+a review or a failing test.
 
 Macro strips
 ~~~~~~~~~~~~
 
 The seven macros lie in two strips along the long edges, with their pin edges
 facing the core. The pins of the macros are on one long edge, so the macros of
-the north strip are mirrored about the x axis. Each macro has a keep-out of
-20 um, which leaves channels of 40 um between neighbouring macros. The macros
-block Metal1 to Metal4, and only these channels carry signals past them on
-those layers.
+the north strip are mirrored about the x axis. Each macro is 118.78 um high and
+has a keep-out of 20 um, which leaves channels of at least 40 um between
+neighbouring macros. The macros block Metal1 to Metal4, and only these channels
+carry signals past them on those layers.
 
-.. list-table:: Strips
+.. list-table:: Strips (run a1)
    :header-rows: 1
-   :widths: 14 48 18 20
+   :widths: 16 42 24 18
 
    * - Strip
      - Macros, west to east
-     - Length (um)
-     - Position
+     - x (um)
+     - y (um)
    * - North
      - ``u_preamble_mem0``, ``u_preamble_mem1``, ``u_preamble_mem2``
-     - 1,869
-     - East end, 40 um from the east edge
-   * - South
-     - ``u_descriptor_mem``, ``u_result_mem``, ``u_queue_mem0``,
-       ``u_queue_mem1``
-     - 2,522
-     - West end, 40 um from the west edge
+     - 1,376.16 to 3,245.60
+     - 701.48 to 820.26
+   * - South, west end
+     - ``u_descriptor_mem``, ``u_result_mem``
+     - 10.08 to 1,619.20
+     - 11.34 to 130.12
+   * - South, east end
+     - ``u_symbol_queue.u_queue_mem0``, ``u_symbol_queue.u_queue_mem1``
+     - 2,271.84 to 3,145.44
+     - 11.34 to 130.12
 
-The logic sits in the band between the strips. The band is 790 - 2 x 118.78 =
-552 um high between the macros and about 512 um high without the two
-keep-outs. It holds 1.62 mm2, so the cells would fill it to 49% even without
-the free ends of the strips. With those ends the mean density is about 43%.
+The preamble memories (596.48 um wide, 40 um apart) end at the core's east
+edge, to within the site grid. The descriptor and result memories (784.48 um)
+start at its west edge, and the queue memories (416.64 um) end 100.32 um short
+of its east edge, where the decoder pins lie. Macro places are snapped to the
+sites, so a channel can be up to 0.32 um wider than 40 um.
+
+The logic sits in the band between the strips and in the free ends of the
+strips: north-west of the preamble memories, between the result and queue
+memories, and east of the queue memories. Between the keep-outs the band runs
+from y = 150.12 to 681.48 um, 531.36 um high against 603.18 um in releases 1.0
+to 2.3. It holds 1.719 mm2, and with the free ends the rows hold 1.997 mm2. The
+cells of run a1 at scan-flop area would fill the band alone to 64% and all the
+rows to 55%.
 
 Placement along the band
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1265,38 +1278,91 @@ Along the band the order follows the data from west to east:
   pins on the south edge east of them.
 
 The register file stays inside its placement region, which the floorplan check
-holds. Its cells take about 0.41 mm2 (estimate), and the region is about 1,150
-um by 512 um, from about 1,000 um to 2,150 um from the west edge, for about 70%
-density in it. The three full-entry read buses run from the register file west
-to the timing loop, locally to the carrier loop and west to burst control. The
-preamble capture word is taken from the slot snapshot as it passes the
-converter, so the capture writes start beside the preamble strip. Transfers
-over more than about 600 um are registered at both ends, within the transport
-cycles of the loop budget.
+holds. The region spans the band's height and is centred on the core's length.
+Its width is the register file's cell area at scan-flop size divided by the
+band's height and by a density of 55%. In run a1 the register file's 11,142
+cells take 317,417 um2, so the region runs from x = 1,084.8 to 2,170.6 um.
+
+The density was chosen by global routing. Runs a2 and a3 repeat run a1 with the
+density alone changed, and the counts below are those of each run's last
+global routing, after the repairs. Every edge over its adjusted capacity still
+had free tracks, and the flow stops on a real overflow.
+
+.. list-table:: Register-file region density
+   :header-rows: 1
+   :widths: 10 14 28 24 24
+
+   * - Run
+     - Density
+     - Region, x (um)
+     - Congestion entries
+     - Edges over adjusted capacity
+   * - a2
+     - 50%
+     - 1,030.1 to 2,224.8
+     - 187
+     - 211
+   * - a1
+     - 55%
+     - 1,084.8 to 2,170.6
+     - 64
+     - 68
+   * - a3
+     - 60%
+     - 1,129.9 to 2,125.4
+     - 212
+     - 251
+
+The three full-entry read buses run from the register file west to the timing
+loop, locally to the carrier loop and west to burst control. The preamble
+capture word is taken from the slot snapshot as it passes the converter, so
+the capture writes start beside the preamble strip. Transfers over more than
+about 600 um are registered at both ends, within the transport cycles of the
+loop budget.
 
 Pins
 ~~~~
 
+The 166 signal pins keep release 2.3's edges, layers and order along each edge.
+Their places are derived from release 2.3's abstract (3a3b31a) for the current
+outline by ``make flow-pins``:
+
+* north pins keep their x, since they lie west of the preamble strip, which
+  moved 282.24 um west with the east edge,
+* south pins keep their distance from the east edge, so their x moves by
+  -282.24 um,
+* west pins are scaled from release 2.3's band (y = 150.12 to 753.30 um) into
+  the current one (150.12 to 681.48 um), on the Metal3 track grid of 0.42 um
+  and at least two tracks apart. ``clk``, for example, moves from
+  y = 411.18 to 381.78 um.
+
+The floorplan check compares the order of the pins along each edge with
+release 2.3's.
+
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 18 40 12 30
+   :widths: 10 30 8 10 42
 
    * - Edge
      - Interface
      - Pins
-     - Place
+     - Layer
+     - Place, pin centres (um)
    * - North
      - Channelizer (``in_*``)
      - 31
-     - West of the preamble strip
+     - Metal2
+     - x = 256.80 to 981.60, west of the preamble strip
    * - South
      - Decoder (``out_*``)
      - 34
-     - East of the queue memories
+     - Metal2
+     - x = 3,165.60 to 3,203.04, east of the queue memories
    * - West
      - Register port, clocks, resets and scan
      - 101
-     - Above the south strip
+     - Metal3
+     - y = 152.04 to 678.72, within the band
 
 Spare cells
 ~~~~~~~~~~~
@@ -1306,7 +1372,7 @@ mended in the metal and via layers alone. The changes that a block like this
 gets are a few gates in a decode, an enable or a status term, a register bit
 with its write enable and read-back, a changed multiplexer select, and the hold
 and slew repairs that follow them. The spares are therefore grouped in
-clusters, each with a gated group of flops and a mix of small gates.
+clusters, each with two gated pairs of flops and a mix of small gates.
 
 .. list-table:: One spare cluster
    :header-rows: 1
@@ -1319,14 +1385,14 @@ clusters, each with a gated group of flops and a mix of small gates.
      - Use
    * - Clock gate
      - ``sg13g2_slgcp_1``
-     - 1
+     - 2
      - enable tied low
-     - clock of the cluster's flops, opened by a change that uses them
+     - clock of two of the cluster's flops, opened by a change that uses them
    * - Flop
      - ``sg13g2_sdfrbpq_1``
      - 4
      - data tied low
-     - register bits, the design's own scan flop
+     - register bits, the design's scan flop, two behind each gate
    * - NAND2, NOR2
      - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 6, 6
@@ -1368,59 +1434,63 @@ clusters, each with a gated group of flops and a mix of small gates.
      - none
      - at most 8 tied inputs each, the library's fanout limit
 
-A cluster holds 41 cells on 162.72 um of row, 615.1 um2. The spare flops are
-of the type that the design uses, clocked through a gate of the design's type
-whose enable is tied low and whose test enable is ``scan_mode``, like every
-other gate. Each spare flop takes ``scan_en`` and the core domain's synchronized
-reset like every functional flop, and only its data input is tied, so it shifts
-in its chain and a change that uses it gets a tested, reset register. Every
-input of the other spares is tied, and their outputs are left open. Six
-tie-low cells hold the 47 low inputs (the gate's enable, the flops' data and
-the logic spares but the NAND2) and two tie-high cells the 12 NAND2 inputs, so
-a change finds a constant of either value in every cluster. The ties and the
-logic spares are marked do-not-touch, so that repair never removes, resizes or
-splits them. The gate and the flops are left free, since the tree builder
-stops on a clock sink that it may not touch.
+A cluster holds 42 cells on 170.88 um of row, 645.9 um2. The spare flops are of
+the type that the design uses, clocked through gates of the design's type whose
+enable is tied low and whose test enable is ``scan_mode``, like every other
+gate. Gate 0 clocks flops 0 and 1, and gate 1 clocks flops 2 and 3. A change
+can take one gate with its two flops and leave the cluster's other gate free
+for the next change. Each spare flop takes ``scan_en`` and the core domain's
+synchronized reset like every functional flop, and only its data input is tied,
+so it shifts in its chain and a change that uses it gets a tested, reset
+register. Every input of the other spares is tied, and their outputs are left
+open. Six tie-low cells hold the 48 low inputs (the gates' enables, the flops'
+data and the logic spares but the NAND2) and two tie-high cells the 12 NAND2
+inputs, so a change finds a constant of either value in every cluster. The ties
+and the logic spares are marked do-not-touch, so that repair never removes,
+resizes or splits them. The gates and the flops are left free, since the tree
+builder stops on a clock sink that it may not touch.
 
-A cluster is laid in five rows of 42.24 um: the gate in the middle of the
-middle row, and the other cells in the four quadrants around it, with a flop in
-each outer corner. The instances of a kind go round the quadrants, a pair on a
-diagonal, so that from every direction some instance of each kind is about as
-near as the cluster's centre.
+A cluster is laid in five rows of 42.24 um: the two gates side by side in the
+middle of the middle row, and the other cells in the four quadrants around
+them, with a flop in each outer corner. Each gate's flops lie on its own side,
+so that its gated clock stays short. The instances of any other kind go round
+the quadrants, a pair on a diagonal, so that from every direction some
+instance of each kind is about as near as the cluster's centre.
 
 The clusters lie on a grid over the band and along the free ends of the macro
-strips. The band is 3,517.92 um long and 603.2 um high. Its three rows of
-clusters are 159.9 um apart along it (22 pitches) and staggered by half that
-pitch, with the middle row at whole pitches from the west edge. With rows
-s = (603.2 + 159.9/2)/3 = 227.7 um apart and the outer rows
-s/2 - 159.9/4 = 73.9 um from the band's edges, a site on an edge and a site
-midway between two rows are equally far from the nearest cluster's centre,
-73.9 + 80.0 = 153.9 um. The outer rows stop half a pitch short of the band's
-ends, so each gets one more cluster at each end. That gives 24, 23 and 24
-clusters in the band. Each free end of a strip gets one row of clusters at its
-middle height, spaced at no more than the pitch: 11 in the north-west end under
-the channelizer pins (1,628 um long), 6 between the result and queue memories
-(895 um) and 1 east of the queue memories (80 um). The 89 clusters hold 3,649
-cells and 54,742 um2, 1.77% of the core and 4.5% of the standard-cell area.
-The floorplan's utilization of 51.76% does not change, because the spares are
-made after the floorplan.
+strips, derived from the band that the floorplan gives. The band's length is
+divided into whole pitches p of at most 160 um, and its three rows of clusters
+are staggered by half a pitch, with the middle row at whole pitches from the
+west edge. With a band of height H, rows s = (H + p/2)/3 apart and the outer
+rows s/2 - p/4 from the band's edges, a site on an edge and a site midway
+between two rows are equally far from the nearest cluster's centre, s/2 + p/4.
+The outer rows stop half a pitch short of the band's ends, so each gets one
+more cluster at each end. Each free end of a strip gets one row of clusters at
+its middle height, spaced at no more than the pitch. Release 2.2's band of
+603.2 um gave rows 227.7 um apart and 73.9 um from the edges, 153.9 um from
+such a site to a centre, and 89 clusters. The grid of release 3.0's band,
+531.36 um high, is derived again by the same rule, and its rows, clusters and
+places are those of the spare map in the integration notes. The spares are
+made after the floorplan, so the starting utilization does not count them.
 
 No standard-cell site of the core lies farther than 170 um (Manhattan, site
-centre to cell centre) from a spare of each kind. The grid gives 153.9 um to a
-cluster's centre in the band and less in the free ends, and the cells of a
-cluster lie up to 21 um and 9 um from its centre.
+centre to cell centre) from a spare of each kind. For the gates the bound must
+also hold over the remaining gates with any one gate taken away, so that a
+change can take a gate of any cluster. A site of the band lies at most
+s/2 + p/4 from a cluster's centre and a site of a free end less, and the cells
+of a cluster lie up to 21 um and 9 um from its centre.
 
 The register file's region fences out every cell outside its group, so a
 cluster whose centre lies in the region joins the region's group, and one that
 would straddle the region's edge is moved to the side where its centre lies.
-The 17 clusters in the region add 10,457 um2, about 1.8 points, to its density.
+Each cluster in the region adds 645.9 um2 to its cells.
 
 Cluster names give their row and column: ``b0`` to ``b2`` are the band's rows
 from south to north, ``n0`` the north strip's free end, and ``s0`` and ``s1``
 the south strip's free ends from west to east, each with columns numbered from
-west to east. A cell is named ``spare_<cluster>_<kind>_<index>`` (the gate
-``spare_<cluster>_gate``), and the ties' nets
-``spare_<cluster>_low_<index>`` and ``spare_<cluster>_high_<index>``.
+west to east. A cell is named ``spare_<cluster>_<kind>_<index>``, the gates
+``spare_<cluster>_gate_0`` and ``spare_<cluster>_gate_1`` among them, and the
+ties' nets ``spare_<cluster>_low_<index>`` and ``spare_<cluster>_high_<index>``.
 
 The clusters are made in the global placement stage, after the first global
 placement and before the scan chains are stitched, at their grid points. They
@@ -1428,8 +1498,8 @@ are held there through the timing-driven placement and released to detailed
 placement, which legalizes them among the logic. The spare flops join the
 chains when these are stitched by place, so the chains stay balanced, and no
 chain ends on a spare flop. The clock tree reaches every spare gate. With its
-enable low a gate passes no clock, so its four flops draw no clock power, and
-its own clock pin draws about 3 uW.
+enable low a gate passes no clock, so its two flops draw no clock power, and
+the gate's clock pin draws about 3 uW.
 
 In functional operation the spare flops are not clocked and hold the value
 that the core reset gave them, and the functional mode's constraints hold
@@ -1442,13 +1512,14 @@ so that the tree balances them and their links in the chains get hold repair.
 Both constraints select the spares by name, so a change that puts a spare
 flop or gate to use must take it out of them.
 
-The spare report (``make checks-spares``, one of the project's own checks) reads
-the routed layout and lists each cluster's place and contents. It fails unless
-every cluster is complete, every spare logic cell has its inputs tied and its
-output unloaded, every spare flop is on a chain with its scan enable, reset and
-its own cluster's gated clock, every spare gate's enable is tied low, every tie
-holds at most 8 inputs, and the bound above holds for each kind. The spare map
-in the integration notes is generated from it.
+The spare report (``make checks-spares``, one of the project's own checks)
+reads the routed layout and lists each cluster's place and contents. It fails
+unless every cluster is complete, every spare logic cell has its inputs tied
+and its output unloaded, every spare flop is on a chain with its scan enable,
+reset and the gated clock of its gate, each gate clocks its two flops alone,
+every spare gate's enable is tied low, every tie holds at most 8 inputs, and
+the bound above holds for each kind and, for the gates, with any one gate
+taken. The spare map in the integration notes is generated from it.
 
 A metal-only change names the spares that it uses in a list, a CSV file whose
 first line is a comment and whose columns are ``instance``, ``cluster``,
@@ -1499,11 +1570,11 @@ bits, which start the block's worst setup path.
 
 Each cell of the patch is then placed on the free spare of its kind nearest to
 the sources of its inputs that keeps its kind within the 170 um bound over the
-free spares. The new registers take flops of the cluster nearest to the
-patch's sources whose gate can be taken under the same rule, and that gate's
-enable moves to a tie-high cell of its cluster. A connection longer than 250 um
-gets a spare buffer at its source. The mapped patch is timed on the base's database, with placement
-estimates, before any wiring is made.
+free spares. The new registers take the flops behind a gate of the cluster
+nearest to the patch's sources whose gate can be taken under the same rule, and
+that gate's enable moves to a tie-high cell of its cluster. A connection longer
+than 250 um gets a spare buffer at its source. The mapped patch is timed on the
+base's database, with placement estimates, before any wiring is made.
 
 Only the nets whose pins change are wired, the used spares' former tie nets
 included. A new net is routed. An existing net that the patch taps keeps its
@@ -1533,28 +1604,54 @@ vertical TopMetal1 stripes, which are also the block's supply pins. Horizontal
 Metal5 stripes cross the macros and connect to their vertical Metal4 supply
 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, the first two on ``VDD``) and to the
 TopMetal1 stripes above. The TopMetal1 stripes are 2.2 um wide with one
-``VDD`` and one ``VSS`` stripe every 75.6 um.
+``VDD`` and one ``VSS`` stripe every 75.6 um, 43 of each over the core.
 
 The block is fed only where the chip grid's TopMetal2 straps cross its
 TopMetal1 stripes. The chip must provide horizontal TopMetal2 straps at least
-10 um wide over the block, one ``VDD`` strap every 180 um centred at
-y = 45 + 180k um and one ``VSS`` strap every 180 um centred at y = 135 + 180k um
-(k = 0 to 4, in the block's coordinates), each with vias to every TopMetal1
-stripe of its net that it crosses. This gives 230 feed points on ``VDD`` and 235
-on ``VSS``. A pitch of 180 um per net with 10 um straps takes 11% of TopMetal2
-over the block and leaves the rest to the chip's own routing. The sign-off
-configuration feeds the grid at exactly these crossings, one point for each.
+10 um wide over the block, alternating between the nets every 90 um: one
+``VDD`` strap every 180 um centred at y = 45 + 180k um and one ``VSS`` strap
+every 180 um centred at y = 135 + 180k um, in the block's coordinates, each
+with vias to every TopMetal1 stripe of its net that it crosses. A pitch of
+180 um per net with 10 um straps takes 11% of TopMetal2 over the block and
+leaves the rest to the chip's own routing.
+
+Over the die of 831.6 um, ``VDD`` has five straps and ``VSS`` four. The
+``VSS`` strap at y = 855 um would lie above the die, so the top 145 um of the
+``VSS`` stripes, under the preamble memories, is fed from the strap at 675 um.
+Releases 1.0 to 2.3, 903.42 um high, had five straps on each rail.
+
+.. list-table:: Feed points
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - Rail
+     - Chip straps, y (um)
+     - Stripes
+     - Feed points
+   * - ``VDD``
+     - 45, 225, 405, 585, 765
+     - 43
+     - 215
+   * - ``VSS``
+     - 135, 315, 495, 675
+     - 43
+     - 172
+
+The sign-off configuration feeds the grid at exactly these crossings, one point
+for each, and reports the drop of each rail.
 
 Static IR drop, measured from the feed points at the workload's power and
 with the memories' supply pins included, is at most 3% on each rail. The drop
 in the chip grid up to the feed points adds to it and is budgeted by the chip.
 
 Decoupling capacitance is placed before detailed routing in the free sites of
-the band, 1 nF in all (``sg13g2_decap_8`` at 35.5 fF and ``sg13g2_decap_4`` at
-17.9 fF, small-signal at the typical corner and 1.2 V). It goes where the
-router's own drop analysis finds the drop highest. Gaps left after routing get
-plain fill only, because decap cells placed after routing can break Metal1
-spacing (M1.b).
+the band and the strip ends, 1 nF in all (``sg13g2_decap_8`` at 35.5 fF and
+``sg13g2_decap_4`` at 17.9 fF, small-signal at the typical corner and 1.2 V).
+It goes where the router's own drop analysis finds the drop highest. Gaps left
+after routing get plain fill only, because decap cells placed after routing can
+break Metal1 spacing (M1.b). In run a1 the cells and macros take 1.761 mm2, 67%
+of the core, after routing, and about 0.73 mm2 of the rows are left for
+decoupling and fill.
 
 
 Clocking and constraints
