@@ -16,6 +16,12 @@ timing models are the committed ones. Release 2.1's notes (run w3) stand at comm
 (run t4) at commit 26170c9, and those of releases 1.0 and 1.1 (run c2, 7.5 ns) at commit
 da23b42.
 
+Release 3.0 rebuilds the block from RTL in a die 15% smaller, with ``THROTTLED`` in its RTL.
+Its outline, pin places, feed points and spare clusters are given below from the floorplan
+scripts and from run a1 (e836f01), its first layout. The chip must place release 3.0's
+abstract anew, since its outline and pin places change. Its views are not yet committed,
+and the other figures below are those of releases 2.2 and 2.3.
+
 
 Views
 -----
@@ -125,33 +131,46 @@ sees the bit set after the queue has been almost full and must mask it when it c
 Outline and pins
 ----------------
 
-The block is 3538.08 um by 903.42 um with its origin at the lower left corner, and
-the core is 3517.92 um by 880.74 um, fixed at RTL freeze. Signal pins are 0.2 um wide and reach
-0.72 um into the block from its edge.
+Release 3.0's block is 3,255.84 um by 831.60 um (2.708 mm2) with its origin at the lower left
+corner, and its core is 3,235.68 um by 808.92 um, 214 rows of 6,741 sites, as the Snowcap-CTR
+specification derives in section Area and outline. Releases 1.0 to 2.3 are 3,538.08 um by
+903.42 um, with a core of 3,517.92 um by 880.74 um fixed at RTL freeze. Signal pins are
+0.2 um wide and reach 0.72 um into the block from its edge.
 
-.. list-table:: Pins by edge (run sp6, the same as release 1.0's)
+The 166 signal pins keep release 2.3's edges, layers and order along each edge, so the chip's
+wires reach them in the same order, but their places move with the smaller outline. North
+pins keep their x, south pins keep their distance from the east edge, and west pins are
+scaled into the lower band on the Metal3 track grid, at least two tracks (0.84 um) apart
+(``clk`` moves from y = 411.18 to 381.78 um). The specification gives the rule in section
+Pins.
+
+.. list-table:: Pins by edge, pin centres
    :header-rows: 1
-   :widths: 12 44 12 12 20
+   :widths: 10 26 7 9 24 24
 
    * - Edge
      - Interface
      - Pins
      - Layer
-     - Span (um)
+     - Release 3.0 (um)
+     - Releases 1.0 to 2.3 (um)
    * - North
      - Channelizer (``in_*``)
      - 31
      - Metal2
      - x = 256.8 to 981.6
+     - x = 256.8 to 981.6
    * - South
      - Decoder (``out_*``)
      - 34
      - Metal2
+     - x = 3165.6 to 3203.0
      - x = 3447.8 to 3485.3
    * - West
      - Register port, clocks, resets and scan
      - 101
      - Metal3
+     - y = 152.0 to 678.7
      - y = 152.5 to 749.7
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip routes
@@ -170,7 +189,9 @@ release 2.1's abstract: repair chose the cells behind 40 inputs again on the new
 inputs within 0.109 to 0.213). Antenna diodes inside the block, where there are any, are
 not counted.
 
-The pins in order along each edge follow, generated from the committed abstract.
+The pins in order along each edge follow, generated from the committed abstract, which is
+still release 2.3's. The table is written again from release 3.0's abstract when its views
+are committed, and the order along each edge stays the same.
 
 .. include:: integration_pins.rst
 
@@ -180,20 +201,40 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes,
 2.2 um wide over the height of the core, with one stripe of each net every 75.6 um
-(46 on ``VDD`` and 47 on ``VSS``). The memories' supplies are joined inside
-the block.
+(43 on each net in release 3.0, 46 on ``VDD`` and 47 on ``VSS`` in releases 1.0 to 2.3).
+The memories' supplies are joined inside the block.
 
 The block is fed only where the chip grid's TopMetal2 straps cross its TopMetal1
 stripes, with vias at each crossing. No other feed is assumed. The chip must provide
 horizontal TopMetal2 straps over the block at least 10 um wide, one ``VDD`` strap
 every 180 um centred at y = 45 + 180k um and one ``VSS`` strap every 180 um centred
-at y = 135 + 180k um, for k = 0 to 4 in the block's coordinates. That gives 230 feed
-points on ``VDD`` and 235 on ``VSS``, which the sign-off configuration uses as the
-grid's sources (``signoff/snowcap_ctr.sources.toml``, written by
-``scripts/power_sources.py``).
+at y = 135 + 180k um, in the block's coordinates, so the straps alternate every 90 um.
+Over release 3.0's die, 831.6 um high, ``VDD`` is fed from five straps and ``VSS`` from
+four. The ``VSS`` strap at y = 855 um would lie above the die, so the top 145 um of the
+``VSS`` stripes, under the preamble memories, is fed from the strap at 675 um. The sign-off
+configuration uses the feed points below as the grid's sources
+(``signoff/snowcap_ctr.sources.toml``, written by ``make flow-power-sources``).
 
-About 1 nF of decoupling capacitance is placed in the block (run sp6: 26,010
-``sg13g2_decap_8`` and 4,200 ``sg13g2_decap_4``, 998 pF at the typical corner and 1.2 V).
+.. list-table:: Feed points
+   :header-rows: 1
+   :widths: 12 38 16 34
+
+   * - Rail
+     - Chip straps, y (um)
+     - Stripes
+     - Feed points
+   * - ``VDD``
+     - 45, 225, 405, 585, 765
+     - 43
+     - 215 (230 in releases 1.0 to 2.3, with the same straps)
+   * - ``VSS``
+     - 135, 315, 495, 675
+     - 43
+     - 172 (235 in releases 1.0 to 2.3, with a fifth strap at 855)
+
+About 1 nF of decoupling capacitance is placed in the block (run a1: 24,669
+``sg13g2_decap_8`` and 6,532 ``sg13g2_decap_4``, 992 pF at the typical corner and 1.2 V;
+run sp6: 26,010 and 4,200, 998 pF).
 
 Power at the sustained workload is 73.5 mW at the typical corner (run s22 on the layout of
 run sp6, sign-off's ``power`` over the workload run's measurement window, at 6.667 ns), of which
@@ -201,7 +242,8 @@ the clock trees take 12.2 mW, the memories 1.2 mW and the spare cells 0.26 mW. F
 crossings above, the static IR drop is 0.079% (0.94 mV) on ``VDD`` and 0.075% (0.90 mV) on
 ``VSS`` (run s22, ``ir``). The specification allows 3% on each rail for the block and the chip
 grid together, so the chip's grid up to the
-crossings may drop up to 2.8% at the block's power.
+crossings may drop up to 2.8% at the block's power. Release 3.0's drop on each rail, with the
+feed points above, has not yet been measured.
 
 Clocks
 ------
@@ -376,15 +418,20 @@ value differs from the tie's, which is intended.
 Spare cells
 -----------
 
-The block carries 89 clusters of spare cells for metal-only changes, laid out as the
-Snowcap-CTR specification, section Spare cells, describes. Each cluster holds a clock
-gate (``sg13g2_slgcp_1``) with four scan flops (``sg13g2_sdfrbpq_1``) behind it, six
-NAND2, six NOR2, four inverters, two AOI21, two OAI21, two XOR2, two MUX2, two buffers
-(``sg13g2_buf_4``), two delay cells (``sg13g2_dlygate4sd3_1``), six tie-low and two
-tie-high cells. The gate's clock comes from the ``clk`` tree, its enable is tied low
-and its test enable is ``scan_mode``. The spare flops take ``scan_en`` and the core
-reset and are on the scan chains. Every input of the other spares is tied, and their
-outputs are open.
+The block carries clusters of spare cells for metal-only changes, laid out as the
+Snowcap-CTR specification, section Spare cells, describes. In release 3.0 each cluster holds
+two clock gates (``sg13g2_slgcp_1``), each with two scan flops (``sg13g2_sdfrbpq_1``) behind
+it: ``spare_<cluster>_gate_0`` clocks ``flop_0`` and ``flop_1``, and
+``spare_<cluster>_gate_1`` clocks ``flop_2`` and ``flop_3``. It also holds six NAND2, six
+NOR2, four inverters, two AOI21, two OAI21, two XOR2, two MUX2, two buffers
+(``sg13g2_buf_4``), two delay cells (``sg13g2_dlygate4sd3_1``), six tie-low and two tie-high
+cells. Each gate's clock comes from the ``clk`` tree, its enable is tied low and its test
+enable is ``scan_mode``. The spare flops take ``scan_en`` and the core reset and are on the
+scan chains. Every input of the other spares is tied, and their outputs are open. A change
+can take one gate of any cluster with its two flops and leave the other gate free, and the
+spare report holds the gates' bound of 170 um over the free gates with any one gate taken.
+The grid is derived again for release 3.0's lower band, and its clusters are those of the
+spare map. Releases 2.2 and 2.3 carry 89 clusters with one gate and four flops each.
 
 ``views/snowcap_ctr_spares.csv`` lists every spare cell with its cluster, kind, cell,
 centre and orientation, and for a flop its chain and its position on the chain
