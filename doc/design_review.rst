@@ -661,3 +661,82 @@ and the separate clears of bits 0 and 2. The spare flops already have their
 reset, scan enable and chain, the change adds no clock crossing, the idle spare
 flops stay at 0, the added power is negligible, and one cluster holds every cell
 kind that the change needs.
+
+
+Release 3.0 plan
+----------------
+
+The plan for release 3.0, which rebuilds release 2.3's block, with
+``THROTTLED`` folded into the main line's RTL, as a new base layout in a die of
+at most 2.72 mm2, was reviewed against the requirements and the plan, for
+faults in the outline, the power grid, the area figures and the checks of the
+release run. Findings Z1 to Z4 come from that review. Run a1 is the first
+layout of release 3.0 (e836f01), r23p release 2.3's layouts rebuilt for the
+area report, and bd1 release 2.2's twelve bench runs on release 2.3's patched
+RTL. Checks that the release run will make are named by the check until that
+run is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Z1
+     - serious
+     - The plan kept every target of release 2.3, and these include release
+       1.0's outline, frozen at 52% starting utilization. A core whose die
+       fits 2.72 mm2 starts at about 61% (1.11 mm2 of cells at scan-flop area
+       and 0.498 mm2 of macros in 2.617 mm2), so the floorplan check and the
+       core goals fail on it, while the frozen die of 3.196 mm2 fails the
+       limit of 2.72 mm2. No layout meets both.
+     - The outline and the 52% rule change. The locked limits replace the
+       frozen outline with a die-area goal of at most 2.72 mm2, and the
+       floorplan check and the core goals follow the new outline, which the
+       specification derives.
+     - the floorplan check on the new layout, and its run on release 2.3's
+       outline, where it must fail; sign-off's die-area and core goals in the
+       release run
+   * - Z2
+     - low
+     - The chip's TopMetal2 straps alternate every 90 um, so ten straps span
+       810 um between the first and last centres, more than the new core's
+       808.92 um. At release 2.3's positions ``VSS`` loses its top strap
+       (y = 855 um lies above the die of 831.6 um), and the top 145 um of its
+       stripes is fed from the strap at 675 um.
+     - The specification states that ``VSS`` has four feeds (y = 135 to
+       675 um) and ``VDD`` five (y = 45 to 765 um). The sign-off
+       configuration's feed points and the integration notes list them, and
+       the drop is reported for each rail.
+     - sign-off's IR drop on each rail with the new feed points in the release
+       run
+   * - Z3
+     - low
+     - The plan's area figures added the spares and the clock tree's buffers
+       to the classes that already held them: 0.78 + 0.33 + 0.15 + 0.055 +
+       0.04 = 1.355 mm2 against the 1.264 mm2 measured.
+     - Classes that add up, with the clock tree and the spares as classes of
+       their own. The area report by unit and class gives the figures that the
+       plan's levers cite.
+     - the area report on release 2.3's layout (run r23p) and on each layout
+       of release 3.0
+   * - Z4
+     - moderate
+     - ``make signoff`` runs release 1.0's twelve bench runs on the main
+       line's RTL. With ``THROTTLED`` folded in, a run that reads ``STATUS``
+       after the queue has been almost full sees bit 2 set, as release 2.2's
+       ``backpressure`` run did on the patched RTL (run bd1), so the project's
+       check of these runs would fail the release run.
+     - The check accepts a difference in bit 2 of such a ``STATUS`` read and
+       no other.
+     - the check on the folded RTL in the release run, and its run on another
+       difference, where it must fail
+
+The review also recomputed the following and found them sound: the outline of
+214 rows, the core and the band of 531.36 um, the areas of the strips, the cell
+density in the band and in all the rows, the free sites left for decoupling
+and fill, the room for the pins on each edge, and the spare grid over the
+lower band.
