@@ -670,7 +670,7 @@ The plan for release 3.0, which rebuilds release 2.3's block, with
 ``THROTTLED`` folded into the main line's RTL, as a new base layout in a die of
 at most 2.72 mm2, was reviewed against the requirements and the plan, for
 faults in the outline, the power grid, the area figures and the checks of the
-release run. Findings Z1 to Z4 come from that review. Run a1 is the first
+release run. Findings Z1 to Z4 come from that review. Run ar1 is the first
 layout of release 3.0 (e836f01), r23p release 2.3's layouts rebuilt for the
 area report, and bd1 release 2.2's twelve bench runs on release 2.3's patched
 RTL. Checks that the release run will make are named by the check until that

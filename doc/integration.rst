@@ -18,7 +18,7 @@ da23b42.
 
 Release 3.0 rebuilds the block from RTL in a die 15% smaller, with ``THROTTLED`` in its RTL.
 Its outline, pin places, feed points and spare clusters are given below from the floorplan
-scripts and from run a1 (e836f01), its first layout. The chip must place release 3.0's
+scripts and from run ar1 (e836f01), its first layout. The chip must place release 3.0's
 abstract anew, since its outline and pin places change. Its views are not yet committed,
 and the other figures below are those of releases 2.2 and 2.3.
 
@@ -232,7 +232,7 @@ configuration uses the feed points below as the grid's sources
      - 43
      - 172 (235 in releases 1.0 to 2.3, with a fifth strap at 855)
 
-About 1 nF of decoupling capacitance is placed in the block (run a1: 24,669
+About 1 nF of decoupling capacitance is placed in the block (run ar1: 24,669
 ``sg13g2_decap_8`` and 6,532 ``sg13g2_decap_4``, 992 pF at the typical corner and 1.2 V;
 run sp6: 26,010 and 4,200, 998 pF).
 

@@ -1156,7 +1156,7 @@ has been almost full sees ``THROTTLED`` set, so their check accepts a
 difference in bit 2 of a ``STATUS`` read and no other. The abstract is new, with the
 smaller outline and the moved pins.
 
-The first layout, run a1 (e836f01), met setup by +0.350 ns and hold by +0.080
+The first layout, run ar1 (e836f01), met setup by +0.350 ns and hold by +0.080
 ns on the flow's own extraction after the timing ECO stage, with no router
 violation. Its last global routing left 64 congestion entries, each on
 an edge that still had free tracks, against 8 in release 2.2.
@@ -1200,7 +1200,7 @@ of sites nearest to four times its height.
 The outline therefore has 214 rows, a core of 2.617 mm2 and a die of
 2,707,557 um2. It is sized by the die-area limit and not by a utilization.
 Counted as at release 1.0, with every flop at its scan flop's area
-(``sg13g2_sdfrbpq_1``, 63.5 um2), the floorplan of run a1 (e836f01) holds
+(``sg13g2_sdfrbpq_1``, 63.5 um2), the floorplan of run ar1 (e836f01) holds
 1.107 mm2 of cells and 0.498 mm2 of macros, which fill 61.3% of the core. The
 floorplan check accepts 55% to 70%, because repairs, the clock tree and
 decoupling add up to a sixth of the cell area on this kit. The sign-off
@@ -1226,7 +1226,7 @@ has a keep-out of 20 um, which leaves channels of at least 40 um between
 neighbouring macros. The macros block Metal1 to Metal4, and only these channels
 carry signals past them on those layers.
 
-.. list-table:: Strips (run a1)
+.. list-table:: Strips (run ar1)
    :header-rows: 1
    :widths: 16 42 24 18
 
@@ -1258,7 +1258,7 @@ strips: north-west of the preamble memories, between the result and queue
 memories, and east of the queue memories. Between the keep-outs the band runs
 from y = 150.12 to 681.48 um, 531.36 um high against 603.18 um in releases 1.0
 to 2.3. It holds 1.719 mm2, and with the free ends the rows hold 1.997 mm2. The
-cells of run a1 at scan-flop area would fill the band alone to 64% and all the
+cells of run ar1 at scan-flop area would fill the band alone to 64% and all the
 rows to 55%.
 
 Placement along the band
@@ -1280,10 +1280,10 @@ Along the band the order follows the data from west to east:
 The register file stays inside its placement region, which the floorplan check
 holds. The region spans the band's height and is centred on the core's length.
 Its width is the register file's cell area at scan-flop size divided by the
-band's height and by a density of 55%. In run a1 the register file's 11,142
+band's height and by a density of 55%. In run ar1 the register file's 11,142
 cells take 317,417 um2, so the region runs from x = 1,084.8 to 2,170.6 um.
 
-The density was chosen by global routing. Runs a2 and a3 repeat run a1 with the
+The density was chosen by global routing. runs ar2 and ar3 repeat run ar1 with the
 density alone changed, and the counts below are those of each run's last
 global routing, after the repairs. Every edge over its adjusted capacity still
 had free tracks, and the flow stops on a real overflow.
@@ -1297,17 +1297,17 @@ had free tracks, and the flow stops on a real overflow.
      - Region, x (um)
      - Congestion entries
      - Edges over adjusted capacity
-   * - a2
+   * - ar2
      - 50%
      - 1,030.1 to 2,224.8
      - 187
      - 211
-   * - a1
+   * - ar1
      - 55%
      - 1,084.8 to 2,170.6
      - 64
      - 68
-   * - a3
+   * - ar3
      - 60%
      - 1,129.9 to 2,125.4
      - 212
@@ -1649,7 +1649,7 @@ the band and the strip ends, 1 nF in all (``sg13g2_decap_8`` at 35.5 fF and
 ``sg13g2_decap_4`` at 17.9 fF, small-signal at the typical corner and 1.2 V).
 It goes where the router's own drop analysis finds the drop highest. Gaps left
 after routing get plain fill only, because decap cells placed after routing can
-break Metal1 spacing (M1.b). In run a1 the cells and macros take 1.761 mm2, 67%
+break Metal1 spacing (M1.b). In run ar1 the cells and macros take 1.761 mm2, 67%
 of the core, after routing, and about 0.73 mm2 of the rows are left for
 decoupling and fill.
 
