@@ -11,7 +11,7 @@ include flow/metal.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 bench-1-0-fault picture signoff \
   gds-digest-test \
-  releases-1 release-2 release-2-1 release-2-2
+  releases-1 release-2 release-2-1 release-2-2 release-2-3
 
 # reference model
 cases:
@@ -121,7 +121,8 @@ signoff:
 # commit and $(2) the name of the worktree and of its records. The routed DEF is compared byte
 # for byte with the release run's (runs/$(2).sha256), and the GDS, whose writer stamps the time
 # into every library and structure header, by a digest with those dates set to zero
-# (runs/$(2).gds_digest).
+# (runs/$(2).gds_digest). Where one commit builds two layouts, each file has a line for each,
+# with its path in the worktree, and every line is compared.
 define rebuild_release
 rm -rf build/$(2)
 git worktree prune
@@ -152,6 +153,13 @@ release-2-1:
 RELEASE_2_2_COMMIT := 3bbe6e2
 release-2-2:
 	$(call rebuild_release,$(RELEASE_2_2_COMMIT),release_2_2)
+
+# Release 2.3 is release 2.2's layout with a metal-only change, so its commit builds both: the
+# first line of each file is release 2.2's layout (build/flow/main), the second the change's
+# (build/throttle/main).
+RELEASE_2_3_COMMIT := 3a3b31a
+release-2-3:
+	$(call rebuild_release,$(RELEASE_2_3_COMMIT),release_2_3)
 
 # the GDS digest, seen to fail on bad input
 gds-digest-test:
