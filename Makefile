@@ -10,7 +10,7 @@ include flow/throttle.mk
 include flow/metal.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 bench-1-0-fault picture signoff \
-  gds-digest-test \
+  gds-digest-test area-report-test \
   releases-1 release-2 release-2-1 release-2-2 release-2-3
 
 # reference model
@@ -165,7 +165,11 @@ release-2-3:
 gds-digest-test:
 	$(PYTHON) scripts/test_gds_digest.py
 
+# the area report, seen to fail on bad input
+area-report-test:
+	$(PYTHON) scripts/test_area_report.py
+
 # every landing
 test: ci
 
-ci: cases-check gds-digest-test sweep function flow-ci
+ci: cases-check gds-digest-test area-report-test sweep function flow-ci

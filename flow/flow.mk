@@ -25,9 +25,9 @@ endef
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-global flow-place flow-cts flow-grt flow-route flow-eco-timing \
   flow-gds flow-check flow-picture flow-layout-picture flow-spares-picture flow-equiv flow-early flow-ci flow flow-signoff \
-  flow-stamps flow-power
+  flow-stamps flow-power flow-area area-report
 
-flow: flow-gds flow-layout-picture flow-spares-picture
+flow: flow-gds flow-layout-picture flow-spares-picture flow-area
 
 flow-synth: $(FLOW_DIR)/synth.v
 flow-floorplan: $(FLOW_DIR)/floorplan.odb
@@ -42,6 +42,7 @@ flow-gds: $(FLOW_DIR)/final.gds
 flow-picture: $(FLOW_DIR)/placed.png
 flow-layout-picture: $(FLOW_DIR)/final.png
 flow-spares-picture: $(FLOW_DIR)/placed_spares.png
+flow-area: $(FLOW_DIR)/area.txt
 
 # input stamps
 flow-stamps:
@@ -117,6 +118,18 @@ FLOW_GDS_RUN = $(LAYOUT_PYTHON) flow/gds_merge.py --def $(FLOW_DIR)/final.def --
   --output $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs $(FLOW_DIR)/final.odb
 	$(call flow_step,$(FLOW_GDS_RUN),$(FLOW_DIR)/gds.log)
+
+# Standard-cell area by unit and by class (scripts/area_report.py, with the flow's views and
+# settings); it fails on a cell that it can't class or on sums that disagree. The flow writes
+# its routed layout's as area.txt; area-report reads any layout that AREA_DEF names, the main
+# flow's by default, and builds nothing, and AREA_OUT gets the tables, beside the DEF unless named.
+AREA_RUN = $(PYTHON) scripts/area_report.py --views flow/views.tcl --settings flow/settings.tcl
+$(FLOW_DIR)/area.txt: $(FLOW_DIR)/final.odb scripts/area_report.py flow/views.tcl flow/settings.tcl
+	$(call flow_step,$(AREA_RUN) --def $(FLOW_DIR)/final.def --output $@,$(FLOW_DIR)/area.log)
+AREA_DEF ?= $(FLOW_DIR)/final.def
+AREA_OUT ?= $(dir $(AREA_DEF))area.txt
+area-report:
+	$(AREA_RUN) --def $(AREA_DEF) --output $(AREA_OUT)
 
 # floorplan and scan targets on the placed design
 FLOW_CHECK_DEF ?= $(FLOW_DIR)/placed.def

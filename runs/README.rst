@@ -14,6 +14,8 @@ release 2.3's metal-only change, recorded in `throttle <throttle.rst>`_. Run t1 
 the change's layout (``THROTTLE_RUN=t1``), not release 2.0's run t1 of the same name. From st1 on
 the runs are those of the fold of release 2.3 into the main line, recorded in
 `fold <fold.rst>`_, where run f1 is not release 2.0's run of that name.
+Run r23p, release 2.3's two layouts rebuilt for their digests, and the area report by unit
+and class on them are recorded in `area <area.rst>`_.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -952,3 +954,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `fold <fold.rst>`_
+   * - r23p
+     - 3a3b31a, in a detached worktree
+     - releases 2.2 and 2.3 rebuilt (``make throttle``, 3 min 34 s): release 2.2's DEF sha256 and GDS digest equal rel9's, the change's DEF sha256 t1's; both layouts' digests are runs/release_2_3.*; area report by unit and class
+     - +0.234
+     - 0.000
+     - +0.082
+     - 8 entries
+     - 0
+     - 1.2645 (area report; 0.3608 of decap)
+     - `area <area.rst>`_
