@@ -13,9 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 # spare flops
 set spare_outputs [get_pins -quiet spare_*_flop_*/Q]
 if {[llength $spare_outputs]} {
-  # The gates of the spare flops have their enable tied low and their test enable on scan_mode,
-  # so in functional operation the spare flops are not clocked and hold the value that the core
-  # reset gave them. Their outputs, which feed only the next flop's scan input, are held at it.
+  # Each spare flop sits behind one of its cluster's two gates, and both gates have their
+  # enable tied low and their test enable on scan_mode, so in functional operation the spare
+  # flops are not clocked and hold the value that the core reset gave them. Their outputs, which
+  # feed only the next flop's scan input, are held at it.
   set_case_analysis 0 $spare_outputs
 }
 

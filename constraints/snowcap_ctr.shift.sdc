@@ -10,12 +10,12 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # spare flops
-set spare_enables [get_pins -quiet spare_*_gate/GATE]
+set spare_enables [get_pins -quiet spare_*_gate_*/GATE]
 if {[llength $spare_enables]} {
-  # scan_mode opens the spare flops' gates as it opens every gate, but the timer takes a gate
-  # whose enable is tied low as closed, whatever its test enable. The enable is given the value
-  # that the test enable gives the gate's latch, so that the spare flops are clocked and their
-  # links in the chains are timed.
+  # scan_mode opens both spare gates of a cluster as it opens every gate, but the timer takes a
+  # gate whose enable is tied low as closed, whatever its test enable. Each enable is given the
+  # value that the test enable gives the gate's latch, so that every spare flop is clocked and
+  # its link in the chain is timed.
   set_case_analysis 1 $spare_enables
 }
 

@@ -42,9 +42,11 @@ set macro_strap_pitch 10.0
 set scan_chains_core 7
 set scan_chains_port 1
 
-# spare cells: one clock gate with its flops, then each logic spare with its count and the
-# polarity of the tie that holds its inputs; the gate's enable and the flops' data are tied low
+# spare cells: the clock gates, each in front of an equal share of the flops, then each logic
+# spare with its count and the polarity of the tie that holds its inputs; the gates' enable and
+# the flops' data are tied low
 set spare_gate sg13g2_slgcp_1
+set spare_gates 2
 set spare_flop sg13g2_sdfrbpq_1
 set spare_flops 4
 set spare_logic {

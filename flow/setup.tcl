@@ -23,13 +23,14 @@ proc read_physical_views {} {
 }
 
 # The layout times the spare flops as the shift mode clocks them, so that the tree balances
-# them and their links in the scan chains get hold repair: their gates' enable is given the
-# value of an open latch, and the functional constraints' hold on their outputs is lifted.
+# them and their links in the scan chains get hold repair: the enable of both gates of every
+# cluster is given the value of an open latch, and the functional constraints' hold on the
+# flops' outputs is lifted.
 proc clock_spare_flops {} {
   set spare_outputs [get_pins -quiet spare_*_flop_*/Q]
   if {[llength $spare_outputs]} {
     unset_case_analysis $spare_outputs
-    set_case_analysis 1 [get_pins spare_*_gate/GATE]
+    set_case_analysis 1 [get_pins spare_*_gate_*/GATE]
   }
 }
 

@@ -177,12 +177,18 @@ proc row_at {x y width} {
   return NULL
 }
 
-# A cluster is laid in five shelves: the gate in the middle of the middle one and the other
-# cells in the four quadrants around it, a flop in each outer corner. The instances of a kind
-# go round the quadrants, a pair on a diagonal, so that from every side some instance of each
-# kind is no farther than the cluster's centre.
+# A cluster is laid in five shelves: the gates side by side in the middle of the middle one and
+# the other cells in the four quadrants around them, a flop in each outer corner. Each gate's
+# flops lie on its own side, so that its gated clock stays short. The instances of any other
+# kind go round the quadrants, a pair on a diagonal, so that from every side some instance of
+# each kind is no farther than the cluster's centre.
+if {$spare_flops % $spare_gates} {
+  error "spares: $spare_flops flops don't share out over $spare_gates gates"
+}
+set flops_per_gate [expr {$spare_flops / $spare_gates}]
 set tie_masters [dict create low $spare_tie_low high $spare_tie_high]
 set quadrant_orders {{0 3 1 2} {1 2 0 3}}
+set flop_quadrants {0 2 1 3}
 set shelves_per_half 2
 set cluster_sites [expr {int(ceil($spare_cluster_width / $site_width - 1e-9))}]
 set half_sites [expr {$cluster_sites / 2}]
@@ -201,16 +207,19 @@ foreach {cluster centre_x centre_y} $centres {
 
   # cells, each with its quadrant: 0 lower left, 1 lower right, 2 upper left, 3 upper right
   set quadrants [dict create 0 {} 1 {} 2 {} 3 {}]
-  set gate [odb::dbInst_create $block [master_of $spare_gate] ${prefix}_gate]
+  set gates {}
+  for {set k 0} {$k < $spare_gates} {incr k} {
+    lappend gates [odb::dbInst_create $block [master_of $spare_gate] ${prefix}_gate_$k]
+  }
   set flops {}
   for {set k 0} {$k < $spare_flops} {incr k} {
     set flop [odb::dbInst_create $block [master_of $spare_flop] ${prefix}_flop_$k]
     lappend flops $flop
-    dict lappend quadrants [lindex $quadrant_orders 0 [expr {$k % 4}]] $flop
+    dict lappend quadrants [lindex $flop_quadrants [expr {$k % 4}]] $flop
   }
 
-  # tied inputs: the gate's enable, the flops' data and every input of the logic spares
-  set tied [dict create low [list [$gate findITerm GATE]] high {}]
+  # tied inputs: the gates' enable, the flops' data and every input of the logic spares
+  set tied [dict create low [lmap gate $gates { $gate findITerm GATE }] high {}]
   set untouched {}
   foreach flop $flops {
     dict lappend tied low [$flop findITerm D]
@@ -231,15 +240,21 @@ foreach {cluster centre_x centre_y} $centres {
     incr kind_index
   }
 
-  # gate and flops
-  [$gate findITerm CLK] connect $clock_net
-  [$gate findITerm SCE] connect $scan_mode_net
-  set gated_clock [odb::dbNet_create $block ${prefix}_gclk]
-  [$gate findITerm GCLK] connect $gated_clock
+  # gates, each clocking its own flops
+  set gated_clocks {}
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm SCE] connect $scan_mode_net
+    set gated_clock [odb::dbNet_create $block ${prefix}_gclk_[llength $gated_clocks]]
+    [$gate findITerm GCLK] connect $gated_clock
+    lappend gated_clocks $gated_clock
+  }
+  set k 0
   foreach flop $flops {
-    [$flop findITerm CLK] connect $gated_clock
+    [$flop findITerm CLK] connect [lindex $gated_clocks [expr {$k / $flops_per_gate}]]
     [$flop findITerm SCE] connect $scan_enable_net
     [$flop findITerm RESET_B] connect $reset_net
+    incr k
   }
 
   # ties, none holding more than the fanout limit
@@ -266,7 +281,7 @@ foreach {cluster centre_x centre_y} $centres {
     incr polarity_index
   }
 
-  # Logic spares and ties are kept from repair; the gate and flops stay free, since the tree
+  # Logic spares and ties are kept from repair; the gates and flops stay free, since the tree
   # builder stops on a flop or gate that it may not touch.
   foreach inst $untouched {
     $inst setDoNotTouch 1
@@ -286,10 +301,14 @@ foreach {cluster centre_x centre_y} $centres {
   set left [expr {$core_left + $site_width * ceil(($left - $core_left) / $site_width - 1e-9)}]
   set bottom [expr {$core_bottom + $row_height * round(($centre_y - $block_height / 2 - $core_bottom) / $row_height)}]
 
-  # places in sites from the cluster's corner: the gate centred, each quadrant filled widest
-  # first from its outer shelf and outer edge
+  # places in sites from the cluster's corner: the gates abutting about the centre, each
+  # quadrant filled widest first from its outer shelf and outer edge
   set places [dict create]
-  dict set places $gate [list [expr {$half_sites - [sites_of $gate] / 2}] $shelves_per_half]
+  set column [expr {$half_sites - [tcl::mathop::+ {*}[lmap gate $gates { sites_of $gate }]] / 2}]
+  foreach gate $gates {
+    dict set places $gate [list $column $shelves_per_half]
+    incr column [sites_of $gate]
+  }
   dict for {quadrant members} $quadrants {
     set used [lrepeat $shelves_per_half 0]
     set members [lsort -integer -decreasing -command {apply {{a b} {expr {[sites_of $a] - [sites_of $b]}}}} $members]

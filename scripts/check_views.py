@@ -62,7 +62,7 @@ def session(command, script, name, **settings):
 
 
 SPARE_ENABLE_WARNING = re.compile(r"propagated logic value 0 differs from constraint value of 1 on pin "
-                                  r"spare_[a-z]\d+_\d+_gate/GATE\.?$")
+                                  r"spare_[a-z]\d+_\d+_gate_\d+/GATE\.?$")
 
 
 def warnings(lines):

@@ -113,7 +113,7 @@ checks-spares-fault:
 CHECKS_SPARE_UNLIST ?= $(if $(CHECKS_SPARES_USED),$(shell awk -F, '/^instance,/ { getline; print $$1; exit }' \
   $(CHECKS_SPARES_USED)))
 CHECKS_SPARE_LOAD ?= spare_b1_03_inv_0/Y spare_b1_03_inv_1/A
-checks_spares_free_check = $(if $(filter %_gate,$(1)),spares_gates,$(if $(findstring _flop_,$(1)),spares_flops,spares_logic))
+checks_spares_free_check = $(if $(findstring _gate_,$(1)),spares_gates,$(if $(findstring _flop_,$(1)),spares_flops,spares_logic))
 
 checks-spares-used-fault: CHECKS_DB = $(FLOW_DIR)/final.odb
 checks-spares-used-fault: CHECKS_SPARES_FAULT_DIR := $(CHECKS_DIR)/spares_used_fault

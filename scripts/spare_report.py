@@ -8,7 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
-CELLS_HEADER = "name cluster kind master x y orientation region chain position"
+CELLS_HEADER = "name cluster kind master x y orientation region chain position gate"
 ROWS_HEADER = "row x y site_width site_height sites"
 
 parser = argparse.ArgumentParser()
@@ -55,7 +55,7 @@ cells = []
 for number, line in read_table(args.cells, CELLS_HEADER):
     fields = line.split()
     try:
-        name, cluster, kind, master, x, y, orientation, region, chain, position = fields
+        name, cluster, kind, master, x, y, orientation, region, chain, position, gate = fields
         place = (float(x), float(y))
         if not all(map(math.isfinite, place)) or kind not in kinds or (chain == "-") != (position == "-"):
             raise ValueError

@@ -155,9 +155,10 @@ proc inputs_of {name} {
   return $count
 }
 set masters [dict create gate $spare_gate flop $spare_flop]
-set counts [dict create gate 1 flop $spare_flops]
+set counts [dict create gate $spare_gates flop $spare_flops]
+set flops_per_gate [expr {$spare_flops / $spare_gates}]
 set polarities {}
-set tied [dict create low [expr {1 + $spare_flops}] high 0]
+set tied [dict create low [expr {$spare_gates + $spare_flops}] high 0]
 foreach {kind master count polarity} $spare_logic {
   dict set masters $kind $master
   dict set counts $kind $count
@@ -180,14 +181,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
   set kind ""
-  if {[regexp {^spare_([bns]\d+_\d\d)_(.+)$} $name -> cluster role]} {
-    if {$role eq "gate"} {
-      set kind gate
-      set index 0
-    } elseif {[regexp {^([a-z0-9]+)_(\d+)$} $role -> kind index]} {
-      if {![dict exists $masters $kind] || $kind eq "gate"} {
-        set kind ""
-      }
+  if {[regexp {^spare_([bns]\d+_\d\d)_([a-z0-9]+)_(\d+)$} $name -> cluster kind index]} {
+    if {![dict exists $masters $kind]} {
+      set kind ""
     }
   }
   if {$kind eq ""} {
@@ -230,12 +226,13 @@ foreach cluster $listed {
   dict for {kind count} $counts {
     for {set k 0} {$k < $count} {incr k} {
       if {![dict exists $indices $kind] || $k ni [dict get $indices $kind]} {
-        lappend problems "[expr {$kind eq "gate" ? "spare_${cluster}_gate" : "spare_${cluster}_${kind}_$k"}] is missing"
+        lappend problems "spare_${cluster}_${kind}_$k is missing"
       }
     }
   }
 }
-report spares_complete [lsort -unique $problems] "[llength $listed] clusters, $cluster_size cells each"
+report spares_complete [lsort -unique $problems] \
+  "[llength $listed] clusters, $cluster_size cells each, $spare_gates gates of $flops_per_gate flops"
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -497,16 +494,29 @@ proc functional_loads {flop} {
   return $found
 }
 
-# scan enable, core reset, the cluster gate's clock and a place on a chain, as every spare flop has
+# the gate in front of a spare flop, and the flops behind a spare gate, by the recipe
+proc gate_of {name} {
+  regexp {^(.*)_flop_(\d+)$} $name -> prefix index
+  return ${prefix}_gate_[expr {$index / $::flops_per_gate}]
+}
+proc flops_of {name} {
+  regexp {^(.*)_gate_(\d+)$} $name -> prefix index
+  set flops {}
+  for {set k 0} {$k < $::flops_per_gate} {incr k} {
+    lappend flops ${prefix}_flop_[expr {$index * $::flops_per_gate + $k}]
+  }
+  return $flops
+}
+
+# scan enable, core reset, its own gate's clock and a place on a chain, as every spare flop has
 proc flop_problems {flop} {
   set name [$flop getName]
-  set cluster $::cluster_of($name)
   set problems {}
   if {![info exists ::chain_of($name)]} {
     lappend problems "$name is on no scan chain"
   }
-  set gate [[ord::get_db_block] findInst spare_${cluster}_gate]
-  set clock [expr {$gate eq "NULL" ? "spare_${cluster}_gate/GCLK" : [describe [$gate findITerm GCLK]]}]
+  set gate [[ord::get_db_block] findInst [gate_of $name]]
+  set clock [expr {$gate eq "NULL" ? "[gate_of $name]/GCLK" : [describe [$gate findITerm GCLK]]}]
   foreach {pin expected} [list SCE "port scan_en" RESET_B [describe $::reset_driver] CLK $clock] {
     set problem [source_problem [$flop findITerm $pin] $expected]
     if {$problem ne ""} {
@@ -516,7 +526,8 @@ proc flop_problems {flop} {
   return $problems
 }
 
-# test enable and clock, as every spare gate has
+# test enable and clock, as every spare gate has, and a gated clock that reaches its own flops
+# alone
 proc gate_problems {gate} {
   set problems {}
   foreach {pin expected} {SCE "port scan_mode" CLK "port clk"} {
@@ -524,6 +535,15 @@ proc gate_problems {gate} {
     if {$problem ne ""} {
       lappend problems $problem
     }
+  }
+  set output [$gate findITerm GCLK]
+  set expected [lsort [lmap flop [flops_of [$gate getName]] { string cat $flop /CLK }]]
+  set found [expr {[$output getNet] eq "NULL" ? {} : [lsort [lmap entry [loads_through_repeaters [$output getNet]] {
+    describe [lindex $entry 0]
+  }]]}]
+  if {$found ne $expected} {
+    lappend problems "[pin_name $output] clocks [expr {[llength $found] ? [join $found {, }] : "nothing"}],\
+      not [join $expected {, }]"
   }
   return $problems
 }
@@ -565,7 +585,7 @@ foreach gate $gates {
   }
   lappend problems {*}[gate_problems $gate]
 }
-report spares_gates $problems "[llength $gates] ${free_label}gates, enable tied low, test enable from scan_mode, clock from clk through the tree"
+report spares_gates $problems "[llength $gates] ${free_label}gates, enable tied low, test enable from scan_mode, clock from clk through the tree, each clocking its own $flops_per_gate flops"
 
 # an input of a used spare, driven by a port or by a cell that is no tie
 proc drive_problem {iterm} {
@@ -625,7 +645,8 @@ proc connections {inst} {
 }
 
 # Used spares: inputs off their ties and outputs loaded. A used flop keeps its chain, scan
-# enable, reset and clock, and needs its gate in use too, since a closed gate never clocks it.
+# enable, reset and clock, and needs its own gate in use too, since a closed gate never clocks
+# it. The cluster's other gate and its flops may stay free.
 if {$used_file ne ""} {
   set problems {}
   set described {}
@@ -660,15 +681,15 @@ if {$used_file ne ""} {
         }
         lappend found $problem {*}[gate_problems $inst]
         foreach flop [free [spares_of flop]] {
-          if {$cluster_of([$flop getName]) eq $cluster} {
+          if {[gate_of [$flop getName]] eq $name} {
             incr idle
           }
         }
       }
       flop {
         lappend found [drive_problem [$inst findITerm D]] {*}[flop_problems $inst]
-        if {![dict exists $used spare_${cluster}_gate]} {
-          lappend found "$name is used behind spare_${cluster}_gate, which the list leaves free"
+        if {![dict exists $used [gate_of $name]]} {
+          lappend found "$name is used behind [gate_of $name], which the list leaves free"
         }
         if {![llength [functional_loads $inst]]} {
           lappend found "$name/Q drives nothing beyond its chain"
@@ -764,16 +785,26 @@ proc microns {value} {
 }
 file mkdir $folder
 set cells [open $folder/spare_cells.txt w]
-puts $cells "name cluster kind master x y orientation region chain position"
+puts $cells "name cluster kind master x y orientation region chain position gate"
 foreach name [lsort -dictionary [array names kind_of]] {
   set inst [$block findInst $name]
   set box [$inst getBBox]
   set group [$inst getGroup]
   set region [expr {$group eq "NULL" || [$group getRegion] eq "NULL" ? "-" : [[$group getRegion] getName]}]
   set chain [expr {[info exists chain_of($name)] ? $chain_of($name) : "- -"}]
+
+  # a flop's gate as wired, which the flop check has held to the recipe
+  set gate -
+  set clock [$inst findITerm CLK]
+  if {$kind_of($name) eq "flop" && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    set driver [lindex [source_of [$clock getNet]] 0]
+    if {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"} {
+      set gate [[$driver getInst] getName]
+    }
+  }
   puts $cells [join [list $name $cluster_of($name) $kind_of($name) [[$inst getMaster] getName] \
     [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
-    [$inst getOrient] $region {*}$chain]]
+    [$inst getOrient] $region {*}$chain $gate]]
 }
 close $cells
 
