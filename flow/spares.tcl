@@ -352,6 +352,10 @@ foreach {cluster centre_x centre_y} $centres {
 }
 close $cluster_report
 global_connect
-puts [format "spares: %d clusters, %d cells, band rows %.1f um apart at a pitch of %.1f um" \
-  [expr {[llength $centres] / 3}] $created $row_spacing $pitch]
+set band_clusters [llength [lsearch -all -glob [lmap {name x y} $centres { set name }] b*]]
+puts [format "spares: %d clusters (%d in the band, %d in the free ends), %d cells" [expr {[llength $centres] / 3}] \
+  $band_clusters [expr {[llength $centres] / 3 - $band_clusters}] $created]
+puts [format "spares: band %.2f um high, rows %.1f um apart and %.1f um from its edges at a pitch of %.1f um,\
+  sites on its edges and midway between rows %.1f um from the nearest cluster centre" $band_height $row_spacing \
+  $edge_spacing $pitch [expr {$edge_spacing + $pitch / 2}]]
 save_stage spares

@@ -74,11 +74,14 @@ spares-report:
 	  --rows $(CHECKS_SPARES_DIR)/rows.txt --settings flow/settings.tcl $(CHECKS_SPARES_USED_FLAG) || status=1; \
 	exit $$status
 
-# The report on two copies of the database, one with a spare cell removed and one with a
-# spare input untied, passes only when it fails on each with the expected line and passes on
-# the database itself.
+# The report on two copies of the database, one with a cluster's second gate removed and one
+# with a spare input untied, passes only when it fails on each with the expected line and
+# passes on the database itself. On the first copy the distance check must fail too, with one
+# gate taken: the cluster's first gate is then its only one, and taking it leaves the cluster
+# without a gate.
 CHECKS_SPARES_FAULT_DIR := $(CHECKS_DIR)/spares_fault
-CHECKS_SPARE_REMOVE ?= spare_b1_03_xor2_1
+CHECKS_SPARE_REMOVE ?= spare_b1_03_gate_1
+CHECKS_SPARE_LONE_GATE = $(subst _gate_1,_gate_0,$(CHECKS_SPARE_REMOVE))
 CHECKS_SPARE_UNTIE ?= spare_b1_03_nand2_2/B
 
 # $(1) names the fault, $(2) and $(3) give the check and the spare of the expected FAIL line,
@@ -105,6 +108,14 @@ checks-spares-fault:
 	  $(PNR_RUN) scripts/spare_faults.tcl,$(CHECKS_SPARES_FAULT_DIR)/faults.log)
 	$(call checks_spares_fault,missing_cell,spares_complete,$(CHECKS_SPARE_REMOVE))
 	$(call checks_spares_fault,untied_input,spares_logic,$(CHECKS_SPARE_UNTIE))
+	$(PYTHON) scripts/spare_report.py --cells $(CHECKS_SPARES_FAULT_DIR)/missing_cell/spare_cells.txt \
+	  --rows $(CHECKS_SPARES_FAULT_DIR)/missing_cell/rows.txt --settings flow/settings.tcl $(CHECKS_SPARES_USED_FLAG) \
+	  > $(CHECKS_SPARES_FAULT_DIR)/one_taken.txt; status=$$?; \
+	grep '^\(pass\|FAIL\) spares_distance gate' $(CHECKS_SPARES_FAULT_DIR)/one_taken.txt | sed 's/^/  /'; \
+	if test $$status -ne 0 && grep -q '^FAIL spares_distance gate, one taken: .* with $(CHECKS_SPARE_LONE_GATE) taken' \
+	  $(CHECKS_SPARES_FAULT_DIR)/one_taken.txt; then \
+	  echo "pass spares_fault_one_taken the distance check fails with $(CHECKS_SPARE_LONE_GATE) taken"; \
+	else echo "FAIL spares_fault_one_taken the distance check gave no FAIL with $(CHECKS_SPARE_LONE_GATE) taken"; exit 1; fi
 
 # The report on a changed database, once with a copy of its list that leaves one used spare
 # off and once with a copy of the database in which a free spare's output drives another

@@ -122,16 +122,8 @@ def row_distances(sites_x, row_y, points_x, points_y):
     return distance
 
 
-failed = False
-for kind in kinds:
-    points = np.array([place for name, _, other, place, _, _ in cells if other == kind and name not in used])
-    points = points.reshape(-1, 2)
-    total = sum(1 for _, _, other, _, _, _ in cells if other == kind)
-    counted = f"{len(points)} free cells of {total}" if args.used else f"{len(points)} cells"
-    if not len(points):
-        print(f"FAIL spares_distance {kind}: no {'free ' if args.used else ''}spare cells of this kind")
-        failed = True
-        continue
+# the largest distance from a site to the nearest of the points, and that site
+def largest_distance(points):
     worst, where = -1.0, None
     for x, y, site_width, site_height, sites in rows:
         sites_x = x + (np.arange(sites) + 0.5) * site_width
@@ -140,10 +132,43 @@ for kind in kinds:
         k = int(np.argmax(distance))
         if distance[k] > worst:
             worst, where = float(distance[k]), (float(sites_x[k]), centre_y)
+    return worst, where
+
+
+failed = False
+for kind in kinds:
+    names = [name for name, _, other, _, _, _ in cells if other == kind and name not in used]
+    points = np.array([place for name, _, other, place, _, _ in cells if other == kind and name not in used])
+    points = points.reshape(-1, 2)
+    total = sum(1 for _, _, other, _, _, _ in cells if other == kind)
+    counted = f"{len(points)} free cells of {total}" if args.used else f"{len(points)} cells"
+    if not len(points):
+        print(f"FAIL spares_distance {kind}: no {'free ' if args.used else ''}spare cells of this kind")
+        failed = True
+        continue
+    worst, where = largest_distance(points)
     verdict = "pass" if worst <= bound else "FAIL"
     failed |= verdict == "FAIL"
     print(f"{verdict} spares_distance {kind}: {worst:.2f} um at the site ({where[0]:.2f}, {where[1]:.2f}), "
           f"{counted}, bound {bound:g} um")
+
+    # A change may take any one free gate, so the bound must hold over the rest as well.
+    if kind != "gate":
+        continue
+    if len(points) < 2:
+        print(f"FAIL spares_distance gate, one taken: {len(points)} free gate")
+        failed = True
+        continue
+    worst, where, taken = -1.0, None, None
+    for k, name in enumerate(names):
+        distance, site = largest_distance(np.delete(points, k, axis=0))
+        if distance > worst:
+            worst, where, taken = distance, site, name
+    verdict = "pass" if worst <= bound else "FAIL"
+    failed |= verdict == "FAIL"
+    print(f"{verdict} spares_distance gate, one taken: {worst:.2f} um at the site ({where[0]:.2f}, {where[1]:.2f}) "
+          f"with {taken} taken, {len(points) - 1} {'free ' if args.used else ''}gates left of {total}, "
+          f"bound {bound:g} um")
 
 # clusters, centred between their outermost cells
 clusters = {}
