@@ -152,22 +152,27 @@ for kind in kinds:
     print(f"{verdict} spares_distance {kind}: {worst:.2f} um at the site ({where[0]:.2f}, {where[1]:.2f}), "
           f"{counted}, bound {bound:g} um")
 
-    # A change may take any one free gate, so the bound must hold over the rest as well.
+    # The next change may take one gate of any cluster whose gates are both free, so the bound
+    # must hold over the rest as well. A cluster that has given a gate to a change keeps its last.
     if kind != "gate":
         continue
-    if len(points) < 2:
-        print(f"FAIL spares_distance gate, one taken: {len(points)} free gate")
+    cluster_of = {name: cluster for name, cluster, _, _, _, _ in cells}
+    giving = {cluster for name, cluster, other, _, _, _ in cells if other == "gate" and name in used}
+    candidates = [k for k, name in enumerate(names) if cluster_of[name] not in giving]
+    if not candidates:
+        print("FAIL spares_distance gate, one taken: no cluster has all its gates free")
         failed = True
         continue
     worst, where, taken = -1.0, None, None
-    for k, name in enumerate(names):
+    for k in candidates:
         distance, site = largest_distance(np.delete(points, k, axis=0))
         if distance > worst:
-            worst, where, taken = distance, site, name
+            worst, where, taken = distance, site, names[k]
+    kept = f", the last free gate of {', '.join(sorted(giving))} kept" if giving else ""
     verdict = "pass" if worst <= bound else "FAIL"
     failed |= verdict == "FAIL"
     print(f"{verdict} spares_distance gate, one taken: {worst:.2f} um at the site ({where[0]:.2f}, {where[1]:.2f}) "
-          f"with {taken} taken, {len(points) - 1} {'free ' if args.used else ''}gates left of {total}, "
+          f"with {taken} taken, {len(points) - 1} {'free ' if args.used else ''}gates left of {total}{kept}, "
           f"bound {bound:g} um")
 
 # clusters, centred between their outermost cells
