@@ -430,12 +430,17 @@ enable is ``scan_mode``. The spare flops take ``scan_en`` and the core reset and
 scan chains. Every input of the other spares is tied, and their outputs are open. A change
 can take one gate of any cluster with its two flops and leave the other gate free, and the
 spare report holds the gates' bound of 170 um over the free gates with any one gate taken.
-The grid is derived again for release 3.0's lower band, and its clusters are those of the
-spare map. Releases 2.2 and 2.3 carry 89 clusters with one gate and four flops each.
+The grid is derived again for release 3.0's lower band. In run s3 (0a28e3f) it holds 82
+clusters, 68 in the band's three rows 202.8 um apart and 14 in the free ends of the strips,
+and every site lies within 148.1 um of a spare of each kind (145.0 um of a gate) and within
+155.8 um of a gate with any one gate taken. The map below is release 2.2's until
+release 3.0's views are committed. Releases 2.2 and 2.3 carry 89 clusters with one gate and
+four flops each.
 
 ``views/snowcap_ctr_spares.csv`` lists every spare cell with its cluster, kind, cell,
 centre and orientation, and for a flop its chain and its position on the chain
-counted from ``scan_in``. It is written by ``make spares-map`` from the spare report
+counted from ``scan_in``. From release 3.0 it also names the gate that clocks each flop
+(column ``gate``). It is written by ``make spares-map`` from the spare report
 on the routed layout, and ``make checks-spares`` fails when the committed file is not
 the layout's. A script for a metal-only change reads it, after its first line, which
 is a comment. The clusters are these:

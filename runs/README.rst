@@ -15,7 +15,9 @@ the change's layout (``THROTTLE_RUN=t1``), not release 2.0's run t1 of the same 
 the runs are those of the fold of release 2.3 into the main line, recorded in
 `fold <fold.rst>`_, where run f1 is not release 2.0's run of that name.
 Run r23p, release 2.3's two layouts rebuilt for their digests, and the area report by unit
-and class on them are recorded in `area <area.rst>`_.
+and class on them are recorded in `area <area.rst>`_. The runs after r23p are those of release
+3.0's spare clusters with two gates, recorded in `spares_3_0 <spares_3_0.rst>`_, where s1 and
+s2 are not release 2.0's sign-off runs of those names.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -964,3 +966,73 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - 0
      - 1.2645 (area report; 0.3608 of decap)
      - `area <area.rst>`_
+   * - s1
+     - b7a9e14's spare scripts in the working tree, outline set by hand
+     - GDS and pictures; spare report
+     - +0.335
+     - 0.000
+     - +0.074
+     - 22 entries
+     - 0
+     - 1.265
+     - `spares_3_0 <spares_3_0.rst>`_
+   * - s1b
+     - s1 with the band's rows 228 um apart, in the working tree
+     - global placement; spare report on the grid points
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `spares_3_0 <spares_3_0.rst>`_
+   * - s1c
+     - s1 with d9930cd's spare scripts and constraints (one gate a cluster)
+     - timing ECO stage
+     - +0.242
+     - 0.000
+     - +0.076
+     - 31 entries
+     - 0
+     - 1.270
+     - `spares_3_0 <spares_3_0.rst>`_
+   * - s2
+     - 0a28e3f's flow files on bc2f071 in the working tree
+     - GDS and pictures; spare report, clock tree and scan shift checks
+     - +0.191
+     - 0.000
+     - +0.081
+     - 93 entries
+     - 0
+     - 1.262
+     - `spares_3_0 <spares_3_0.rst>`_
+   * - s2c
+     - s2 with d9930cd's spare scripts and constraints (one gate a cluster)
+     - timing ECO stage
+     - +0.350
+     - 0.000
+     - +0.080
+     - 64 entries
+     - 0
+     - 1.263
+     - `spares_3_0 <spares_3_0.rst>`_
+   * - s3
+     - 0a28e3f in the working tree
+     - GDS, pictures and area report (DEF equal to s2)
+     - +0.191
+     - 0.000
+     - +0.081
+     - 93 entries
+     - 0
+     - 1.2619 (area report)
+     - `spares_3_0 <spares_3_0.rst>`_
+   * - sf2, sf3
+     - 0a28e3f in the working tree
+     - spare report on s2 and on faulty and changed copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `spares_3_0 <spares_3_0.rst>`_
