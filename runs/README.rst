@@ -1018,7 +1018,7 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - `spares_3_0 <spares_3_0.rst>`_
    * - s3
      - 0a28e3f in the working tree
-     - GDS, pictures and area report (DEF equal to s2)
+     - GDS, pictures and area report (DEF equal to s2); make flow-ci passed
      - +0.191
      - 0.000
      - +0.081

@@ -171,6 +171,14 @@ Spare report
 
 The scan shift check (``make checks-scan`` on s2's routed netlist) passed on all eight chains,
 1,741 or 1,742 flops on each ``clk`` chain, so every spare flop shifts behind its own gate.
+``make flow-ci FLOW_RUN=s3`` (199 s) passed the floorplan check, the equivalence of the placed
+netlist with the RTL and the early sign-off run, whose constraint checks read both gates'
+selection in the shift constraints::
+
+    pass scan: 8 chains hold all 12277 flops
+    PASS  exceptions   3 of 3 items passed, 43 s
+    PASS  constrained  19 of 19 items passed, 43 s
+    PASS  sdc          23 of 23 items passed, 43 s
 
 Faulty copies
 -------------
@@ -269,8 +277,8 @@ The spare report took 7 to 10 s on either database, with the case of one gate ta
 Not run or not checked
 ----------------------
 
-No sign-off was run, and of the project's own checks only the spare report, the clock tree
-check and the scan shift check ran. ``make checks-spares`` on s2 fails the map's comparison,
+No whole sign-off was run, and of the project's own checks only the spare report, the clock
+tree check and the scan shift check ran, with the checks of ``make flow-ci``. ``make checks-spares`` on s2 fails the map's comparison,
 since the committed map and the integration notes' table are release 2.2's and the map now has
 a ``gate`` column. With the committed list of release 2.3's used spares the map stops
 earlier, because release 3.0 has no cluster b2_23 (``views/snowcap_ctr_spares_used.csv lists
