@@ -59,21 +59,26 @@ if {[llength $failures] == $failed_before} {
   pass [format "outline: core %.2f x %.2f um (%d rows of %d sites), aspect %.3f, die %.0f um2" \
     $core_width $core_height $rows $sites $aspect $die_area]
 }
+# flops not yet swapped count at their scan twin's size, as the floorplan sized the outline
 set cell_area 0.0
 set macros {}
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set sized $master
+  if {[dict exists $scan_twins [$master getName]]} {
+    set sized [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set cell_area [expr {$cell_area + [microns [$sized getWidth]] * [microns [$sized getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   }
 }
-# Cells at scan-flop size and the macros fill 61% of the core at the floorplan. Repairs, the
-# clock tree and decoupling add up to a sixth of the cell area on this kit, so a later stage
-# may read up to 70%.
+# Cells at scan-flop size and the macros fill 61% of the core at the floorplan. Repairs and the
+# clock tree add up to a sixth of the cell area on this kit, so a later stage may read up to 70%.
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-if {$utilization < 0.55 || $utilization > 0.70} {
+if {$utilization < 0.60 || $utilization > 0.70} {
   fail [format "utilization: %.1f%%, expected 61%% at the floorplan and at most 70%% later" [expr {100 * $utilization}]]
 } else {
   pass [format "utilization: %.1f%%" [expr {100 * $utilization}]]
