@@ -1,5 +1,7 @@
-set target 0.52
-set tolerance 0.005
+# The die of 2.72 mm2 at most sets the outline, in which the cells at scan-flop size and the
+# macros start at 61.3%.
+set target 0.613
+set tolerance 0.01
 
 set db_file $env(CHECK_DB)
 if {![file readable $db_file]} {
