@@ -15,7 +15,8 @@ the change's layout (``THROTTLE_RUN=t1``), not release 2.0's run t1 of the same 
 the runs are those of the fold of release 2.3 into the main line, recorded in
 `fold <fold.rst>`_, where run f1 is not release 2.0's run of that name.
 Run r23p, release 2.3's two layouts rebuilt for their digests, and the area report by unit
-and class on them are recorded in `area <area.rst>`_. The runs after r23p are those of release
+and class on them are recorded in `area <area.rst>`_, and run rr23, ``make release-2-3``, in
+`release 2.3 rebuilt <release_2_3_rebuild.rst>`_. The runs s1 to s3 are those of release
 3.0's spare clusters with two gates, recorded in `spares_3_0 <spares_3_0.rst>`_, where s1 and
 s2 are not release 2.0's sign-off runs of those names.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
@@ -1036,3 +1037,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `spares_3_0 <spares_3_0.rst>`_
+   * - rr23
+     - 3a3b31a, in a worktree at 52c4a58
+     - ``make release-2-3``: releases 2.2 and 2.3 to GDS, views, both whole sign-off runs with --release (lock not compared in the worktree), own checks, release 1.0's bench runs, both DEFs and both GDS digests compared and equal (47 min 51 s)
+     - +0.259 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - -
+     - 0
+     - 1.264 (sign-off)
+     - `release 2.3 rebuilt <release_2_3_rebuild.rst>`_

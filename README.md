@@ -70,6 +70,12 @@ compared with the release's; `make release-2-2` was not run on its own, since ev
 run of release 2.3 rebuilds release 2.2 and compares it with the same digests. Run rb4 rebuilt
 release 2.1 so: `SIGNOFF PASS snowcap_ctr: 30 passed` (lock not compared in the worktree), every own check
 passed, and its DEF and GDS digest equal to release 2.1's ([runs/spares.rst](runs/spares.rst)).
+`make release-2-3` rebuilds releases 2.2 and 2.3 from 3a3b31a and compares both layouts' DEF
+and GDS digest; run rr23 did so in 48 minutes: `SIGNOFF PASS snowcap_ctr: 30 passed` and
+`SIGNOFF PASS snowcap_ctr_throttle: 31 passed` (lock not compared in the worktree), every own
+check passed, and both DEFs and both GDS digests equal to run r23p's, release 2.2's being
+rel9's ([runs/release_2_3_rebuild.rst](runs/release_2_3_rebuild.rst)). `make area-report`
+gives the standard-cell area of a layout by unit and class ([runs/area.rst](runs/area.rst)).
 
 ## Targets and results of release 2.3
 
