@@ -300,6 +300,44 @@ if {$region eq "NULL"} {
   }
 }
 
+# cell density, without decap and fill, in the band between the strips' keep-outs and in the
+# register file's region
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {[kind_of $inst] eq "preamble"} {
+    set band_top [expr {min($band_top, [$box yMin] - $halo)}]
+  } else {
+    set band_bottom [expr {max($band_bottom, [$box yMax] + $halo)}]
+  }
+}
+set spacers [concat [dict keys $decap_cells] $fill_cells]
+set band_area 0.0
+set region_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] in $spacers || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$box yCenter] > $band_bottom && [$box yCenter] < $band_top} {
+    set band_area [expr {$band_area + $area}]
+  }
+  if {$region ne "NULL" && [$box xCenter] > [$region_box xMin] && [$box xCenter] < [$region_box xMax]
+      && [$box yCenter] > [$region_box yMin] && [$box yCenter] < [$region_box yMax]} {
+    set region_area [expr {$region_area + $area}]
+  }
+}
+set band_box_area [expr {[microns [$core dx]] * [microns [expr {$band_top - $band_bottom}]]}]
+puts [format "density: band %.2f x %.2f um holds %.0f um2 of cells, %.1f%%" \
+  [microns [$core dx]] [microns [expr {$band_top - $band_bottom}]] $band_area [expr {100 * $band_area / $band_box_area}]]
+if {$region ne "NULL"} {
+  set region_box_area [expr {[microns [$region_box dx]] * [microns [$region_box dy]]}]
+  puts [format "density: register file region %.2f x %.2f um holds %.0f um2 of cells, %.1f%%" \
+    [microns [$region_box dx]] [microns [$region_box dy]] $region_area [expr {100 * $region_area / $region_box_area}]]
+}
+
 # scan chains, traced from scan_in to scan_out through buffers, delay cells and inverters,
 # which repairs may share with the functional fanout of a flop
 proc repeater_output {inst} {
