@@ -215,3 +215,128 @@ with its areas, and one with an unknown master, one cut short, one with a tree-n
 off the clock nets and one whose ``COMPONENTS`` count is wrong must be refused; it passed::
 
     pass area_report_test: classes of a small layout, an unknown master, a DEF cut short, a tree cell off the clock nets and a wrong count refused
+
+Release 3.0's layouts
+---------------------
+
+Release 3.0 places release 2.3's folded netlist in the smaller outline of the specification's
+section Area and outline: 214 rows at 4:1, a core of 3,235.68 by 808.92 um and a die of
+3,255.84 by 831.60 um (2.708 mm2). Each run below is ``make flow FLOW_RUN=NAME`` on main, with
+four threads, and its timing is the flow's own after the timing ECO stage. Runs ar1 to ar3
+carry release 2.2's spare recipe on the new grid; run b1 carries two gates a cluster, as
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Region density
+     - Setup (ns)
+     - Hold (ns)
+     - Route entries
+     - Router DRC
+     - Standard cells (mm2)
+   * - ar1
+     - e836f01
+     - 55%, x = 1,084.8 to 2,170.6 um
+     - +0.350
+     - +0.080
+     - 64 (68 edges)
+     - 0
+     - 1.2632
+   * - ar2
+     - e836f01 with 50%
+     - 50%, x = 1,030.1 to 2,224.8 um
+     - +0.433 (global route)
+     - +0.055 (global route)
+     - 187 (211 edges)
+     - not routed
+     -
+   * - ar3
+     - e836f01 with 60%
+     - 60%, x = 1,129.9 to 2,125.4 um
+     - +0.235 (global route)
+     - +0.054 (global route)
+     - 212 (251 edges)
+     - not routed
+     -
+   * - b1
+     - 3051af4
+     - 55%, x = 1,084.8 to 2,170.6 um
+     - +0.191
+     - +0.081
+     - 93 (119 edges)
+     - 0
+     - 1.2619
+
+Every edge counted over its adjusted capacity still had free tracks, so global routing ended
+without overflow in each run, and the flow, which stops on a real overflow, went on. The
+entries lie in the register file's region and beside it. In ar1 they stand in columns at
+x = 1,605 um (y = 129 to 381 um) and x = 2,095 to 2,131 um (y = 446 to 691 um), where the
+TopMetal1 stripes' via stacks take a track of Metal3 and Metal5 in each row and the region's
+read multiplexers and the memories' data nets cross. A wider region (ar2) pushed the rest of
+the band to 63% and moved the entries to the region's corners; a narrower one (ar3) crowded
+the region. The density of 55% stays. Run ar1's partial sign-off (``--only`` of the layout and
+timing groups) passed all twelve groups, with setup +0.446 ns and hold +0.084 ns and both
+rails' IR drop within the limit.
+
+Run b1's layout, whose views are committed, by class beside release 2.3's (run r23p):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 2.3 (mm2)
+     - Release 3.0, b1 (mm2)
+     - Change
+   * - Flip-flops
+     - 0.7590
+     - 0.7591
+     - 0.0%
+   * - Combinational
+     - 0.3091
+     - 0.3093
+     - +0.1%
+   * - Buffers and inverters
+     - 0.0986
+     - 0.0990
+     - +0.4%
+   * - Clock tree
+     - 0.0391
+     - 0.0376
+     - -3.8%
+   * - Clock gates
+     - 0.0039
+     - 0.0039
+     - 0.0%
+   * - Spares
+     - 0.0547 (89 clusters of 41 cells)
+     - 0.0530 (82 clusters of 42 cells)
+     - -3.1%
+   * - Standard cells
+     - 1.2645
+     - 1.2619
+     - -0.2%
+   * - Decoupling
+     - 0.3608
+     - 0.3618
+     -
+   * - Die
+     - 3.196
+     - 2.708
+     - -15.3%
+
+Levers
+------
+
+The die is set by the outline, and the outline by the die-area limit, so the lever that
+recovers the area is placement: the same cells in a core of 2.617 mm2 in place of 3.098 mm2,
+at 61.3% at the floorplan (cells at scan-flop area and macros, as release 1.0 counted them)
+and 63.8% of the band after routing (run b1, floorplan check). Its gain is the whole 15.3% of
+the die. The cells themselves stay within 0.2% of release 2.3's: the clock tree lost 3.8% on
+the shorter band, the spares 3.1% on the new grid, and repair's buffers rose by 0.4%. No RTL
+change was made for area, and synthesis and repair keep release 2.3's settings, since the
+outline met the die goal with them at the first placement and every timing check held
+(ar1, b1); none of the area report's classes offered a gain that a change of those settings
+could justify against its timing cost.
