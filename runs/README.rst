@@ -1047,3 +1047,53 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - 0
      - 1.264 (sign-off)
      - `release 2.3 rebuilt <release_2_3_rebuild.rst>`_
+   * - ar1
+     - e836f01
+     - GDS and pictures in the smaller outline, region density 55%; ``--only`` of twelve layout and timing groups passed (setup +0.446 ns, hold +0.084 ns)
+     - +0.350
+     - 0.000
+     - +0.080
+     - 64 entries
+     - 0
+     - 1.2632 (area report)
+     - `area <area.rst>`_
+   * - ar2
+     - e836f01 with region density 50%
+     - global route
+     - +0.433
+     - 0.000
+     - +0.055
+     - 187 entries
+     - -
+     - -
+     - `area <area.rst>`_
+   * - ar3
+     - e836f01 with region density 60%
+     - global route
+     - +0.235
+     - 0.000
+     - +0.054
+     - 212 entries
+     - -
+     - -
+     - `area <area.rst>`_
+   * - b1
+     - 3051af4
+     - GDS, views (committed), pictures, own checks (all passed but the utilization check, then still at release 1.0's 52%, mended in 231006b)
+     - +0.191
+     - 0.000
+     - +0.081
+     - 93 entries
+     - 0
+     - 1.2619 (area report)
+     - `area <area.rst>`_
+   * - z1f, z1u
+     - 2f44e21 and 231006b
+     - the floorplan check on release 2.3's routed layout of r23p (2 failures: die 3,196,372 um2, utilization 56.9%) and the utilization check on its floorplan (51.76% against 61.3%), both failing as they must
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `area <area.rst>`_

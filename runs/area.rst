@@ -281,6 +281,18 @@ the region. The density of 55% stays. Run ar1's partial sign-off (``--only`` of 
 timing groups) passed all twelve groups, with setup +0.446 ns and hold +0.084 ns and both
 rails' IR drop within the limit.
 
+The floorplan check follows the new outline (die area, whole rows and sites, aspect,
+utilization at scan-flop area between 60% and 70%, strip ends and each edge's pin order
+against release 2.3's). Run z1f ran it on release 2.3's routed layout from run r23p, where it
+failed as it must::
+
+    FAIL outline: die 3538.08 x 903.42 um, 3196372 um2, over 2720000 um2
+    FAIL utilization: 56.9%, expected 61% at the floorplan and at most 70% later
+    floorplan check: 2 failures
+
+Run z1u ran the own utilization check on r23p's floorplan, which it failed at 51.76%
+against the 61.3% of the smaller outline; on b1 it passed at 61.30%.
+
 Run b1's layout, whose views are committed, by class beside release 2.3's (run r23p):
 
 .. list-table::
