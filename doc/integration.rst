@@ -18,9 +18,9 @@ da23b42.
 
 Release 3.0 rebuilds the block from RTL in a die 15% smaller, with ``THROTTLED`` in its RTL.
 Its outline, pin places, feed points and spare clusters are given below from the floorplan
-scripts and from run ar1 (e836f01), its first layout. The chip must place release 3.0's
-abstract anew, since its outline and pin places change. Its views are not yet committed,
-and the other figures below are those of releases 2.2 and 2.3.
+scripts and from run b1 (3051af4), whose layout the release run rebuilds and whose views are
+committed. The chip must place release 3.0's abstract anew, since its outline and pin places
+change. Figures that name runs sp6, s22 or w3 are those of releases 2.2 and 2.3.
 
 
 Views
@@ -189,9 +189,8 @@ release 2.1's abstract: repair chose the cells behind 40 inputs again on the new
 inputs within 0.109 to 0.213). Antenna diodes inside the block, where there are any, are
 not counted.
 
-The pins in order along each edge follow, generated from the committed abstract, which is
-still release 2.3's. The table is written again from release 3.0's abstract when its views
-are committed, and the order along each edge stays the same.
+The pins in order along each edge follow, generated from the committed abstract of release
+3.0 (run b1). The order along each edge is release 2.3's.
 
 .. include:: integration_pins.rst
 
@@ -242,8 +241,10 @@ the clock trees take 12.2 mW, the memories 1.2 mW and the spare cells 0.26 mW. F
 crossings above, the static IR drop is 0.079% (0.94 mV) on ``VDD`` and 0.075% (0.90 mV) on
 ``VSS`` (run s22, ``ir``). The specification allows 3% on each rail for the block and the chip
 grid together, so the chip's grid up to the
-crossings may drop up to 2.8% at the block's power. Release 3.0's drop on each rail, with the
-feed points above, has not yet been measured.
+crossings may drop up to 2.8% at the block's power. In release 3.0 (run b1, sign-off's ``ir``,
+73.56 mW at the workload) the drop is 0.12% (1.39 mV) on ``VDD``, fed at five chip straps, and
+0.21% (2.53 mV) on ``VSS``, fed at four, whose top 145 um is fed from the strap at y = 675 um.
+The chip's grid may then drop up to 2.7% on ``VSS``.
 
 Clocks
 ------
