@@ -412,8 +412,9 @@ as its input or output budget in the shift constraints. A chain's first and last
 flops follow the stitching and may change with the layout, and neither is a spare flop.
 The shift constraints give each spare gate's enable the value that ``scan_mode`` gives
 its latch, because the timer takes a gate whose enable is tied low as closed whatever
-its test enable. OpenSTA then warns once a gate (Warning 1521, 89 in all) that the
-value differs from the tie's, which is intended.
+its test enable. OpenSTA then warns once a gate (Warning 1521, 164 in all in release 3.0,
+whose 82 clusters hold two gates each) that the value differs from the tie's, which is
+intended.
 
 
 Spare cells
@@ -434,9 +435,9 @@ spare report holds the gates' bound of 170 um over the free gates with any one g
 The grid is derived again for release 3.0's lower band. In run s3 (0a28e3f) it holds 82
 clusters, 68 in the band's three rows 202.8 um apart and 14 in the free ends of the strips,
 and every site lies within 148.1 um of a spare of each kind (145.0 um of a gate) and within
-155.8 um of a gate with any one gate taken. The map below is release 2.2's until
-release 3.0's views are committed. Releases 2.2 and 2.3 carry 89 clusters with one gate and
-four flops each.
+155.8 um of a gate with any one gate taken. Run b1, whose layout the views come from, gives
+the same figures, and the map below is its. Releases 2.2 and 2.3 carry 89 clusters with one
+gate and four flops each.
 
 ``views/snowcap_ctr_spares.csv`` lists every spare cell with its cluster, kind, cell,
 centre and orientation, and for a flop its chain and its position on the chain
