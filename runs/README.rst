@@ -1097,3 +1097,33 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `area <area.rst>`_
+   * - sb1
+     - 3051af4
+     - whole sign-off on b1 with the kit's extra DRC rules, beside the locked limits: ``SIGNOFF PASS snowcap_ctr: 31 passed`` (54 min)
+     - +0.210 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 93 entries
+     - 0
+     - 1.2619 (sign-off)
+     - `area <area.rst>`_
+   * - rec1a, rec1b
+     - 3051af4 to 88848e3
+     - ``--record`` of the sign-off figures on b1, committed in 88848e3
+     - +0.210 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - -
+     - -
+     - 1.2619 (sign-off)
+     - `area <area.rst>`_
+   * - ci23
+     - 458dbd1
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 530 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `area <area.rst>`_

@@ -352,3 +352,43 @@ change was made for area, and synthesis and repair keep release 2.3's settings, 
 outline met the die goal with them at the first placement and every timing check held
 (ar1, b1); none of the area report's classes offered a gain that a change of those settings
 could justify against its timing cost.
+
+Sign-off of run b1
+------------------
+
+Run sb1 is ``signoff run signoff/snowcap_ctr.toml -D run=b1 -j 4`` at 3051af4, the whole
+sign-off with the kit's extra DRC rules (a run outside a release), beside the locked limits,
+in 54 minutes. It passed every check, and the extra rules found no marker::
+
+    PASS  drc          3 of 3 items passed, 3236 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS snowcap_ctr: 31 passed; not applicable: frozen, levels, faults
+
+The record, which still held release 2.2's figures, was renewed from the same layout while sb1
+ran, by runs rec1a (``--only
+bench,size,placement,routing,slack,exceptions,power,record --record``) and rec1b (``--only
+constrained,record --record``), so sb1's record check, read last, compared the new file and
+passed. Its figures, which the release run repeats on the same layout:
+
+=========================  ===============  ==============
+Figure                     Release 2.3      b1
+=========================  ===============  ==============
+``die_area_um2``           3,196,370        2,707,560
+``cell_area_um2``          1,264,490        1,261,910
+``setup_slack_ns``         +0.259           +0.210
+``hold_slack_ns``          +0.060           +0.087
+``power_mw``               73.57            73.56
+``clock_latency_ns``       2.489            2.411
+``clock_skew_ns``          0.202            0.215
+``port_skew_ns``           0.120            0.105
+``clock_slew_ps``          102              100.0
+``ir_drop_pct`` (worst)    0.079            0.116 (``VDD``)
+``wire_length_um``         4,705,140        4,690,650
+``mutants_percent``        96.7             96.7 (90 in control)
+=========================  ===============  ==============
+
+The worst setup path is the register port's read path, func mode at the slow corner, from
+``u_reg_port.access_address[2]`` to ``u_reg_port.core_read_data[0]``; the worst hold is a
+register file scan link at the fast corner, ``u_regfile.g_entry[0].carrier_value[30]`` to the
+next entry's scan input, +0.087 ns in both modes. Sign-off's ``ir`` gives the worst rail; its
+logs give ``VDD`` 1.39 mV (0.12%) and ``VSS`` 2.53 mV (0.21%), the rail with four feeds.
