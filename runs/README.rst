@@ -1127,3 +1127,23 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `area <area.rst>`_
+   * - rel12
+     - 88848e3
+     - release 3.0: GDS, views, whole sign-off with --release beside the locked limits (``SIGNOFF PASS snowcap_ctr: 31 passed``), own checks, floorplan check, earlier releases' bench runs; DEF equal to b1 (1,537 s)
+     - +0.210 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 93 entries
+     - 0
+     - 1.2619 (sign-off)
+     - `area <area.rst>`_
+   * - st2
+     - a553337
+     - the metal-only flow's start check on b1's layout against release 3.0's committed digests: passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `area <area.rst>`_

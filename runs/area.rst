@@ -392,3 +392,23 @@ The worst setup path is the register port's read path, func mode at the slow cor
 register file scan link at the fast corner, ``u_regfile.g_entry[0].carrier_value[30]`` to the
 next entry's scan input, +0.087 ns in both modes. Sign-off's ``ir`` gives the worst rail; its
 logs give ``VDD`` 1.39 mV (0.12%) and ``VSS`` 2.53 mV (0.21%), the rail with four feeds.
+
+Release run
+-----------
+
+Run rel12 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 88848e3 beside the
+locked limits, in 1,537 s. Its routed DEF equals b1's (sha256 ``63725928856f...``), and so does
+its GDS digest (``393f1c557ecc...``); both are now ``runs/release_3_0.sha256`` and
+``runs/release_3_0.gds_digest``. Every item of ``make signoff`` returned 0::
+
+    SIGNOFF PASS snowcap_ctr: 31 passed; not applicable: frozen, levels, faults
+    pass floorplan_utilization 61.30% (1604472 of 2617406 um2)
+    floorplan check: all passed
+    pass bench_1_0 34 runs pass, and 2 differ only in STATUS bit 2: test=backpressure in
+      bench_1_0_older_1_0 (1 STATUS reads), test=backpressure in bench_1_0_older_2_2 (1 STATUS reads)
+    views: 0  signoff: 0  checks: 0  floorplan: 0  bench_1_0: 0
+
+Its figures equal sb1's in the table above. At a release the mutants count the held bench
+alone, 93.3% (90% in control), and the kit's extra DRC rules are left out, which sb1 ran on
+the same layout. Run st2 then ran the metal-only flow's start check on b1's layout against
+the committed digests, and it passed.
