@@ -672,9 +672,8 @@ at most 2.72 mm2, was reviewed against the requirements and the plan, for
 faults in the outline, the power grid, the area figures and the checks of the
 release run. Findings Z1 to Z4 come from that review. Run ar1 is the first
 layout of release 3.0 (e836f01), r23p release 2.3's layouts rebuilt for the
-area report, and bd1 release 2.2's twelve bench runs on release 2.3's patched
-RTL. Checks that the release run will make are named by the check until that
-run is made.
+area report, bd1 release 2.2's twelve bench runs on release 2.3's patched
+RTL, and rel12 the release run of release 3.0 (88848e3).
 
 .. list-table::
    :header-rows: 1
@@ -697,9 +696,9 @@ run is made.
        frozen outline with a die-area goal of at most 2.72 mm2, and the
        floorplan check and the core goals follow the new outline, which the
        specification derives.
-     - the floorplan check on the new layout, and its run on release 2.3's
-       outline, where it must fail; sign-off's die-area and core goals in the
-       release run
+     - the floorplan check on the new layout (b1, rel12), and its failing
+       run on release 2.3's outline (z1f, with the utilization check, z1u);
+       sign-off's die-area and core goals (rel12)
    * - Z2
      - low
      - The chip's TopMetal2 straps alternate every 90 um, so ten straps span
@@ -711,8 +710,8 @@ run is made.
        675 um) and ``VDD`` five (y = 45 to 765 um). The sign-off
        configuration's feed points and the integration notes list them, and
        the drop is reported for each rail.
-     - sign-off's IR drop on each rail with the new feed points in the release
-       run
+     - sign-off's IR drop on each rail with the new feed points: ``VDD``
+       0.12%, ``VSS`` 0.21% (sb1, rel12)
    * - Z3
      - low
      - The plan's area figures added the spares and the clock tree's buffers
@@ -721,8 +720,8 @@ run is made.
      - Classes that add up, with the clock tree and the spares as classes of
        their own. The area report by unit and class gives the figures that the
        plan's levers cite.
-     - the area report on release 2.3's layout (run r23p) and on each layout
-       of release 3.0
+     - the area report on release 2.3's layout (r23p) and on release 3.0's
+       layouts (ar1, b1)
    * - Z4
      - moderate
      - ``make signoff`` runs release 1.0's twelve bench runs on the main
@@ -732,8 +731,8 @@ run is made.
        check of these runs would fail the release run.
      - The check accepts a difference in bit 2 of such a ``STATUS`` read and
        no other.
-     - the check on the folded RTL in the release run, and its run on another
-       difference, where it must fail
+     - the check on the folded RTL (z4d, rel12), and its failing run on
+       another difference (z4e)
 
 The review also recomputed the following and found them sound: the outline of
 214 rows, the core and the band of 531.36 um, the areas of the strips, the cell
