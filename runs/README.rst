@@ -1147,3 +1147,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `area <area.rst>`_
+   * - ci24
+     - a58be45
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 523 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `area <area.rst>`_
