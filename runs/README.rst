@@ -1157,3 +1157,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `area <area.rst>`_
+   * - ci25
+     - e995fe1
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 565 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `area <area.rst>`_

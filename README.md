@@ -156,8 +156,8 @@ named in the sign-off configuration, the IR report for each rail and the integra
 with the report seen failing on bad copies (s2, sf2, sf3); the flow to GDS at every target,
 the timing ECO stage finding nothing to mend (b1); every own check on the new layout; the
 views, pin table, spare map, integration notes and pictures; rows Z1 to Z4 of the design
-review; CI (run ci23 at 458dbd1, 530 s, and ci24 at a58be45, 523 s, each on a clean clone with an
-empty HOME);
+review; CI (runs ci23 at 458dbd1, 530 s, ci24 at a58be45, 523 s, and ci25 at e995fe1,
+565 s, each on a clean clone with an empty HOME);
 the record of the sign-off figures (runs rec1a and rec1b on b1); the release run rel12.
 
 Open: nothing. `signoff/pending` does not exist, since the release run left no item open. The
