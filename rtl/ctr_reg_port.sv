@@ -19,6 +19,10 @@ module ctr_reg_port
   output logic [CARRIER_BITS-1:0] rf_carrier,
   input  logic                    rf_grant,
   input  entry_t                  rf_entry,
+  input  logic                    rf_write_free,
+  input  logic [3:0]              rf_ack,
+  input  logic                    rf_snoop,
+  input  acquisition_group_t      rf_snoop_data,
   output logic                    rf_write,
   output acquisition_group_t      rf_write_data,
 
@@ -171,6 +175,7 @@ module ctr_reg_port
     CORE_DECODE,
     CORE_RF_WAIT,
     CORE_RF_DATA,
+    CORE_RF_POST,
     CORE_MEM_WAIT,
     CORE_MEM_DATA,
     CORE_ACK
@@ -342,23 +347,71 @@ module ctr_reg_port
     endcase
   end
 
-  // seed post, merged into one port-2 update
-  logic [3:0] current_ack;
+  // seed post
+  // A post reads the entry when it is granted and writes the acquisition group in the first
+  // cycle after that with port 2's write register free. While it waits, the fields that it
+  // writes back unchanged follow every slot write-back of that group to its carrier.
+  typedef struct packed {
+    logic [3:0]         seq;
+    logic signed [20:0] acq_sum_d;
+    logic signed [20:0] acq_sum_a;
+    logic [15:0]        acq_prev;
+    logic [15:0]        acq_first;
+  } post_fields_t;
 
-  assign current_ack = rf_entry.carrier.ack;
+  logic               post_load;
+  logic               post_clock;
+  post_fields_t       post_source;
+  post_fields_t       post_held;
+  acquisition_group_t post_group;
+
+  assign post_load = is_seed_post && ((core_state == CORE_RF_DATA) || (core_state == CORE_RF_POST && rf_snoop));
 
   always_comb begin
-    rf_write_data = rf_entry.acquisition;
-    rf_write_data.seed_phase = seed_phase;
-    rf_write_data.seed_freq = seed_freq;
-    if (rf_entry.acquisition.seq == current_ack + 4'd1) begin
-      rf_write_data.seq = current_ack + 4'd2;
+    if (core_state == CORE_RF_DATA) begin
+      post_source = '{rf_entry.acquisition.seq, rf_entry.acquisition.acq_sum_d, rf_entry.acquisition.acq_sum_a,
+                      rf_entry.acquisition.acq_prev, rf_entry.acquisition.acq_first};
     end else begin
-      rf_write_data.seq = current_ack + 4'd1;
+      post_source = '{rf_snoop_data.seq, rf_snoop_data.acq_sum_d, rf_snoop_data.acq_sum_a,
+                      rf_snoop_data.acq_prev, rf_snoop_data.acq_first};
     end
   end
 
-  assign rf_write = (core_state == CORE_RF_DATA) && is_seed_post;
+  ctr_clock_gate u_post_gate (
+    .clk(clk),
+    .enable(post_load),
+    .scan_mode(scan_mode),
+    .gclk(post_clock)
+  );
+
+  always_ff @(posedge post_clock) begin
+    post_held <= post_source;
+  end
+
+  always_comb begin
+    post_group = rf_entry.acquisition;
+    if (core_state == CORE_RF_POST) begin
+      post_group.seq = post_held.seq;
+      post_group.acq_sum_d = post_held.acq_sum_d;
+      post_group.acq_sum_a = post_held.acq_sum_a;
+      post_group.acq_prev = post_held.acq_prev;
+      post_group.acq_first = post_held.acq_first;
+    end
+  end
+
+  // rf_ack is the acknowledge that the carrier's last port-1 read will leave
+  always_comb begin
+    rf_write_data = post_group;
+    rf_write_data.seed_phase = seed_phase;
+    rf_write_data.seed_freq = seed_freq;
+    if (post_group.seq == rf_ack + 4'd1) begin
+      rf_write_data.seq = rf_ack + 4'd2;
+    end else begin
+      rf_write_data.seq = rf_ack + 4'd1;
+    end
+  end
+
+  assign rf_write = (core_state == CORE_RF_DATA || core_state == CORE_RF_POST) && is_seed_post && rf_write_free;
   assign rf_carrier = is_seed_post ? post_carrier : entry_carrier;
   assign rf_request = (core_state == CORE_RF_WAIT) && request_seen;
 
@@ -414,7 +467,16 @@ module ctr_reg_port
         end
       end
       CORE_RF_DATA: begin
-        core_next = CORE_ACK;
+        if (is_seed_post && !rf_write_free) begin
+          core_next = CORE_RF_POST;
+        end else begin
+          core_next = CORE_ACK;
+        end
+      end
+      CORE_RF_POST: begin
+        if (rf_write_free) begin
+          core_next = CORE_ACK;
+        end
       end
       CORE_MEM_WAIT: begin
         if (mem_grant && access_write) begin

@@ -158,7 +158,9 @@ module ctr_symbol_queue
   logic [1:0]  buffer_tail;
   logic        load_output;
 
-  assign load_output = (buffer_count != '0) && (!out_valid || out_ready);
+  // The output register is loaded only while it is empty, so that a word taken with out_ready
+  // high is followed by an idle cycle and the decoder gets at most one word every two cycles.
+  assign load_output = (buffer_count != '0) && !out_valid;
 
   // one gate a word, opened by the arrival of its word
   for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_buffer
@@ -206,8 +208,7 @@ module ctr_symbol_queue
     end
   end
 
-  // The gate's enable takes out_ready through two gates. The reset still clears the data
-  // asynchronously behind the closed gate.
+  // the reset clears the data behind the closed gate
   logic output_clock;
 
   ctr_clock_gate u_output_gate (

@@ -306,8 +306,10 @@ module snowcap_ctr
     .acquired(slot_acquired)
   );
 
-  // register-port access to port 2, granted in a cycle with no slot read, no slot write-back in
-  // the next cycle and no slot update of that carrier in flight, with a seed post one cycle later
+  // Register-port access to port 2. The read is granted in a cycle with no slot read and no slot
+  // update of that carrier in flight, where a write-back in the same cycle counts as done. A seed
+  // post then writes in the first cycle with no slot write-back and no update of its carrier in
+  // flight.
   logic                    rf_request;
   logic [CARRIER_BITS-1:0] rf_carrier;
   logic                    rf_grant;
@@ -315,7 +317,11 @@ module snowcap_ctr
   acquisition_group_t      rf_write_data;
   logic [CARRIER_BITS-1:0] rf_granted_carrier;
   logic [CARRIERS-1:0]     port2_busy;
+  logic                    rf_busy;
   logic                    rf_in_flight;
+  logic                    rf_write_free;
+  logic                    rf_snoop;
+  logic [3:0]              rf_ack;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -332,15 +338,57 @@ module snowcap_ctr
   end
 
   always_comb begin
-    rf_in_flight = 1'b0;
+    rf_busy = 1'b0;
     for (int c = 0; c < CARRIERS; c++) begin
-      if (rf_carrier == CARRIER_BITS'(c) && port2_busy[c]) begin
-        rf_in_flight = !(slot_wr2_en && slot_wr2_carrier == CARRIER_BITS'(c));
+      if (rf_carrier == CARRIER_BITS'(c)) begin
+        rf_busy = port2_busy[c];
       end
     end
   end
 
-  assign rf_grant = rf_request && !slot_rd2_en && !slot_wr2_next && !rf_in_flight;
+  assign rf_in_flight = rf_busy && !(slot_wr2_en && slot_wr2_carrier == rf_carrier);
+  assign rf_grant = rf_request && !slot_rd2_en && !rf_in_flight;
+  assign rf_write_free = !slot_wr2_en && !rf_busy;
+  assign rf_snoop = slot_acquired && slot_wr2_carrier == rf_carrier;
+
+  // The carrier loop writes back as ack the seq that its port-1 read saw. A seed post takes
+  // that value at once, so that its new seq differs from an ack still in flight.
+  logic                    rd1_taken;
+  logic [CARRIER_BITS-1:0] rd1_taken_carrier;
+  logic [3:0]              ack_due [CARRIERS];
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rd1_taken <= 1'b0;
+      rd1_taken_carrier <= '0;
+    end else begin
+      rd1_taken <= rd1_en;
+      rd1_taken_carrier <= rd1_carrier;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        ack_due[c] <= '0;
+      end
+    end else if (rd1_taken) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (rd1_taken_carrier == CARRIER_BITS'(c)) begin
+          ack_due[c] <= rd1_entry.acquisition.seq;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    rf_ack = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (rf_carrier == CARRIER_BITS'(c)) begin
+        rf_ack = ack_due[c];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rf_grant) begin
@@ -478,6 +526,10 @@ module snowcap_ctr
     .rf_carrier(rf_carrier),
     .rf_grant(rf_grant),
     .rf_entry(rd2_entry),
+    .rf_write_free(rf_write_free),
+    .rf_ack(rf_ack),
+    .rf_snoop(rf_snoop),
+    .rf_snoop_data(slot_acquisition),
     .rf_write(rf_write),
     .rf_write_data(rf_write_data),
     .mem_request(mem_request),
