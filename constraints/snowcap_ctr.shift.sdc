@@ -6,8 +6,6 @@ create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 # scan_mode is static and high through test, bypassing the reset synchronizers and opening
 # the clock gates
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en is held high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
 
 # spare flops
 set spare_enables [get_pins -quiet spare_*_gate_*/GATE]
@@ -41,3 +39,16 @@ set_input_delay {*}[at_mean_arrival reg_clk] -max $budget $port_inputs
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 $port_inputs
 set_output_delay {*}[at_mean_arrival reg_clk] -max $budget $port_outputs
 set_output_delay {*}[at_mean_arrival reg_clk] -min 0.0 $port_outputs
+
+# scan enable
+# The tester switches scan_en between shift and capture, so it is timed to every scan-enable
+# pin, each domain's on its own clock.
+set_input_delay {*}[at_mean_arrival clk] -max $budget [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival reg_clk] -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 -add_delay [get_ports scan_en]
+# The tester launches both shift clocks and scan_en from one edge. The budget on one clock,
+# carried to the other clock's registers, would be judged by the register port's crossing
+# bounds, which describe its handshake and not this input.
+set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_nets scan_en] -to [get_clocks clk]

@@ -59,12 +59,17 @@ proc read_constraints {} {
   }
 
   # The scan enable is left free in the layout, so that it gets a buffer tree and its hold is
-  # repaired. The sign-off modes hold it by case analysis. Its setup is left to the shift mode,
-  # where the 25 MHz clock gives it 24 ns behind the tester's budget.
+  # repaired on each clock. Sign-off holds it low in the functional mode and times it in the
+  # shift mode, whose 25 MHz clock gives it 24 ns behind the tester's budget. Its setup is
+  # therefore left to the shift mode.
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -max 16.0 [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival reg_clk] -max 16.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 -add_delay [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set_false_path -hold -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -through [get_nets scan_en] -to [get_clocks clk]
 
   clock_spare_flops
 

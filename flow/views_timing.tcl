@@ -40,6 +40,8 @@ foreach name {common func} {
 set ::clock_tree_built 1
 read_sdc $constraints_dir/$design_top.func.sdc
 set_propagated_clock [all_clocks]
+# the functional constraints hold scan_en low, and the model must carry its arcs for the shift
+unset_case_analysis [get_ports scan_en]
 read_spef $views_dir/${design_top}_$corner_name.spef
 
 # The chip's timer, like sign-off's, times each input of a gate by the cell's tables alone,

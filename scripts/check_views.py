@@ -397,9 +397,23 @@ for mode, path in constraints.items():
 
 flat_sdc = args.folder / "constraints"
 flat_sdc.mkdir(exist_ok=True)
+# The models carry scan_en's arcs, which the functional constraints hold off, so the copy
+# frees it and times it on each clock as the shift constraints do.
+SCAN_ENABLE_CASE = re.compile(r"\s*set_case_analysis\s+0\s+\[get_ports scan_en\]")
+SCAN_ENABLE_TIMING = """
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+set_input_delay 0.0 -clock reg_clk -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_nets scan_en] -to [get_clocks clk]
+"""
 for path in Path("constraints").glob(f"{top}.*.sdc"):
-    text = "".join(line for line in path.read_text().splitlines(keepends=True)
-                   if not re.match(r"\s*set_driving_cell\s", line))
+    lines = path.read_text().splitlines(keepends=True)
+    text = "".join(line for line in lines if not re.match(r"\s*set_driving_cell\s", line))
+    if path.name == f"{top}.func.sdc":
+        if sum(1 for line in lines if SCAN_ENABLE_CASE.match(line)) != 1:
+            raise CheckError(f"{path} holds scan_en low not exactly once")
+        text = "".join(line for line in text.splitlines(keepends=True) if not SCAN_ENABLE_CASE.match(line))
+        text += SCAN_ENABLE_TIMING
     (flat_sdc / path.name).write_text(text)
 wrapper = args.folder / f"{top}_wrapper.v"
 names = sorted(netlist)
