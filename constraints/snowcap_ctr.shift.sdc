@@ -50,5 +50,5 @@ set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 -add_delay [get_ports scan
 # The tester launches both shift clocks and scan_en from one edge. The budget on one clock,
 # carried to the other clock's registers, would be judged by the register port's crossing
 # bounds, which describe its handshake and not this input.
-set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_nets scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]

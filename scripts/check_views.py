@@ -403,8 +403,8 @@ SCAN_ENABLE_CASE = re.compile(r"\s*set_case_analysis\s+0\s+\[get_ports scan_en\]
 SCAN_ENABLE_TIMING = """
 set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_input_delay 0.0 -clock reg_clk -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_nets scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 """
 for path in Path("constraints").glob(f"{top}.*.sdc"):
     lines = path.read_text().splitlines(keepends=True)
