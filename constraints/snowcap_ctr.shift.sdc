@@ -1,6 +1,7 @@
 # scan shift clocks, 25 MHz
+# The tester drives both clocks from one edge, so in test reg_clk is in phase with clk.
 create_clock -name clk -period 40.0 [get_ports clk]
-create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 1 [get_ports reg_clk]
 
 # test pins
 # scan_mode is static and high through test, bypassing the reset synchronizers and opening
@@ -42,13 +43,13 @@ set_output_delay {*}[at_mean_arrival reg_clk] -min 0.0 $port_outputs
 
 # scan enable
 # The tester switches scan_en between shift and capture, so it is timed to every scan-enable
-# pin, each domain's on its own clock.
+# pin, those on reg_clk included.
 set_input_delay {*}[at_mean_arrival clk] -max $budget [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival reg_clk] -max $budget -add_delay [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 -add_delay [get_ports scan_en]
-# The tester launches both shift clocks and scan_en from one edge. The budget on one clock,
-# carried to the other clock's registers, would be judged by the register port's crossing
-# bounds, which describe its handshake and not this input.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# register port crossings
+# In function these paths cross between asynchronous clocks and are bounded in that mode. In
+# test the reg_clk tree is about 1.5 ns shorter than the core's, so a capture pulse on both
+# clocks at one tester edge would race on them. The chip's patterns capture the two clocks in
+# separate cycles, as the integration notes require, so no hold relation applies.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -135,8 +135,10 @@ foreach name $unresolved {
 }
 
 if {[dict size $sized]} {
-  # Room for each resized cell: the plain fill that overlaps its row within its new width on
-  # either side. Every other cell is locked while the resized ones are legalized.
+  # Room for each resized cell: the fill and decap cells that overlap its row within three times
+  # its new width on either side. A cell among decap cells found no room when only plain fill
+  # was taken out (DPL-0036, run fx2). Every other cell is locked while the resized ones are
+  # legalized.
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set removed_fill 0
   dict for {name master} $sized {
@@ -144,10 +146,11 @@ if {[dict size $sized]} {
     set box [$inst getBBox]
     set width [[$inst getMaster] getWidth]
     foreach other [$block getInsts] {
-      if {[[$other getMaster] getName] ni $fill_cells} continue
+      set other_master [[$other getMaster] getName]
+      if {$other_master ni $fill_cells && ![string match sg13g2_decap_* $other_master]} continue
       set other_box [$other getBBox]
       if {[$other_box yMin] != [$box yMin]} continue
-      if {[$other_box xMax] <= [$box xMin] - $width || [$other_box xMin] >= [$box xMin] + 2 * $width} continue
+      if {[$other_box xMax] <= [$box xMin] - 3 * $width || [$other_box xMin] >= [$box xMin] + 4 * $width} continue
       odb::dbInst_destroy $other
       incr removed_fill
     }
@@ -167,7 +170,7 @@ if {[dict size $sized]} {
   global_connect
   check_supplies
   check_placement -verbose
-  puts "eco: $removed_fill fill cells taken out for the resized cells"
+  puts "eco: $removed_fill fill and decap cells taken out for the resized cells"
 
   # the resized cells' nets, routed again from scratch
   set nets {}

@@ -68,8 +68,6 @@ proc read_constraints {} {
   set_input_delay {*}[at_mean_arrival reg_clk] -max 16.0 -add_delay [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 -add_delay [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-  set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
   clock_spare_flops
 
