@@ -4,8 +4,8 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# every run is pinned to four threads
-THREADS := 4
+# every run is pinned to eight threads
+THREADS := 8
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
