@@ -683,6 +683,11 @@ module snowcap_ctr_tb;
       out_valid && !out_ready |=> out_valid && $stable(out_data))
     else fail("output word withdrawn or changed before it was taken");
 
+  // at most one word every two cycles, whatever out_ready does
+  assert property (@(posedge clk) disable iff (!core_judged || !rst_n)
+      out_valid && out_ready |=> !(out_valid && out_ready))
+    else fail($sformatf("output words %08h and %08h taken in consecutive cycles", $past(out_data), out_data));
+
   assert property (@(posedge clk) disable iff (!core_judged)
       core_reset_cycles >= CORE_RESET_SETTLE |-> !in_ready && !out_valid)
     else fail("in_ready or out_valid high during a core reset");
