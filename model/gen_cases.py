@@ -1068,9 +1068,27 @@ def grant_block():
     return case
 
 
+def output_spacing():
+    """Carriers 3 and 4 in the data state together at the full rate. The testbench holds the input
+    for one cycle at the middle sample, which the data of both bursts spans."""
+    case = Case('output_spacing', 1717, 128)
+    case.frame(0)
+    for carrier in range(k.CARRIERS):
+        if carrier not in (3, 4):
+            case.describe(carrier, [])
+    for carrier, mod8 in ((3, 0), (4, 1)):
+        burst = case.bursts(carrier, [(40, mod8, 2)])[0]
+        case.describe(carrier, [burst])
+        data = burst.start_sample + k.PREAMBLE_SYMBOLS * k.POSITIONS
+        middle = case.channel.count // 2
+        if not data + 10 * k.POSITIONS < middle < burst.end_sample - 10 * k.POSITIONS:
+            raise ValueError(f'output_spacing: carrier {carrier} is not in its data ten rounds around the middle')
+    return case
+
+
 BUILDERS = [workload, core_reset, reg_reset, lambda: drift('drift_pos', 404, 200.0, k.CARRIERS - 1),
             lambda: drift('drift_neg', 505, -200.0, 2), regs, frame, tags, seed_race, desc_race, desc_idle,
-            result_clear, result_poll, reset_clear, grant_block]
+            result_clear, result_poll, reset_clear, grant_block, output_spacing]
 
 
 def write_case(folder, files):

@@ -544,10 +544,25 @@ module snowcap_ctr_tb;
     return expected_words.size();
   endfunction
 
+  // input gaps: from sample gap_first on, every sample at gap_place of each gap_period waits until
+  // the input has been idle for gap_cycles cycles
+  int gap_first;
+  int gap_period;
+  int gap_place;
+  int gap_cycles;
+
+  function automatic bit gap_done(int index, int idle);
+    if (gap_cycles == 0 || index < gap_first || (index - gap_first) % gap_period != gap_place) begin
+      return 1'b1;
+    end
+    return idle >= gap_cycles;
+  endfunction
+
   // channelizer
   always @(posedge clk) begin
     logic taken;
     int next_index;
+    int idle_now;
     logic [31:0] draw;
     taken = in_valid && in_ready;
     if (taken) begin
@@ -557,10 +572,12 @@ module snowcap_ctr_tb;
       idle_cycles <= idle_cycles + 1;
     end
     next_index = accepted_count + (taken ? 1 : 0);
+    idle_now = taken ? 0 : idle_cycles + 1;
     draw = shuffle(input_random);
     input_random <= draw;
     if (!in_valid || in_ready) begin
-      if (next_index < input_limit && next_index < flow_hold && draw % 100 >= bubble_percent) begin
+      if (next_index < input_limit && next_index < flow_hold
+          && gap_done(next_index, idle_now) && draw % 100 >= bubble_percent) begin
         in_valid <= 1'b1;
         in_frame <= sample_word[next_index][28];
         in_carrier <= sample_word[next_index][27:24];
@@ -2506,6 +2523,44 @@ module snowcap_ctr_tb;
     check_spare_rows("descriptor kept through register-port resets");
   endtask
 
+  // Words of carrier 3 followed by one of carrier 4, from slots two cycles apart, counted on each
+  // side of the single idle input cycle that moves the slots to the other clock parity. Words
+  // that leave in the two rounds after that cycle may come from either side and are not counted.
+  int pair_count [2];
+  int pair_closest [2];
+  int transfer_cycle;
+  logic [3:0] transfer_carrier;
+
+  always @(posedge clk) begin
+    int side;
+    if (out_valid && out_ready && core_judged) begin
+      side = -1;
+      if (accepted_count <= gap_first) begin
+        side = 0;
+      end else if (core_cycle >= accept_cycle[gap_first] + 2 * POSITIONS) begin
+        side = 1;
+      end
+      if (side >= 0 && transfer_carrier == 4'd3 && out_data[31:28] == 4'd4 && core_cycle - transfer_cycle < POSITIONS) begin
+        pair_count[side]++;
+        if (core_cycle - transfer_cycle < pair_closest[side]) begin
+          pair_closest[side] = core_cycle - transfer_cycle;
+        end
+      end
+      transfer_cycle <= core_cycle;
+      transfer_carrier <= out_data[31:28];
+    end
+  end
+
+  task automatic report_spacing();
+    for (int side = 0; side < 2; side++) begin
+      $display("%0d word pairs of carriers 3 and 4 %s the idle input cycle, closest %0d cycles apart",
+               pair_count[side], side == 0 ? "before" : "after", pair_closest[side]);
+      if (pair_count[side] == 0) begin
+        fail($sformatf("no word pair of carriers 3 and 4 %s the idle input cycle", side == 0 ? "before" : "after"));
+      end
+    end
+  endtask
+
   task automatic report_workload();
     real msym_per_s;
     if (!window_done) begin
@@ -2539,6 +2594,10 @@ module snowcap_ctr_tb;
     level_check_busy = 1'b0;
     flow_busy = 1'b0;
     flow_hold = SAMPLE_LIMIT;
+    gap_first = 0;
+    gap_period = 1;
+    gap_place = 0;
+    gap_cycles = 0;
     own_words = 1'b0;
     pop_cycle = -1;
     pop_seen = -1;
@@ -2599,6 +2658,12 @@ module snowcap_ctr_tb;
     side_rdata = '0;
     race_busy = 1'b0;
     race_hits = 0;
+    transfer_cycle = 0;
+    transfer_carrier = '0;
+    foreach (pair_count[side]) begin
+      pair_count[side] = 0;
+      pair_closest[side] = POSITIONS;
+    end
     request_cycle = 0;
     request_exact = 1'b0;
     ack_rise_ns = 0.0;
@@ -2686,6 +2751,10 @@ module snowcap_ctr_tb;
       end
       "core_reset", "reg_reset", "regs", "frame", "tags", "reset_clear", "grant_block": begin
       end
+      "output_spacing": begin
+        bubble_percent = 0;
+        ready_mode = READY_ALWAYS;
+      end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -2724,6 +2793,13 @@ module snowcap_ctr_tb;
 
     if (test_name == "core_reset" || test_name == "reg_reset") begin
       write_spare_rows();
+    end
+
+    // one idle input cycle halfway, which moves every later slot to the other clock parity
+    if (test_name == "output_spacing") begin
+      gap_first = sample_total / 2;
+      gap_period = SAMPLE_LIMIT;
+      gap_cycles = 1;
     end
     foreach (descriptor_rows[i]) begin
       reg_write_word(descriptor_addr(descriptor_rows[i], 0), descriptor_words[i][31:0]);
@@ -2808,6 +2884,7 @@ module snowcap_ctr_tb;
       "result_poll": report_swaps();
       "grant_block": grant_block_trials();
       "desc_idle": report_acknowledges();
+      "output_spacing": report_spacing();
       default: begin
       end
     endcase
