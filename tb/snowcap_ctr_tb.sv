@@ -17,7 +17,10 @@ module snowcap_ctr_tb;
   localparam logic [11:0] ADDR_PREAMBLE = 12'h800;
 
   localparam int WORD_DESC = 21;
+  localparam int WORD_PHASE = 8;
+  localparam int WORD_FREQ = 9;
   localparam int WORD_ACK = 11;
+  localparam int WORD_STATE = 16;
   localparam int WORD_SEED_PHASE = 27;
   localparam int WORD_SEED_FREQ = 28;
   localparam int WORD_SEQ = 29;
@@ -550,6 +553,7 @@ module snowcap_ctr_tb;
   int gap_period;
   int gap_place;
   int gap_cycles;
+  bit input_stopped;
 
   function automatic bit gap_done(int index, int idle);
     if (gap_cycles == 0 || index < gap_first || (index - gap_first) % gap_period != gap_place) begin
@@ -576,7 +580,7 @@ module snowcap_ctr_tb;
     draw = shuffle(input_random);
     input_random <= draw;
     if (!in_valid || in_ready) begin
-      if (next_index < input_limit && next_index < flow_hold
+      if (next_index < input_limit && next_index < flow_hold && !input_stopped
           && gap_done(next_index, idle_now) && draw % 100 >= bubble_percent) begin
         in_valid <= 1'b1;
         in_frame <= sample_word[next_index][28];
@@ -2561,6 +2565,235 @@ module snowcap_ctr_tb;
     end
   endtask
 
+  // ENTRY reads and seed posts while one idle input cycle a round stands in front of the sample at
+  // stream position q, for every q and carrier, and then with random input bubbles.
+  //
+  // An access raised at a reg_clk fall with the port settled is launched at the next reg_clk rise,
+  // half a reg_clk later. The first clk edge after it loads the request synchronizer, whose second
+  // flop gives the request one edge later, and the decode takes two more, so the core waits for
+  // port 2 from at most four clk cycles after the launch. An ENTRY read is made at most 20 cycles
+  // into the wait and loads its data in the next cycle, and a seed post writes at most 41 cycles
+  // into the wait. The acknowledge rises at the edge after the read data or the write and reaches
+  // reg_ack after two synchronizer flops and the port's state register, within three reg_clk
+  // cycles. So the bound is 3.5 reg_clk + 26 clk for a read and 3.5 reg_clk + 46 clk for a post,
+  // 12.2 and 18.8 reg_clk cycles at 6.667 ns. Staging writes take the read's bound.
+  localparam int WINDOW_READ_EDGES = 26;
+  localparam int WINDOW_POST_EDGES = 46;
+  localparam real WINDOW_PORT_CYCLES = 3.5;
+  localparam int WINDOW_STOP = 100;
+  localparam int WINDOW_STREAM = 200_000;
+  localparam int WINDOW_CARRIERS = 10;
+  localparam int WINDOW_RANDOM = 60;
+  localparam int WINDOW_BUBBLES = 4;
+  localparam int WINDOW_BUBBLE_PERCENT [WINDOW_BUBBLES] = '{3, 5, 7, 10};
+  localparam int WINDOW_WORDS = 7;
+  localparam int WINDOW_WORD [WINDOW_WORDS] = '{WORD_SEQ, WORD_SEED_PHASE, WORD_SEED_FREQ, WORD_ACK, WORD_PHASE, WORD_FREQ,
+                                                 WORD_STATE};
+
+  // the expected entry of each carrier, and the sample count at which its last post was answered
+  logic [3:0] window_seq [WINDOW_CARRIERS];
+  logic [23:0] window_seed_phase [WINDOW_CARRIERS];
+  logic [23:0] window_seed_freq [WINDOW_CARRIERS];
+  int window_posted [WINDOW_CARRIERS];
+  logic [23:0] window_staged_phase;
+  logic [23:0] window_staged_freq;
+  int window_late [2];
+  int window_count [2];
+  real window_worst [2];
+  int window_turn;
+
+  function automatic real window_bound_ns(bit post);
+    return WINDOW_PORT_CYCLES * reg_clk_period_ns + (post ? WINDOW_POST_EDGES : WINDOW_READ_EDGES) * clk_period_ns;
+  endfunction
+
+  // A post is taken by the carrier's next slot, which starts within one round and writes back
+  // 24 cycles later, so three rounds of samples after the acknowledge the loop holds the seed and
+  // ack equals seq.
+  function automatic bit window_settled(int carrier);
+    return accepted_count >= window_posted[carrier] + 3 * POSITIONS;
+  endfunction
+
+  function automatic logic [31:0] window_expected(int carrier, int word);
+    case (word)
+      WORD_SEQ, WORD_ACK: return 32'(window_seq[carrier]);
+      WORD_SEED_PHASE, WORD_PHASE: return {8'h00, window_seed_phase[carrier]};
+      WORD_SEED_FREQ, WORD_FREQ: return {{8{window_seed_freq[carrier][23]}}, window_seed_freq[carrier]};
+      default: return '0;
+    endcase
+  endfunction
+
+  // one access, timed from reg_req to reg_ack; one that waits far past its bound gets the input
+  // stopped, which opens every window, so that the run goes on
+  task automatic window_access(input bit write, input logic [11:0] addr, input logic [31:0] data, input bit post,
+                               input string what, output logic [31:0] rdata);
+    bit acknowledged;
+    bit answered;
+    int waited;
+    real cycles;
+    real bound;
+    port_settle();
+    answered = 1'b0;
+    fork
+      begin
+        reg_access(write, addr, data, rdata, acknowledged);
+        answered = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (!answered && waited < WINDOW_STOP) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (!answered) begin
+          input_stopped = 1'b1;
+        end
+      end
+    join
+    if (!acknowledged) begin
+      fail($sformatf("%s lost", what));
+    end
+    cycles = (ack_rise_ns - ack_raised_ns) / reg_clk_period_ns;
+    bound = window_bound_ns(post) / reg_clk_period_ns;
+    window_count[post]++;
+    if (cycles > window_worst[post]) begin
+      window_worst[post] = cycles;
+    end
+    if (cycles > bound) begin
+      window_late[post]++;
+      $display("late: %s acknowledged after %0.1f reg_clk cycles (bound %0.1f)%s", what, cycles, bound,
+               input_stopped ? ", once the input had stopped" : "");
+    end
+    input_stopped = 1'b0;
+  endtask
+
+  task automatic window_read(input int carrier, input string where);
+    int word;
+    logic [31:0] data;
+    word = WINDOW_WORD[window_turn % WINDOW_WORDS];
+    window_turn++;
+    if ((word == WORD_ACK || word == WORD_PHASE || word == WORD_FREQ) && !window_settled(carrier)) begin
+      word = WORD_SEQ;
+    end
+    window_access(1'b0, entry_addr(carrier, word), '0, 1'b0,
+                  $sformatf("ENTRY read of carrier %0d word %0d %s", carrier, word, where), data);
+    reg_reads_checked++;
+    if (data !== window_expected(carrier, word)) begin
+      fail($sformatf("ENTRY read of carrier %0d word %0d %s gave %08h, expected %08h", carrier, word, where,
+                     data, window_expected(carrier, word)));
+    end
+  endtask
+
+  task automatic window_post(input int carrier, input string where);
+    logic [31:0] unused;
+    choice_random = shuffle(choice_random);
+    window_staged_phase = choice_random[23:0];
+    window_access(1'b1, ADDR_SEED_PHASE, {8'h00, window_staged_phase}, 1'b0, "SEED_PHASE write", unused);
+    window_access(1'b1, ADDR_SEED_POST, 32'(carrier), 1'b1, $sformatf("seed post to carrier %0d %s", carrier, where),
+                  unused);
+
+    // the carrier's last seed has been taken, so its ack equals its seq
+    window_seq[carrier] = next_sequence(window_seq[carrier], window_seq[carrier]);
+    window_seed_phase[carrier] = window_staged_phase;
+    window_seed_freq[carrier] = window_staged_freq;
+    window_posted[carrier] = accepted_count;
+  endtask
+
+  task automatic port2_window_trials();
+    int carriers;
+    int place;
+    int carrier;
+    int part;
+    int trial;
+    int word;
+    logic [31:0] config_word;
+    logic [31:0] unused;
+    string where;
+    string what;
+
+    reg_read_word(ADDR_CONFIG, config_word);
+    carriers = int'(config_word[3:0]);
+    if (carriers > WINDOW_CARRIERS) begin
+      fail($sformatf("%0d carriers, the bench tracks %0d", carriers, WINDOW_CARRIERS));
+      return;
+    end
+
+    // every ring row invalid and no frame start, so that every carrier stays idle
+    reg_write_word(descriptor_addr(0, 0), '0);
+    for (int row = 0; row < 16 * carriers; row++) begin
+      reg_write_word(descriptor_addr(row, 1), '0);
+    end
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      window_seq[carrier] = '0;
+      window_seed_phase[carrier] = '0;
+      window_seed_freq[carrier] = '0;
+      window_posted[carrier] = -3 * POSITIONS;
+    end
+    for (int i = 0; i < WINDOW_STREAM; i++) begin
+      choice_random = shuffle(choice_random);
+      sample_word[i] = {4'h0, 4'((i % (2 * carriers)) % carriers), choice_random[23:0]};
+    end
+    sample_total = WINDOW_STREAM;
+    input_limit = WINDOW_STREAM;
+
+    // one idle cycle a round in front of position q, from the next round on
+    bubble_percent = 0;
+    for (place = 0; place < 2 * carriers; place++) begin
+      gap_first = (accepted_count / (2 * carriers) + 2) * 2 * carriers;
+      gap_period = 2 * carriers;
+      gap_place = place;
+      gap_cycles = 1;
+      wait (accepted_count >= gap_first);
+      choice_random = shuffle(choice_random);
+      window_staged_freq = choice_random[23:0];
+      window_access(1'b1, ADDR_SEED_FREQ, {8'h00, window_staged_freq}, 1'b0, "SEED_FREQ write", unused);
+      for (carrier = 0; carrier < carriers; carrier++) begin
+        where = $sformatf("with an idle cycle before position %0d", place);
+        window_read(carrier, where);
+        window_post(carrier, where);
+      end
+    end
+
+    // random bubbles
+    gap_cycles = 0;
+    for (part = 0; part < WINDOW_BUBBLES; part++) begin
+      bubble_percent = WINDOW_BUBBLE_PERCENT[part];
+      where = $sformatf("with %0d%% of input cycles idle", bubble_percent);
+      for (trial = 0; trial < WINDOW_RANDOM; trial++) begin
+        choice_random = shuffle(choice_random);
+        carrier = int'(choice_random[15:0]) % carriers;
+        // a post goes only to a carrier that has taken its last seed, so that its seq is known
+        if (choice_random[16] && window_settled(carrier)) begin
+          window_post(carrier, where);
+        end else begin
+          window_read(carrier, where);
+        end
+      end
+    end
+    if (accepted_count >= WINDOW_STREAM) begin
+      fail("the stream ran out before the last access");
+    end
+
+    // with the input stopped, every posted seed has been taken
+    input_stopped = 1'b1;
+    wait (idle_cycles >= QUIET_CYCLES);
+    reg_align();
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      for (int i = 0; i < WINDOW_WORDS; i++) begin
+        word = WINDOW_WORD[i];
+        reg_read_expect(entry_addr(carrier, word), window_expected(carrier, word), "entry once the input has stopped");
+      end
+    end
+
+    for (int post = 0; post < 2; post++) begin
+      what = post ? "seed posts" : "ENTRY reads and staging writes";
+      $display("%0d %s, worst acknowledge %0.1f reg_clk cycles (bound %0.1f), %0d late", window_count[post], what,
+               window_worst[post], window_bound_ns(post) / reg_clk_period_ns, window_late[post]);
+      if (window_late[post] > 0) begin
+        fail($sformatf("%0d of %0d %s acknowledged after their bound", window_late[post], window_count[post], what));
+      end
+    end
+  endtask
+
   task automatic report_workload();
     real msym_per_s;
     if (!window_done) begin
@@ -2594,6 +2827,7 @@ module snowcap_ctr_tb;
     level_check_busy = 1'b0;
     flow_busy = 1'b0;
     flow_hold = SAMPLE_LIMIT;
+    input_stopped = 1'b0;
     gap_first = 0;
     gap_period = 1;
     gap_place = 0;
@@ -2660,9 +2894,15 @@ module snowcap_ctr_tb;
     race_hits = 0;
     transfer_cycle = 0;
     transfer_carrier = '0;
+    window_turn = 0;
+    window_staged_phase = '0;
+    window_staged_freq = '0;
     foreach (pair_count[side]) begin
       pair_count[side] = 0;
       pair_closest[side] = POSITIONS;
+      window_late[side] = 0;
+      window_count[side] = 0;
+      window_worst[side] = 0.0;
     end
     request_cycle = 0;
     request_exact = 1'b0;
@@ -2755,6 +2995,10 @@ module snowcap_ctr_tb;
         bubble_percent = 0;
         ready_mode = READY_ALWAYS;
       end
+      "port2_window": begin
+        ready_mode = READY_ALWAYS;
+        sample_total = WINDOW_STREAM;
+      end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -2762,7 +3006,9 @@ module snowcap_ctr_tb;
     endcase
     $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, clk_period_ns, reg_clk_period_ns);
 
-    load_case();
+    if (test_name != "port2_window") begin
+      load_case();
+    end
     if (errors > 0) begin
       conclude();
     end
@@ -2790,6 +3036,12 @@ module snowcap_ctr_tb;
     #(3.1 * clk_period_ns);
     rst_n = 1'b1;
     repeat (8) reg_align();
+
+    if (test_name == "port2_window") begin
+      port2_window_trials();
+      repeat (QUIET_CYCLES) @(posedge clk);
+      conclude();
+    end
 
     if (test_name == "core_reset" || test_name == "reg_reset") begin
       write_spare_rows();
