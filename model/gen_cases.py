@@ -1086,9 +1086,34 @@ def output_spacing():
     return case
 
 
+def seed_ack():
+    """Host seed A in the slot of preamble symbol 31 of a burst, so that the carrier loop takes it
+    in the last preamble slot, and host seed B in that slot, raised against the ack still in
+    flight. One burst a carrier, one after another, each from seq = ack = 0. The testbench gives
+    the input one round every 100 cycles and places each seed B in a cycle of its own."""
+    case = Case('seed_ack', 1818, 500)
+    case.frame(0)
+    order = [4, 3, 6, 1, 2, 5, 0, 7, 8, 9]
+    for trial, carrier in enumerate(order):
+        burst = case.bursts(carrier, [(6, trial % 2, 10 + 44 * trial)])[0]
+        case.describe(carrier, [burst])
+        last = burst.start_sample + (k.PREAMBLE_SYMBOLS - 1) * k.POSITIONS
+        before = last - k.POSITIONS
+        staged = before - before % k.POSITIONS - k.POSITIONS
+        case.write(staged, REGISTER_SEED_PHASE, 0)
+        case.write(staged, REGISTER_SEED_FREQ, 0)
+        case.race_write(before + 1, REGISTER_SEED_POST, carrier)
+        case.race_write(before + 2, REGISTER_SEED_PHASE, 0x800000)
+        case.race_write(before + 3, REGISTER_SEED_FREQ, 0)
+        case.race_write(last + 1, REGISTER_SEED_POST, carrier)
+        after = last - last % k.POSITIONS + 6 * k.POSITIONS
+        case.read_entry(after, carrier, 'seed_phase', 'seed_freq', 'seq', 'ack', 'phase', 'freq', 'state')
+    return case
+
+
 BUILDERS = [workload, core_reset, reg_reset, lambda: drift('drift_pos', 404, 200.0, k.CARRIERS - 1),
             lambda: drift('drift_neg', 505, -200.0, 2), regs, frame, tags, seed_race, desc_race, desc_idle,
-            result_clear, result_poll, reset_clear, grant_block, output_spacing]
+            result_clear, result_poll, reset_clear, grant_block, output_spacing, seed_ack]
 
 
 def write_case(folder, files):

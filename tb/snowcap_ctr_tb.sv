@@ -553,6 +553,7 @@ module snowcap_ctr_tb;
   int gap_period;
   int gap_place;
   int gap_cycles;
+  int round_hold;
   bit input_stopped;
 
   function automatic bit gap_done(int index, int idle);
@@ -580,7 +581,7 @@ module snowcap_ctr_tb;
     draw = shuffle(input_random);
     input_random <= draw;
     if (!in_valid || in_ready) begin
-      if (next_index < input_limit && next_index < flow_hold && !input_stopped
+      if (next_index < input_limit && next_index < flow_hold && next_index < round_hold && !input_stopped
           && gap_done(next_index, idle_now) && draw % 100 >= bubble_percent) begin
         in_valid <= 1'b1;
         in_frame <= sample_word[next_index][28];
@@ -2794,6 +2795,112 @@ module snowcap_ctr_tb;
     end
   endtask
 
+  // Seed A is posted in the slot of preamble symbol 31 and taken by the carrier loop in the last
+  // preamble slot, whose ack is then in flight until cycle 24 of that slot. Seed B is raised after
+  // the last sample of that slot's round, planned to start its wait for port 2 in one of these
+  // cycles of the slot, one a burst in the order of the case. A wait that starts by cycle 22, the
+  // port-2 write-back, is granted there. The earliest cycles suit only carriers high in the round.
+  localparam int SEED_TRIALS = 10;
+  localparam int SEED_ARRIVAL [SEED_TRIALS] = '{17, 20, 22, 22, 23, 23, 24, 26, 31, 45};
+  localparam int SEED_ROUND_GAP = 80;
+
+  bit seed_busy;
+  int seed_trials;
+  int seed_at_writeback;
+  int seed_after_writeback;
+
+  // the first sample of the round that holds the slot of the given sample, offered in that cycle
+  task automatic offer_round(input int first, input int cycle);
+    wait (core_cycle >= cycle - 1);
+    @(negedge clk);
+    if (core_cycle != cycle - 1) begin
+      fail($sformatf("round from sample %0d offered too late for cycle %0d", first, cycle));
+    end
+    round_hold = SAMPLE_LIMIT;
+  endtask
+
+  task automatic seed_post_planned(input case_event_t item, input int arrival);
+    int slot;
+    int place;
+    int first;
+    int rises;
+    real rise;
+    int start;
+    int launch;
+    int landed;
+    slot = item.count - 1;
+    place = 2 * int'(item.data[3:0]) + 1;
+    first = slot - place;
+
+    // the round starts once the last one has had its gap, so that a reg_clk rise clear of every
+    // clk edge takes the request planned cycles after the slot's sample
+    port_settle();
+    rises = 0;
+    rise = $realtime + reg_clk_period_ns / 2.0;
+    start = rise_cycle(rise) + GRANT_EDGE - place - arrival;
+    while (!rise_clear(rise) || start < core_cycle + 2 || start <= accept_cycle[first - 1] + SEED_ROUND_GAP) begin
+      rises++;
+      rise = rise + reg_clk_period_ns;
+      start = rise_cycle(rise) + GRANT_EDGE - place - arrival;
+    end
+    launch = rise_cycle(rise);
+    fork
+      offer_round(first, start);
+    join_none
+    repeat (rises) @(negedge reg_clk);
+    reg_write_word(item.addr, item.data);
+    landed = request_cycle + GRANT_EDGE - accept_cycle[slot];
+    if (request_cycle != launch || accept_cycle[first] != start) begin
+      fail($sformatf("seed post after sample %0d taken in cycle %0d with its round from cycle %0d, planned %0d and %0d",
+                     item.count, request_cycle, accept_cycle[first], launch, start));
+    end
+    if (accepted_count < first + POSITIONS || request_cycle <= accept_cycle[first + POSITIONS - 1]) begin
+      fail($sformatf("seed post after sample %0d raised before the last sample of its round", item.count));
+    end
+    seed_at_writeback += landed <= SEED_WRITEBACK ? 1 : 0;
+    seed_after_writeback += landed == SEED_WRITEBACK + 1 ? 1 : 0;
+    $display("seed post after sample %0d waits for port 2 from cycle %0d of the slot, acknowledged in cycle %0d",
+             item.count, landed, ack_cycle - accept_cycle[slot]);
+  endtask
+
+  // each trial is a post of seed A, the staging of seed B and the post of seed B
+  task automatic run_seed_posts();
+    int i;
+    int slot;
+    case_event_t item;
+    i = 0;
+    while (i + 3 < race_events.size()) begin
+      if (race_events[i].addr != ADDR_SEED_POST || race_events[i + 3].addr != ADDR_SEED_POST) begin
+        fail($sformatf("race writes after sample %0d are not a seed post, two staging writes and a seed post",
+                       race_events[i].count));
+        break;
+      end
+      item = race_events[i + 3];
+      slot = item.count - 1;
+      round_hold = slot - (2 * int'(item.data[3:0]) + 1);
+      wait (accepted_count >= race_events[i].count);
+      reg_align();
+      reg_write_word(race_events[i].addr, race_events[i].data);
+      reg_write_word(race_events[i + 1].addr, race_events[i + 1].data);
+      reg_write_word(race_events[i + 2].addr, race_events[i + 2].data);
+      seed_post_planned(item, SEED_ARRIVAL[seed_trials % SEED_TRIALS]);
+      seed_trials++;
+      i += 4;
+    end
+    if (i != race_events.size()) begin
+      fail($sformatf("%0d race writes left over", race_events.size() - i));
+    end
+    seed_busy = 1'b0;
+  endtask
+
+  task automatic report_seed_posts();
+    $display("%0d of %0d seed posts wait for port 2 from the write-back of the last preamble slot or earlier, %0d from the cycle after it",
+             seed_at_writeback, seed_trials, seed_after_writeback);
+    if (seed_at_writeback == 0 || seed_after_writeback == 0) begin
+      fail("no seed post waits from the write-back or earlier, or none from the cycle after it");
+    end
+  endtask
+
   task automatic report_workload();
     real msym_per_s;
     if (!window_done) begin
@@ -2827,6 +2934,7 @@ module snowcap_ctr_tb;
     level_check_busy = 1'b0;
     flow_busy = 1'b0;
     flow_hold = SAMPLE_LIMIT;
+    round_hold = SAMPLE_LIMIT;
     input_stopped = 1'b0;
     gap_first = 0;
     gap_period = 1;
@@ -2892,6 +3000,10 @@ module snowcap_ctr_tb;
     side_rdata = '0;
     race_busy = 1'b0;
     race_hits = 0;
+    seed_busy = 1'b0;
+    seed_trials = 0;
+    seed_at_writeback = 0;
+    seed_after_writeback = 0;
     transfer_cycle = 0;
     transfer_carrier = '0;
     window_turn = 0;
@@ -2999,6 +3111,12 @@ module snowcap_ctr_tb;
         ready_mode = READY_ALWAYS;
         sample_total = WINDOW_STREAM;
       end
+      "seed_ack": begin
+        bubble_percent = 0;
+        ready_mode = READY_ALWAYS;
+        gap_period = POSITIONS;
+        gap_cycles = SEED_ROUND_GAP;
+      end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -3087,7 +3205,12 @@ module snowcap_ctr_tb;
         run_flow_accesses();
       join_none
     end
-    if (race_events.size() > 0) begin
+    if (race_events.size() > 0 && test_name == "seed_ack") begin
+      seed_busy = 1'b1;
+      fork
+        run_seed_posts();
+      join_none
+    end else if (race_events.size() > 0) begin
       race_busy = 1'b1;
       fork
         run_race_writes();
@@ -3112,7 +3235,7 @@ module snowcap_ctr_tb;
       join_none
     end
     run_case_stream();
-    wait (!flow_busy && !race_busy && !timed_busy && !poll_busy && !swap_busy);
+    wait (!flow_busy && !race_busy && !seed_busy && !timed_busy && !poll_busy && !swap_busy);
     stream_running = 1'b0;
     wait (!level_check_busy && !background_busy);
     if (test_name == "backpressure" || test_name == "regs") begin
@@ -3137,6 +3260,7 @@ module snowcap_ctr_tb;
       "grant_block": grant_block_trials();
       "desc_idle": report_acknowledges();
       "output_spacing": report_spacing();
+      "seed_ack": report_seed_posts();
       default: begin
       end
     endcase
