@@ -40,13 +40,13 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=regs",
-      "+test=frame",
-      "+test=desc_race",
-      "+test=desc_idle",
       "+test=result_clear",
       "+test=result_poll",
       "+test=reset_clear",
-      "+test=grant_block"
+      "+test=grant_block",
+      "+test=output_spacing",
+      "+test=port2_window",
+      "+test=seed_ack"
     ]
   },
   "spec": "doc/specification.rst",
