@@ -1069,8 +1069,8 @@ def grant_block():
 
 
 def output_spacing():
-    """Carriers 3 and 4 in the data state together at the full rate. The testbench holds the input
-    for one cycle at the middle sample, which the data of both bursts spans."""
+    # carriers 3 and 4 in the data state together, across the middle sample, before which the
+    # testbench holds the input for one cycle
     case = Case('output_spacing', 1717, 128)
     case.frame(0)
     for carrier in range(k.CARRIERS):
@@ -1087,10 +1087,10 @@ def output_spacing():
 
 
 def seed_ack():
-    """Host seed A in the slot of preamble symbol 31 of a burst, so that the carrier loop takes it
-    in the last preamble slot, and host seed B in that slot, raised against the ack still in
-    flight. One burst a carrier, one after another, each from seq = ack = 0. The testbench gives
-    the input one round every 100 cycles and places each seed B in a cycle of its own."""
+    # Host seed A is posted in the slot of preamble symbol 31, so that the carrier loop takes it in
+    # the last preamble slot, and host seed B in that slot, against the ack still in flight. Each
+    # carrier has one burst, from seq = ack = 0, one after another. The testbench gives the input
+    # one round every 100 cycles and places each seed B in a cycle of its own.
     case = Case('seed_ack', 1818, 500)
     case.frame(0)
     order = [4, 3, 6, 1, 2, 5, 0, 7, 8, 9]

@@ -2809,7 +2809,7 @@ module snowcap_ctr_tb;
   int seed_at_writeback;
   int seed_after_writeback;
 
-  // the first sample of the round that holds the slot of the given sample, offered in that cycle
+  // the round from sample first, offered so that it is taken from the given cycle on
   task automatic offer_round(input int first, input int cycle);
     wait (core_cycle >= cycle - 1);
     @(negedge clk);
