@@ -17,7 +17,10 @@ module snowcap_ctr_tb;
   localparam logic [11:0] ADDR_PREAMBLE = 12'h800;
 
   localparam int WORD_DESC = 21;
+  localparam int WORD_PHASE = 8;
+  localparam int WORD_FREQ = 9;
   localparam int WORD_ACK = 11;
+  localparam int WORD_STATE = 16;
   localparam int WORD_SEED_PHASE = 27;
   localparam int WORD_SEED_FREQ = 28;
   localparam int WORD_SEQ = 29;
@@ -544,10 +547,27 @@ module snowcap_ctr_tb;
     return expected_words.size();
   endfunction
 
+  // input gaps: from sample gap_first on, every sample at gap_place of each gap_period waits until
+  // the input has been idle for gap_cycles cycles
+  int gap_first;
+  int gap_period;
+  int gap_place;
+  int gap_cycles;
+  int round_hold;
+  bit input_stopped;
+
+  function automatic bit gap_done(int index, int idle);
+    if (gap_cycles == 0 || index < gap_first || (index - gap_first) % gap_period != gap_place) begin
+      return 1'b1;
+    end
+    return idle >= gap_cycles;
+  endfunction
+
   // channelizer
   always @(posedge clk) begin
     logic taken;
     int next_index;
+    int idle_now;
     logic [31:0] draw;
     taken = in_valid && in_ready;
     if (taken) begin
@@ -557,10 +577,12 @@ module snowcap_ctr_tb;
       idle_cycles <= idle_cycles + 1;
     end
     next_index = accepted_count + (taken ? 1 : 0);
+    idle_now = taken ? 0 : idle_cycles + 1;
     draw = shuffle(input_random);
     input_random <= draw;
     if (!in_valid || in_ready) begin
-      if (next_index < input_limit && next_index < flow_hold && draw % 100 >= bubble_percent) begin
+      if (next_index < input_limit && next_index < flow_hold && next_index < round_hold && !input_stopped
+          && gap_done(next_index, idle_now) && draw % 100 >= bubble_percent) begin
         in_valid <= 1'b1;
         in_frame <= sample_word[next_index][28];
         in_carrier <= sample_word[next_index][27:24];
@@ -682,6 +704,11 @@ module snowcap_ctr_tb;
   assert property (@(posedge clk) disable iff (!core_judged || !rst_n)
       out_valid && !out_ready |=> out_valid && $stable(out_data))
     else fail("output word withdrawn or changed before it was taken");
+
+  // at most one word every two cycles, whatever out_ready does
+  assert property (@(posedge clk) disable iff (!core_judged || !rst_n)
+      out_valid && out_ready |=> !(out_valid && out_ready))
+    else fail($sformatf("output words %08h and %08h taken in consecutive cycles", $past(out_data), out_data));
 
   assert property (@(posedge clk) disable iff (!core_judged)
       core_reset_cycles >= CORE_RESET_SETTLE |-> !in_ready && !out_valid)
@@ -2501,6 +2528,379 @@ module snowcap_ctr_tb;
     check_spare_rows("descriptor kept through register-port resets");
   endtask
 
+  // Words of carrier 3 followed by one of carrier 4, from slots two cycles apart, counted on each
+  // side of the single idle input cycle that moves the slots to the other clock parity. Words
+  // that leave in the two rounds after that cycle may come from either side and are not counted.
+  int pair_count [2];
+  int pair_closest [2];
+  int transfer_cycle;
+  logic [3:0] transfer_carrier;
+
+  always @(posedge clk) begin
+    int side;
+    if (out_valid && out_ready && core_judged) begin
+      side = -1;
+      if (accepted_count <= gap_first) begin
+        side = 0;
+      end else if (core_cycle >= accept_cycle[gap_first] + 2 * POSITIONS) begin
+        side = 1;
+      end
+      if (side >= 0 && transfer_carrier == 4'd3 && out_data[31:28] == 4'd4 && core_cycle - transfer_cycle < POSITIONS) begin
+        pair_count[side]++;
+        if (core_cycle - transfer_cycle < pair_closest[side]) begin
+          pair_closest[side] = core_cycle - transfer_cycle;
+        end
+      end
+      transfer_cycle <= core_cycle;
+      transfer_carrier <= out_data[31:28];
+    end
+  end
+
+  task automatic report_spacing();
+    for (int side = 0; side < 2; side++) begin
+      $display("%0d word pairs of carriers 3 and 4 %s the idle input cycle, closest %0d cycles apart",
+               pair_count[side], side == 0 ? "before" : "after", pair_closest[side]);
+      if (pair_count[side] == 0) begin
+        fail($sformatf("no word pair of carriers 3 and 4 %s the idle input cycle", side == 0 ? "before" : "after"));
+      end
+    end
+  endtask
+
+  // ENTRY reads and seed posts while one idle input cycle a round stands in front of the sample at
+  // stream position q, for every q and carrier, and then with random input bubbles.
+  //
+  // An access raised at a reg_clk fall with the port settled is launched at the next reg_clk rise,
+  // half a reg_clk later. The first clk edge after it loads the request synchronizer, whose second
+  // flop gives the request one edge later, and the decode takes two more, so the core waits for
+  // port 2 from at most four clk cycles after the launch. An ENTRY read is made at most 20 cycles
+  // into the wait and loads its data in the next cycle, and a seed post writes at most 41 cycles
+  // into the wait. The acknowledge rises at the edge after the read data or the write and reaches
+  // reg_ack after two synchronizer flops and the port's state register, within three reg_clk
+  // cycles. So the bound is 3.5 reg_clk + 26 clk for a read and 3.5 reg_clk + 46 clk for a post,
+  // 12.2 and 18.8 reg_clk cycles at 6.667 ns. Staging writes take the read's bound.
+  localparam int WINDOW_READ_EDGES = 26;
+  localparam int WINDOW_POST_EDGES = 46;
+  localparam real WINDOW_PORT_CYCLES = 3.5;
+  localparam int WINDOW_STOP = 100;
+  localparam int WINDOW_STREAM = 200_000;
+  localparam int WINDOW_CARRIERS = 10;
+  localparam int WINDOW_RANDOM = 60;
+  localparam int WINDOW_BUBBLES = 4;
+  localparam int WINDOW_BUBBLE_PERCENT [WINDOW_BUBBLES] = '{3, 5, 7, 10};
+  localparam int WINDOW_WORDS = 7;
+  localparam int WINDOW_WORD [WINDOW_WORDS] = '{WORD_SEQ, WORD_SEED_PHASE, WORD_SEED_FREQ, WORD_ACK, WORD_PHASE, WORD_FREQ,
+                                                 WORD_STATE};
+
+  // the expected entry of each carrier, and the sample count at which its last post was answered
+  logic [3:0] window_seq [WINDOW_CARRIERS];
+  logic [23:0] window_seed_phase [WINDOW_CARRIERS];
+  logic [23:0] window_seed_freq [WINDOW_CARRIERS];
+  int window_posted [WINDOW_CARRIERS];
+  logic [23:0] window_staged_phase;
+  logic [23:0] window_staged_freq;
+  int window_late [2];
+  int window_count [2];
+  real window_worst [2];
+  int window_turn;
+
+  function automatic real window_bound_ns(bit post);
+    return WINDOW_PORT_CYCLES * reg_clk_period_ns + (post ? WINDOW_POST_EDGES : WINDOW_READ_EDGES) * clk_period_ns;
+  endfunction
+
+  // A post is taken by the carrier's next slot, which starts within one round and writes back
+  // 24 cycles later, so three rounds of samples after the acknowledge the loop holds the seed and
+  // ack equals seq.
+  function automatic bit window_settled(int carrier);
+    return accepted_count >= window_posted[carrier] + 3 * POSITIONS;
+  endfunction
+
+  function automatic logic [31:0] window_expected(int carrier, int word);
+    case (word)
+      WORD_SEQ, WORD_ACK: return 32'(window_seq[carrier]);
+      WORD_SEED_PHASE, WORD_PHASE: return {8'h00, window_seed_phase[carrier]};
+      WORD_SEED_FREQ, WORD_FREQ: return {{8{window_seed_freq[carrier][23]}}, window_seed_freq[carrier]};
+      default: return '0;
+    endcase
+  endfunction
+
+  // one access, timed from reg_req to reg_ack; one that waits far past its bound gets the input
+  // stopped, which opens every window, so that the run goes on
+  task automatic window_access(input bit write, input logic [11:0] addr, input logic [31:0] data, input bit post,
+                               input string what, output logic [31:0] rdata);
+    bit acknowledged;
+    bit answered;
+    int waited;
+    real cycles;
+    real bound;
+    port_settle();
+    answered = 1'b0;
+    fork
+      begin
+        reg_access(write, addr, data, rdata, acknowledged);
+        answered = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (!answered && waited < WINDOW_STOP) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (!answered) begin
+          input_stopped = 1'b1;
+        end
+      end
+    join
+    if (!acknowledged) begin
+      fail($sformatf("%s lost", what));
+    end
+    cycles = (ack_rise_ns - ack_raised_ns) / reg_clk_period_ns;
+    bound = window_bound_ns(post) / reg_clk_period_ns;
+    window_count[post]++;
+    if (cycles > window_worst[post]) begin
+      window_worst[post] = cycles;
+    end
+    if (cycles > bound) begin
+      window_late[post]++;
+      $display("late: %s acknowledged after %0.1f reg_clk cycles (bound %0.1f)%s", what, cycles, bound,
+               input_stopped ? ", once the input had stopped" : "");
+    end
+    input_stopped = 1'b0;
+  endtask
+
+  task automatic window_read(input int carrier, input string where);
+    int word;
+    logic [31:0] data;
+    word = WINDOW_WORD[window_turn % WINDOW_WORDS];
+    window_turn++;
+    if ((word == WORD_ACK || word == WORD_PHASE || word == WORD_FREQ) && !window_settled(carrier)) begin
+      word = WORD_SEQ;
+    end
+    window_access(1'b0, entry_addr(carrier, word), '0, 1'b0,
+                  $sformatf("ENTRY read of carrier %0d word %0d %s", carrier, word, where), data);
+    reg_reads_checked++;
+    if (data !== window_expected(carrier, word)) begin
+      fail($sformatf("ENTRY read of carrier %0d word %0d %s gave %08h, expected %08h", carrier, word, where,
+                     data, window_expected(carrier, word)));
+    end
+  endtask
+
+  task automatic window_post(input int carrier, input string where);
+    logic [31:0] unused;
+    choice_random = shuffle(choice_random);
+    window_staged_phase = choice_random[23:0];
+    window_access(1'b1, ADDR_SEED_PHASE, {8'h00, window_staged_phase}, 1'b0, "SEED_PHASE write", unused);
+    window_access(1'b1, ADDR_SEED_POST, 32'(carrier), 1'b1, $sformatf("seed post to carrier %0d %s", carrier, where),
+                  unused);
+
+    // the carrier's last seed has been taken, so its ack equals its seq
+    window_seq[carrier] = next_sequence(window_seq[carrier], window_seq[carrier]);
+    window_seed_phase[carrier] = window_staged_phase;
+    window_seed_freq[carrier] = window_staged_freq;
+    window_posted[carrier] = accepted_count;
+  endtask
+
+  task automatic port2_window_trials();
+    int carriers;
+    int place;
+    int carrier;
+    int part;
+    int trial;
+    int word;
+    logic [31:0] config_word;
+    logic [31:0] unused;
+    string where;
+    string what;
+
+    reg_read_word(ADDR_CONFIG, config_word);
+    carriers = int'(config_word[3:0]);
+    if (carriers > WINDOW_CARRIERS) begin
+      fail($sformatf("%0d carriers, the bench tracks %0d", carriers, WINDOW_CARRIERS));
+      return;
+    end
+
+    // every ring row invalid and no frame start, so that every carrier stays idle
+    reg_write_word(descriptor_addr(0, 0), '0);
+    for (int row = 0; row < 16 * carriers; row++) begin
+      reg_write_word(descriptor_addr(row, 1), '0);
+    end
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      window_seq[carrier] = '0;
+      window_seed_phase[carrier] = '0;
+      window_seed_freq[carrier] = '0;
+      window_posted[carrier] = -3 * POSITIONS;
+    end
+    for (int i = 0; i < WINDOW_STREAM; i++) begin
+      choice_random = shuffle(choice_random);
+      sample_word[i] = {4'h0, 4'((i % (2 * carriers)) % carriers), choice_random[23:0]};
+    end
+    sample_total = WINDOW_STREAM;
+    input_limit = WINDOW_STREAM;
+
+    // one idle cycle a round in front of position q, from the next round on
+    bubble_percent = 0;
+    for (place = 0; place < 2 * carriers; place++) begin
+      gap_first = (accepted_count / (2 * carriers) + 2) * 2 * carriers;
+      gap_period = 2 * carriers;
+      gap_place = place;
+      gap_cycles = 1;
+      wait (accepted_count >= gap_first);
+      choice_random = shuffle(choice_random);
+      window_staged_freq = choice_random[23:0];
+      window_access(1'b1, ADDR_SEED_FREQ, {8'h00, window_staged_freq}, 1'b0, "SEED_FREQ write", unused);
+      for (carrier = 0; carrier < carriers; carrier++) begin
+        where = $sformatf("with an idle cycle before position %0d", place);
+        window_read(carrier, where);
+        window_post(carrier, where);
+      end
+    end
+
+    // random bubbles
+    gap_cycles = 0;
+    for (part = 0; part < WINDOW_BUBBLES; part++) begin
+      bubble_percent = WINDOW_BUBBLE_PERCENT[part];
+      where = $sformatf("with %0d%% of input cycles idle", bubble_percent);
+      for (trial = 0; trial < WINDOW_RANDOM; trial++) begin
+        choice_random = shuffle(choice_random);
+        carrier = int'(choice_random[15:0]) % carriers;
+        // a post goes only to a carrier that has taken its last seed, so that its seq is known
+        if (choice_random[16] && window_settled(carrier)) begin
+          window_post(carrier, where);
+        end else begin
+          window_read(carrier, where);
+        end
+      end
+    end
+    if (accepted_count >= WINDOW_STREAM) begin
+      fail("the stream ran out before the last access");
+    end
+
+    // with the input stopped, every posted seed has been taken
+    input_stopped = 1'b1;
+    wait (idle_cycles >= QUIET_CYCLES);
+    reg_align();
+    for (carrier = 0; carrier < carriers; carrier++) begin
+      for (int i = 0; i < WINDOW_WORDS; i++) begin
+        word = WINDOW_WORD[i];
+        reg_read_expect(entry_addr(carrier, word), window_expected(carrier, word), "entry once the input has stopped");
+      end
+    end
+
+    for (int post = 0; post < 2; post++) begin
+      what = post ? "seed posts" : "ENTRY reads and staging writes";
+      $display("%0d %s, worst acknowledge %0.1f reg_clk cycles (bound %0.1f), %0d late", window_count[post], what,
+               window_worst[post], window_bound_ns(post) / reg_clk_period_ns, window_late[post]);
+      if (window_late[post] > 0) begin
+        fail($sformatf("%0d of %0d %s acknowledged after their bound", window_late[post], window_count[post], what));
+      end
+    end
+  endtask
+
+  // Seed A is posted in the slot of preamble symbol 31 and taken by the carrier loop in the last
+  // preamble slot, whose ack is then in flight until cycle 24 of that slot. Seed B is raised after
+  // the last sample of that slot's round, planned to start its wait for port 2 in one of these
+  // cycles of the slot, one a burst in the order of the case. A wait that starts by cycle 22, the
+  // port-2 write-back, is granted there. The earliest cycles suit only carriers high in the round.
+  localparam int SEED_TRIALS = 10;
+  localparam int SEED_ARRIVAL [SEED_TRIALS] = '{17, 20, 22, 22, 23, 23, 24, 26, 31, 45};
+  localparam int SEED_ROUND_GAP = 80;
+
+  bit seed_busy;
+  int seed_trials;
+  int seed_at_writeback;
+  int seed_after_writeback;
+
+  // the round from sample first, offered so that it is taken from the given cycle on
+  task automatic offer_round(input int first, input int cycle);
+    wait (core_cycle >= cycle - 1);
+    @(negedge clk);
+    if (core_cycle != cycle - 1) begin
+      fail($sformatf("round from sample %0d offered too late for cycle %0d", first, cycle));
+    end
+    round_hold = SAMPLE_LIMIT;
+  endtask
+
+  task automatic seed_post_planned(input case_event_t item, input int arrival);
+    int slot;
+    int place;
+    int first;
+    int rises;
+    real rise;
+    int start;
+    int launch;
+    int landed;
+    slot = item.count - 1;
+    place = 2 * int'(item.data[3:0]) + 1;
+    first = slot - place;
+
+    // the round starts once the last one has had its gap, so that a reg_clk rise clear of every
+    // clk edge takes the request planned cycles after the slot's sample
+    port_settle();
+    rises = 0;
+    rise = $realtime + reg_clk_period_ns / 2.0;
+    start = rise_cycle(rise) + GRANT_EDGE - place - arrival;
+    while (!rise_clear(rise) || start < core_cycle + 2 || start <= accept_cycle[first - 1] + SEED_ROUND_GAP) begin
+      rises++;
+      rise = rise + reg_clk_period_ns;
+      start = rise_cycle(rise) + GRANT_EDGE - place - arrival;
+    end
+    launch = rise_cycle(rise);
+    fork
+      offer_round(first, start);
+    join_none
+    repeat (rises) @(negedge reg_clk);
+    reg_write_word(item.addr, item.data);
+    landed = request_cycle + GRANT_EDGE - accept_cycle[slot];
+    if (request_cycle != launch || accept_cycle[first] != start) begin
+      fail($sformatf("seed post after sample %0d taken in cycle %0d with its round from cycle %0d, planned %0d and %0d",
+                     item.count, request_cycle, accept_cycle[first], launch, start));
+    end
+    if (accepted_count < first + POSITIONS || request_cycle <= accept_cycle[first + POSITIONS - 1]) begin
+      fail($sformatf("seed post after sample %0d raised before the last sample of its round", item.count));
+    end
+    seed_at_writeback += landed <= SEED_WRITEBACK ? 1 : 0;
+    seed_after_writeback += landed == SEED_WRITEBACK + 1 ? 1 : 0;
+    $display("seed post after sample %0d waits for port 2 from cycle %0d of the slot, acknowledged in cycle %0d",
+             item.count, landed, ack_cycle - accept_cycle[slot]);
+  endtask
+
+  // each trial is a post of seed A, the staging of seed B and the post of seed B
+  task automatic run_seed_posts();
+    int i;
+    int slot;
+    case_event_t item;
+    i = 0;
+    while (i + 3 < race_events.size()) begin
+      if (race_events[i].addr != ADDR_SEED_POST || race_events[i + 3].addr != ADDR_SEED_POST) begin
+        fail($sformatf("race writes after sample %0d are not a seed post, two staging writes and a seed post",
+                       race_events[i].count));
+        break;
+      end
+      item = race_events[i + 3];
+      slot = item.count - 1;
+      round_hold = slot - (2 * int'(item.data[3:0]) + 1);
+      wait (accepted_count >= race_events[i].count);
+      reg_align();
+      reg_write_word(race_events[i].addr, race_events[i].data);
+      reg_write_word(race_events[i + 1].addr, race_events[i + 1].data);
+      reg_write_word(race_events[i + 2].addr, race_events[i + 2].data);
+      seed_post_planned(item, SEED_ARRIVAL[seed_trials % SEED_TRIALS]);
+      seed_trials++;
+      i += 4;
+    end
+    if (i != race_events.size()) begin
+      fail($sformatf("%0d race writes left over", race_events.size() - i));
+    end
+    seed_busy = 1'b0;
+  endtask
+
+  task automatic report_seed_posts();
+    $display("%0d of %0d seed posts wait for port 2 from the write-back of the last preamble slot or earlier, %0d from the cycle after it",
+             seed_at_writeback, seed_trials, seed_after_writeback);
+    if (seed_at_writeback == 0 || seed_after_writeback == 0) begin
+      fail("no seed post waits from the write-back or earlier, or none from the cycle after it");
+    end
+  endtask
+
   task automatic report_workload();
     real msym_per_s;
     if (!window_done) begin
@@ -2534,6 +2934,12 @@ module snowcap_ctr_tb;
     level_check_busy = 1'b0;
     flow_busy = 1'b0;
     flow_hold = SAMPLE_LIMIT;
+    round_hold = SAMPLE_LIMIT;
+    input_stopped = 1'b0;
+    gap_first = 0;
+    gap_period = 1;
+    gap_place = 0;
+    gap_cycles = 0;
     own_words = 1'b0;
     pop_cycle = -1;
     pop_seen = -1;
@@ -2594,6 +3000,22 @@ module snowcap_ctr_tb;
     side_rdata = '0;
     race_busy = 1'b0;
     race_hits = 0;
+    seed_busy = 1'b0;
+    seed_trials = 0;
+    seed_at_writeback = 0;
+    seed_after_writeback = 0;
+    transfer_cycle = 0;
+    transfer_carrier = '0;
+    window_turn = 0;
+    window_staged_phase = '0;
+    window_staged_freq = '0;
+    foreach (pair_count[side]) begin
+      pair_count[side] = 0;
+      pair_closest[side] = POSITIONS;
+      window_late[side] = 0;
+      window_count[side] = 0;
+      window_worst[side] = 0.0;
+    end
     request_cycle = 0;
     request_exact = 1'b0;
     ack_rise_ns = 0.0;
@@ -2681,6 +3103,20 @@ module snowcap_ctr_tb;
       end
       "core_reset", "reg_reset", "regs", "frame", "tags", "reset_clear", "grant_block": begin
       end
+      "output_spacing": begin
+        bubble_percent = 0;
+        ready_mode = READY_ALWAYS;
+      end
+      "port2_window": begin
+        ready_mode = READY_ALWAYS;
+        sample_total = WINDOW_STREAM;
+      end
+      "seed_ack": begin
+        bubble_percent = 0;
+        ready_mode = READY_ALWAYS;
+        gap_period = POSITIONS;
+        gap_cycles = SEED_ROUND_GAP;
+      end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -2688,7 +3124,9 @@ module snowcap_ctr_tb;
     endcase
     $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, clk_period_ns, reg_clk_period_ns);
 
-    load_case();
+    if (test_name != "port2_window") begin
+      load_case();
+    end
     if (errors > 0) begin
       conclude();
     end
@@ -2717,8 +3155,21 @@ module snowcap_ctr_tb;
     rst_n = 1'b1;
     repeat (8) reg_align();
 
+    if (test_name == "port2_window") begin
+      port2_window_trials();
+      repeat (QUIET_CYCLES) @(posedge clk);
+      conclude();
+    end
+
     if (test_name == "core_reset" || test_name == "reg_reset") begin
       write_spare_rows();
+    end
+
+    // one idle input cycle halfway, which moves every later slot to the other clock parity
+    if (test_name == "output_spacing") begin
+      gap_first = sample_total / 2;
+      gap_period = SAMPLE_LIMIT;
+      gap_cycles = 1;
     end
     foreach (descriptor_rows[i]) begin
       reg_write_word(descriptor_addr(descriptor_rows[i], 0), descriptor_words[i][31:0]);
@@ -2754,7 +3205,12 @@ module snowcap_ctr_tb;
         run_flow_accesses();
       join_none
     end
-    if (race_events.size() > 0) begin
+    if (race_events.size() > 0 && test_name == "seed_ack") begin
+      seed_busy = 1'b1;
+      fork
+        run_seed_posts();
+      join_none
+    end else if (race_events.size() > 0) begin
       race_busy = 1'b1;
       fork
         run_race_writes();
@@ -2779,7 +3235,7 @@ module snowcap_ctr_tb;
       join_none
     end
     run_case_stream();
-    wait (!flow_busy && !race_busy && !timed_busy && !poll_busy && !swap_busy);
+    wait (!flow_busy && !race_busy && !seed_busy && !timed_busy && !poll_busy && !swap_busy);
     stream_running = 1'b0;
     wait (!level_check_busy && !background_busy);
     if (test_name == "backpressure" || test_name == "regs") begin
@@ -2803,6 +3259,8 @@ module snowcap_ctr_tb;
       "result_poll": report_swaps();
       "grant_block": grant_block_trials();
       "desc_idle": report_acknowledges();
+      "output_spacing": report_spacing();
+      "seed_ack": report_seed_posts();
       default: begin
       end
     endcase
