@@ -1508,15 +1508,26 @@ module snowcap_ctr_tb;
     race_busy = 1'b0;
   endtask
 
-  // accesses that never hold back the input, each acknowledged within ACK_BOUND at the pins
+  // accesses that never hold back the input, each acknowledged within ack_bound at the pins
   localparam int ACK_KINDS = 3;
   localparam string ACK_KIND_NAME [ACK_KINDS] = '{"DESC low-half write", "DESC high-half write", "DESC read"};
 
-  // The worst acknowledge of a DESC access to a free memory in the other runs is 9.5 reg_clk
-  // cycles, for a read raised while the previous handshake is still closing: both crossings,
-  // the decode and the two-cycle read latency. Two cycles more (five core cycles) allow for a
-  // fetch or write-back of burst control that takes the memory first.
-  localparam int ACK_BOUND = 12;
+  // The bound covers a launch up to five reg_clk cycles after reg_ack falls, while the core
+  // still closes the previous access, then both crossings, the decode, the longest run of busy
+  // memory cycles in a round in which every carrier fetches a descriptor and writes it back, and
+  // the read latency (Snowcap-CTR specification, section Register-port crossing). It is given
+  // for the two clk grades only.
+  int ack_bound;
+
+  function automatic int ack_bound_cycles(real period_ns);
+    if (period_ns > 6.6665 && period_ns < 6.6675) begin
+      return 16;
+    end
+    if (period_ns > 7.4995 && period_ns < 7.5005) begin
+      return 17;
+    end
+    return 0;
+  endfunction
 
   bit timed_busy;
   bit ack_timed;
@@ -1544,12 +1555,12 @@ module snowcap_ctr_tb;
 
   always @(posedge reg_clk) begin
     if (ack_timed && reg_req && !reg_ack && !ack_late
-        && $realtime - ack_raised_ns > ACK_BOUND * reg_clk_period_ns) begin
+        && $realtime - ack_raised_ns > ack_bound * reg_clk_period_ns) begin
       ack_late = 1'b1;
       $error("%s of %03h raised after sample %0d: no acknowledge within %0d reg_clk cycles, %0d samples accepted since",
-             reg_write ? "write" : "read", reg_addr, ack_raised_sample, ACK_BOUND, accepted_count - ack_raised_sample);
+             reg_write ? "write" : "read", reg_addr, ack_raised_sample, ack_bound, accepted_count - ack_raised_sample);
       fail($sformatf("%s of %03h not acknowledged within %0d reg_clk cycles while samples flow",
-                     reg_write ? "write" : "read", reg_addr, ACK_BOUND));
+                     reg_write ? "write" : "read", reg_addr, ack_bound));
     end
   end
 
@@ -1638,7 +1649,7 @@ module snowcap_ctr_tb;
     end
     for (kind = 0; kind < ACK_KINDS; kind++) begin
       $display("%0d %s accesses while samples flow, worst acknowledge %0.1f reg_clk cycles (bound %0d)",
-               ack_count[kind], ACK_KIND_NAME[kind], ack_worst[kind], ACK_BOUND);
+               ack_count[kind], ACK_KIND_NAME[kind], ack_worst[kind], ack_bound);
     end
   endtask
 
@@ -3126,6 +3137,11 @@ module snowcap_ctr_tb;
 
     if (test_name != "port2_window") begin
       load_case();
+    end
+    ack_bound = ack_bound_cycles(clk_period_ns);
+    if (timed_events.size() > 0 && ack_bound == 0) begin
+      $error("no DESC acknowledge bound for a clk period of %0.3f ns, only for 6.667 and 7.5 ns", clk_period_ns);
+      fail($sformatf("no DESC acknowledge bound for a clk period of %0.3f ns, only for 6.667 and 7.5 ns", clk_period_ns));
     end
     if (errors > 0) begin
       conclude();
