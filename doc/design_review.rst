@@ -739,3 +739,70 @@ The review also recomputed the following and found them sound: the outline of
 density in the band and in all the rows, the free sites left for decoupling
 and fill, the room for the pins on each edge, and the spare grid over the
 lower band.
+
+
+Release 3.1 repair
+------------------
+
+Release 3.0 was found to have three functional faults, each reached with legal
+input at the ports, and one untimed input in its shift constraints. The repair
+changes the RTL of the symbol queue, the register port and the top, and the
+shift constraints, so it was reviewed as an architecture change, for the
+faults below and for what the repair does to the loop bound, the seed deadline,
+the queue's margin and the crossing checks. Findings F1 to F4 come from that
+review. Run fx3 is the new layout (31c5b32), fs1 its whole sign-off, and rel13
+the release run of release 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - Carriers 3 and 4 in the data state at the full rate with ``out_ready``
+       held high: on one clock parity two words left in consecutive cycles,
+       because the output register was reloaded in the cycle in which its word
+       was taken. The interface allows at most one word every two cycles.
+     - The output register is loaded only while it is empty. Its rate is then
+       exactly the highest rate of the pushes, so the queue drains as fast as it
+       fills, the margin, which counts pushes, is unchanged, and the workload
+       still measures 75.0 Msym/s.
+     - ``output_spacing``, and a check of every transfer in every bench run
+   * - F2
+     - serious
+     - One input bubble a round, always before the same stream position: the
+       later slots start on the other parity, so the only cycles in which a
+       carrier's update is not in flight carry another slot's port-2 read or
+       are followed by a write-back. An ``ENTRY`` read or seed post of that
+       carrier waited as long as the pattern lasted.
+     - A read needs only a cycle with no slot read and no update of its carrier
+       in flight. A seed post writes later, in the first cycle with the write
+       register free and its carrier idle, and follows the slots' write-backs
+       of its acquisition group while it waits. A read comes within 20 cycles
+       and a post's write within 41, for any input.
+     - ``port2_window``, and the entry-window bench
+   * - F3
+     - serious
+     - A host seed granted in the cycles between the carrier's port-2
+       write-back and its port-1 write-back, after acquisition had posted its
+       own seed in that slot, took the stored ``ack``, which the carrier loop's
+       write then made equal to the new ``seq``. Neither seed was taken.
+     - A seed post computes its sequence value from the ``seq`` that the
+       carrier's last port-1 read saw, which that update writes back as
+       ``ack``. The top keeps this value for each carrier.
+     - ``seed_ack``, against the reference model
+   * - F4
+     - moderate
+     - ``scan_en`` was held by case analysis in both modes, so no check timed
+       its buffer tree to the scan-enable pins, and the timing models had no
+       arc for it.
+     - The shift constraints time ``scan_en`` on ``clk`` with the tester's
+       budget, with ``reg_clk`` generated in phase with ``clk``, since the
+       tester drives both from one edge. The models are written with
+       ``scan_en`` free.
+     - sign-off's ``slack`` in ``shift`` (fx1v, fs1, rel13); the views check

@@ -358,7 +358,9 @@ and outputs loaded with 20 fF.
      - chain's clock
      - bounded at 6.667 ns, idle with ``scan_en`` low
 
-``scan_mode`` and ``scan_en`` are held at 0 in functional mode. The raw resets have
+``scan_mode`` and ``scan_en`` are held at 0 in functional mode. The Liberty files are
+written with ``scan_en`` free, so that they carry its setup and hold arcs and those of
+``scan_in`` for the chip's shift timing. The raw resets have
 only a bound of 6.667 ns to their first synchronizer stage, counted without clock
 latency. A timing model can't express that bound, so their setup arcs are not to be
 relied on, and the chip holds each reset for the pulse width above instead. Bounds set
@@ -406,9 +408,16 @@ Scan is full, with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
      - 88
 
 ``scan_mode`` is static and high throughout test. It opens the clock gates through
-their test enable and bypasses the reset synchronizers. ``scan_en`` is high for the
-whole shift. Both clocks shift at 25 MHz, and every port has 16 ns (40% of the period)
-as its input or output budget in the shift constraints. A chain's first and last
+their test enable and bypasses the reset synchronizers. ``scan_en`` selects shift
+(high) or capture (low) in each pattern. Both clocks shift at 25 MHz, and every port
+has 16 ns (40% of the period) as its input or output budget in the shift
+constraints, ``scan_en`` included. The tester drives both clocks from one edge, so
+the shift constraints take ``reg_clk`` as a clock generated from ``clk`` in phase with
+it, and ``scan_en`` is timed on ``clk`` with that budget, setup and hold, through its
+buffer tree to the scan-enable pins of every flop, at every corner. The ``reg_clk`` tree
+is about 1.5 ns shorter than the core's, so the chip's patterns must not capture on both
+clocks at one edge: the register port's paths into the core have no hold relation in
+the shift constraints. A chain's first and last
 flops follow the stitching and may change with the layout, and neither is a spare flop.
 The shift constraints give each spare gate's enable the value that ``scan_mode`` gives
 its latch, because the timer takes a gate whose enable is tied low as closed whatever

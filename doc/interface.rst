@@ -37,7 +37,7 @@ Ports
      - in
      - 1
      -
-     - Register-port clock
+     - Register-port clock, 50 MHz or slower
    * - ``reg_rst_n``
      - in
      - 1
@@ -149,7 +149,8 @@ Sample input
 A sample is accepted on a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_valid`` may stay low for any number of cycles,
 and such bubbles do not change any output word or result. ``in_carrier`` and
-``in_frame`` are sampled with the accepted sample only.
+``in_frame`` are sampled with the accepted sample only. Until it is accepted, a
+sample may be withdrawn or changed.
 
 The channelizer sends the carriers in round robin, carrier 0 to
 ``CARRIERS - 1``, two samples per symbol. The block assigns each sample to a
@@ -159,7 +160,9 @@ after a core reset sets the position from its tag. A later tag that does not
 match the position sets ``TAG_MISMATCH`` and does not change the assignment.
 
 ``in_ready`` is low from the cycle in which the synchronized core reset asserts
-until it releases, and while the symbol queue is nearly full. Samples accepted
+until it releases, and while the symbol queue is nearly full. ``in_ready`` rises
+at the fifth ``clk`` edge after ``rst_n`` rises, or the sixth if ``rst_n`` rises
+close to an edge. Samples accepted
 between the fall of ``rst_n`` and the assertion of the synchronized reset are
 lost with the rest of the core state.
 
@@ -172,6 +175,8 @@ A word is transferred on a rising edge of ``clk`` at which ``out_valid`` and
 ``out_data`` unchanged, until the word is taken, except when a core reset
 asserts. The reset drops ``out_valid`` and the word is lost. Words come in slot
 order, at most one every two cycles, one for each data symbol of each burst.
+After a transfer ``out_valid`` is low for at least one cycle, also while
+``out_ready`` stays high.
 ``out_ready`` may stay low for any time. The input then stops when the queue is
 nearly full, no word is lost and the output words do not change.
 
@@ -220,9 +225,12 @@ acknowledged, including those to unmapped addresses. A read of an unmapped
 address returns 0, and a write to it or to a read-only register has no effect.
 An access waits for a free cycle of the memory or register file that it
 reaches, and it completes whether or not samples arrive. While samples arrive
-at the full rate, an access to the descriptor memory is acknowledged within 12
-``reg_clk`` cycles of ``reg_req`` rising, at the 150 MHz grade as at 7.5 ns. While the core is in
-reset an access waits until the reset ends.
+at the full rate, an access to the descriptor memory is acknowledged within 16
+``reg_clk`` cycles of ``reg_req`` rising at the 150 MHz grade and within 17 at
+7.5 ns, also when ``reg_req`` is raised as soon as ``reg_ack`` has fallen
+(Snowcap-CTR specification, section Register-port crossing). While the core is in
+reset an access waits until the reset ends. ``reg_clk`` may stop while
+``reg_req`` and ``reg_ack`` are both low.
 
 Register map
 ~~~~~~~~~~~~
@@ -279,7 +287,8 @@ reset. Memory contents are not reset and are unknown after power-up.
      - W
      -
      - Writing carrier c in bits 3:0 posts the staged seed to carrier c. A
-       value of ``CARRIERS`` or more is ignored. Reads return 0
+       value of ``CARRIERS`` or more is ignored. Bits 31:4 are ignored. Reads
+       return 0
    * - 0x200 + 32c + w
      - ``ENTRY``
      - R
@@ -305,7 +314,7 @@ reset. Memory contents are not reset and are unknown after power-up.
        31:0 and the high half (h = 1) holds bits 47:32 in bits 15:0
 
 In the memory windows r runs from 0 to 255, and the high half of a row holds
-bits 63:32 of the 64-bit word.
+bits 63:32 of the 64-bit word. Bits that hold no field read 0.
 
 Status
 ~~~~~~
@@ -350,7 +359,8 @@ Seeds
 A host seed is staged in ``SEED_PHASE`` and ``SEED_FREQ`` and posted by a write
 to ``SEED_POST``. The post copies both staging registers into ``seed_phase``
 and ``seed_freq`` of the carrier and sets its ``seq`` to a new sequence value,
-in one port-2 update. The carrier loop takes the seed at its first read of that
+in one write of port 2 (Snowcap-CTR specification, section Acquisition and the
+seed deadline). The carrier loop takes the seed at its first read of that
 carrier after the post. A post does not change the staging registers, so one
 staged seed can be posted to several carriers.
 
@@ -448,17 +458,19 @@ Where requests meet
      - Outcome
    * - ``ENTRY`` read or seed post, and a slot update of port 2
      - The register access waits for a port-2 window, which the Snowcap-CTR
-       specification defines in section Register file. A read sees a write
-       made in its own cycle.
+       specification defines in section Register file, at most 20 ``clk``
+       cycles for a read and 41 for a seed post's write, whatever the input
+       pattern. A read sees a write made in its own cycle.
    * - Seed post by the host, and the seed of acquisition, on one carrier
      - The posts are ordered by cycle, and the later post wins whole. Its
        ``seed_phase``, ``seed_freq`` and ``seq`` replace those of the earlier
        post. If the carrier loop has not read the earlier seed by then, that
        seed is lost as a whole and is not mixed with the later one.
    * - Seed post, and a carrier loop update in flight on that carrier
-     - The update in flight cannot cancel the seed. The carrier loop takes the
-       seed at its first read after the post, including a read in the cycle of
-       the post's write.
+     - The update in flight cannot cancel the seed, because the post's new
+       ``seq`` differs from the ``ack`` that the update will write. The carrier
+       loop takes the seed at its first read after the post, including a read in
+       the cycle of the post's write.
    * - Writes to ``SEED_PHASE`` or ``SEED_FREQ`` after a ``SEED_POST``
      - No effect on the posted seed.
    * - Descriptor high-half write, and a fetch of the same row
@@ -624,7 +636,9 @@ can acknowledge a descriptor write that was not made.
    * - C, D
      - ``reg_ack`` falls when the synchronized reset asserts.
 
-During a register-port reset ``reg_ack`` is low and ``reg_req`` is ignored. If
+During a register-port reset ``reg_ack`` is low and ``reg_req`` is ignored. A
+request raised before the synchronized reset asserts, at the third ``reg_clk``
+edge after ``reg_rst_n`` falls, is an access in phase A. If
 ``reg_req`` is high when the reset ends, including a request raised in the
 first ``reg_clk`` cycle after it, the block treats it as a new access. It makes
 the access once and acknowledges it after the core side has returned to idle.

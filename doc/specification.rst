@@ -372,26 +372,42 @@ Register-port accesses to an entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register port reads entries (``ENTRY``) and posts seeds (``SEED_POST``)
-through port 2, in a separate two-cycle update that does not wait for a slot.
-The entry is read in cycle t, and for a seed post the acquisition group is
-written in cycle t+1. The access starts only in a cycle t in which:
+through port 2, in accesses that do not wait for a slot of their carrier. An
+access reads the entry in a cycle t in which:
 
-* no slot reads port 2,
-* no slot write-back of port 2 is due in cycle t+1, and
-* no port-2 update of that carrier is in flight. An update is in flight from its
+* no slot reads port 2, and
+* no port-2 update of its carrier is in flight. An update is in flight from its
   read until its write-back, and a write-back in cycle t counts as done because
   of the bypass.
 
-At full rate the port-2 reads of the slots fall on alternate cycles and their
-write-backs, 19 cycles later, fall on the cycles between. The first two
-conditions then hold in each cycle that carries a write-back. At ten carriers
-the next port-2 read of carrier c comes 20 cycles after the previous one, so
-the cycle of its write-back meets the third condition as well. A window thus
-opens at least once a round for each carrier, more often with 11 or 12
-carriers or with input bubbles, and at once when samples stop. The port-0 and
-port-1 updates in flight do not matter, because an entry read is a snapshot and
-the sequence rule keeps a posted seed apart from any acknowledge still in
-flight.
+An ``ENTRY`` read returns the entry as read in t. A seed post writes the
+acquisition group in the first cycle from t+1 on in which no slot write-back of
+port 2 is due and no port-2 update of its carrier is in flight. It writes back
+the accumulated fields (``acq_first``, ``acq_prev``, ``acq_sum_a`` and
+``acq_sum_d``) as it read them. If a slot writes the carrier's acquisition group
+while the post waits, the post takes those fields and ``seq`` from that
+write-back instead. A slot read of the carrier in the cycle of the post's write
+sees the post through the bypass.
+
+Slot reads of port 2 come at least two cycles apart, and each slot writes back
+19 cycles after its read. The longest wait therefore comes when an access starts
+to wait in the cycle in which its carrier's slot reads port 2. The write-back of
+that update counts as done 19 cycles later. If another slot reads port 2 in that
+cycle, an input bubble has put the later slots on the other parity, so the
+carrier's next read comes at least two cycles after its write-back and the
+following cycle is free. A read is thus made at most 20 cycles after the access
+starts to wait. A seed post writes in the cycle after its read unless a slot
+writes back then. In that case, if the carrier's next slot also reads port 2 in
+that cycle, the post waits for that update's write-back, 19 cycles later, and
+writes in the cycle after it, which carries no write-back because no slot
+starts one cycle after another. Otherwise it writes one cycle later. A seed post
+thus writes at most 21 cycles after its read. From the cycle in which the core
+starts to wait, an ``ENTRY`` read waits at most 20 ``clk`` cycles and a seed
+post at most 41, for any input pattern and from 10 to 12 carriers. With no
+samples arriving both are made at once. The port-0 and port-1 updates in flight
+do not hold an access back. An entry read is a snapshot, and a seed post
+computes its sequence value from the acknowledge that a carrier-loop update in
+flight will write (`Acquisition and the seed deadline`_).
 
 
 Pipeline and loop budget
@@ -683,13 +699,25 @@ R2 + 19 <= 20 + R1, that is when the port-2 read comes no more than one cycle
 after the port-1 read. An assertion checks that each seed is written no later
 than the port-1 read of the next slot of its carrier.
 
-A new sequence value, for acquisition and for a host seed alike, is computed
-from the entry as read::
+A new sequence value, for acquisition and for a host seed alike, is::
 
    seq_new = (seq == (ack + 1) mod 16) ? (ack + 2) mod 16 : (ack + 1) mod 16
 
-It differs from the current ``ack`` and from any ``ack`` that an update in
-flight can still write, so an update in flight cannot cancel a seed.
+The carrier loop writes back as ``ack`` the ``seq`` that its port-1 read saw,
+so the ``ack`` that a carrier's slots leave is known from each port-1 read on.
+Each post takes ``ack`` as the carrier's slots before the post leave it, counting
+a carrier-loop update still in flight. Acquisition takes ``seq`` and ``ack``
+from its slot's port-1 read. Its ``ack`` is the one that the previous slot left,
+and its own slot's carrier loop, still in flight at the write-back, will write
+the ``seq`` that it read. A host post takes ``seq`` from its own port-2 read,
+with a write in the same cycle. For ``ack`` the top level keeps, for each
+carrier, the ``seq`` seen by the carrier's last port-1 read, and the post uses
+that value even while the update that will store it is in flight. In both cases
+``seq_new`` differs from the ``ack`` that the carrier loop reads next, so an
+update in flight cannot cancel a seed. The reference model runs the slots one at
+a time and posts a host seed between them with the ``ack`` after the carrier's
+last slot, and acquisition's seed with the ``ack`` before its own slot, which
+are the same values.
 
 
 Burst control
@@ -909,12 +937,16 @@ Symbol queue and output
 
 A data slot pushes one 32-bit soft-symbol word into the queue. Pushes are at
 least two cycles apart. The queue delivers the words in slot order through an
-output register with valid/ready, at most one word every two cycles. The word
+output register with valid/ready. The register is loaded only while it is
+empty, so a word taken in cycle t is followed by the next word in cycle t+2 at
+the earliest, and the decoder gets at most one word every two cycles even with
+``out_ready`` held high. That is the highest rate of the pushes, so the queue
+still drains as fast as it fills. The word
 format is given in the Snowcap-CTR interface document, section Soft-symbol
 output.
 
 The queue holds ``QUEUE_WORDS`` = 512 words. It raises ``almost_full`` when its
-level plus the pushes still to come reaches ``QUEUE_WORDS - QUEUE_MARGIN``, and
+level reaches ``QUEUE_WORDS - QUEUE_MARGIN`` (496), and
 the top holds ``in_ready`` low while ``almost_full`` is set. The margin of 16
 words must hold each symbol that is not yet counted when ``almost_full`` rises.
 In the worst case a symbol is counted only when it is pushed, P cycles after
@@ -974,6 +1006,24 @@ cannot therefore be taken for the acknowledge of a new one after either reset.
 The core abandons an access that is still waiting for its window when the
 synchronized request falls. An access that the core has already made is
 completed on the core side, with or without an acknowledge reaching the host.
+
+An access to the descriptor memory waits for a cycle that burst control leaves
+free. At the full rate a slot of an idle carrier reads the memory in its cycle 5
+and writes a consumed descriptor back in its cycle 8, between the reads of the
+next two slots. A carrier that has consumed a descriptor fetches no more until
+its burst ends, so in a round in which every carrier consumes one the memory is
+busy for at most 2 x ``CARRIERS`` - 2 cycles in a row (18 at ten carriers). A
+high-half write to the row being fetched is held back two cycles more. From the
+``reg_clk`` edge that launches the request, the request's synchronizer (two
+``clk`` cycles), the decode (two), the grant cycle, that wait and the read
+latency (two, none for a write) take at most 25 ``clk`` cycles. The acknowledge's
+synchronizer and register add two to three ``reg_clk`` cycles, so ``reg_ack``
+rises at most 12 ``reg_clk`` cycles after the launch at 7.5 ns and 11 at
+6.667 ns. The launch comes at the first ``reg_clk`` edge after ``reg_req`` rises,
+or, while the core is still closing the previous access, up to five ``reg_clk``
+cycles after ``reg_ack`` fell. A host that raises ``reg_req`` as soon as
+``reg_ack`` has fallen is therefore acknowledged within 17 ``reg_clk`` cycles at
+7.5 ns and 16 at 6.667 ns, and 18 and 17 with 11 or 12 carriers.
 
 
 Resets
@@ -1160,6 +1210,17 @@ The first layout, run ar1 (e836f01), met setup by +0.350 ns and hold by +0.080
 ns on the flow's own extraction after the timing ECO stage, with no router
 violation. Its last global routing left 64 congestion entries, each on
 an edge that still had free tracks, against 8 in release 2.2.
+
+Release 3.1 repairs three functional faults of release 3.0 and the timing of
+``scan_en`` in one new layout from RTL, in release 3.0's outline. The symbol
+queue's output register is loaded only while it is empty (`Symbol queue and
+output`_). Register-port accesses to an entry get the windows of
+`Register-port accesses to an entry`_, and a host seed post takes the
+acknowledge that the carrier's last port-1 read will leave (`Acquisition and the
+seed deadline`_). The shift constraints time ``scan_en`` (`Clocking and
+constraints`_). The reference model already gave these results and is
+unchanged. Every other target of release 3.0 stays, with its outline, pins,
+feed points and spare recipe.
 
 A later functional change that adds cells to a routed layout uses the ECO flow
 in ``flow/``: the changed RTL is synthesized, its changed logic is copied into
@@ -1674,8 +1735,9 @@ Clocking and constraints
      - 40 ns
      - Register port
 
-The two clocks are asynchronous. There are no divided or generated clocks, and
-the slot phase is an enable. Timing is closed at the slow corner (1.08 V,
+In ``func`` the two clocks are asynchronous. In ``shift`` the tester drives
+both from one edge, so ``reg_clk`` is a clock generated from ``clk`` in phase
+with it. There are no divided clocks, and the slot phase is an enable. Timing is closed at the slow corner (1.08 V,
 125 C) with 5% OCV, and hold also at the fast corner (1.32 V, -40 C). The
 uncertainty is 0.225 ns for setup and 0.05 ns for hold on both clocks.
 
@@ -1705,12 +1767,17 @@ uncertainty is 0.225 ns for setup and 0.05 ns for hold on both clocks.
      - West
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. In ``func``,
-``scan_mode`` and ``scan_en`` are held at 0. In ``shift`` both are 1, both
-clocks run at 40 ns, and each port has 40% of the period as its input or
-output budget.
+``scan_mode`` and ``scan_en`` are held at 0. In ``shift`` ``scan_mode`` is 1,
+both clocks run at 40 ns, and each port has 40% of the period as its input or
+output budget. ``scan_en`` switches between shift and capture, so it is timed
+on ``clk`` with that budget through its buffer tree to the scan-enable pin of
+every flop, setup and hold. The ``reg_clk`` tree is about 1.5 ns shorter than
+the core's, so a capture on both clocks at one edge would race on the paths
+from the register port into the core. These have no hold relation in ``shift``,
+and the chip's test patterns capture the two clocks in separate cycles.
 
-Each path between the two clocks either enters a two-flop synchronizer or
-belongs to a held bus. The held buses are the address, write flag and write
+In ``func`` each path between the two clocks either enters a two-flop
+synchronizer or belongs to a held bus. The held buses are the address, write flag and write
 data from ``reg_clk`` to ``clk`` and the read data from ``clk`` to
 ``reg_clk``. Each crossing has a ``set_max_delay -ignore_clock_latency`` of
 6.667 ns, one core period. A held bus is launched no

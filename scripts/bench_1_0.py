@@ -4,7 +4,9 @@ import json
 from pathlib import Path
 
 # The bench takes twelve runs at most. Release 1.1 swapped four of release 1.0's runs
-# (drift_pos, drift_neg, tags, seed_race) for its own, and releases 1.1 to 2.2 kept that list.
+# (drift_pos, drift_neg, tags, seed_race) for its own, and releases 1.1 to 3.0 kept that list.
+# Release 3.1 swapped frame, desc_race and desc_idle for output_spacing, port2_window and
+# seed_ack, so only the lists here still run those three, each on its own bench.
 RUNS = {
     "1.0": ["workload", "backpressure", "core_reset", "reg_reset", "drift_pos", "drift_neg", "regs",
             "frame", "tags", "seed_race", "desc_race", "desc_idle"],
