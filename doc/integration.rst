@@ -18,9 +18,17 @@ da23b42.
 
 Release 3.0 rebuilds the block from RTL in a die 15% smaller, with ``THROTTLED`` in its RTL.
 Its outline, pin places, feed points and spare clusters are given below from the floorplan
-scripts and from run b1 (3051af4), whose layout the release run rebuilds and whose views are
-committed. The chip must place release 3.0's abstract anew, since its outline and pin places
-change. Figures that name runs sp6, s22 or w3 are those of releases 2.2 and 2.3.
+scripts and from run b1 (3051af4). The chip must place release 3.0's abstract anew, since its
+outline and pin places change. Figures that name runs sp6, s22 or w3 are those of releases
+2.2 and 2.3.
+
+Release 3.1 repairs three functional faults of release 3.0 and times ``scan_en`` in the shift
+constraints, in a new layout from RTL with release 3.0's outline, pins, feed points and spare
+recipe. Its layout is run fx3 (31c5b32), which the release run rebuilds and whose views are
+committed. The abstract keeps every pin's place, layer and order, and only the pins' antenna
+gate areas change, so the chip keeps release 3.0's placement of the block. The spare map,
+the insertion delays and the scan chains below are release 3.1's. The chip's scan patterns
+must capture ``clk`` and ``reg_clk`` in separate cycles (`Scan`_).
 
 
 Views
@@ -258,7 +266,7 @@ constraints and propagated clocks). The block is closed with 5% on-chip variatio
 every corner, and the report carries it: the earliest arrival is taken with the early
 derate (0.95) and the latest with the late one (1.05), so the spread holds both.
 
-.. list-table:: Insertion delay with 5% OCV (run sp6)
+.. list-table:: Insertion delay with 5% OCV (run fx3, release 3.1)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -269,24 +277,24 @@ derate (0.95) and the latest with the late one (1.05), so the spread holds both.
      - Spread (ns)
    * - ``clk``
      - slow
-     - 2.223
-     - 2.680
-     - 0.457
+     - 2.129
+     - 2.592
+     - 0.463
    * - ``clk``
      - fast
-     - 0.896
-     - 1.099
-     - 0.203
+     - 0.861
+     - 1.069
+     - 0.208
    * - ``reg_clk``
      - slow
-     - 0.874
-     - 0.997
-     - 0.123
+     - 0.778
+     - 0.928
+     - 0.150
    * - ``reg_clk``
      - fast
-     - 0.370
-     - 0.441
-     - 0.071
+     - 0.328
+     - 0.404
+     - 0.076
 
 
 Resets
@@ -393,7 +401,7 @@ Scan
 Scan is full, with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
 ``reg_clk``, with ``scan_in[n]`` and ``scan_out[n]`` at the ends of chain n.
 
-.. list-table:: Scan chains (run sp6)
+.. list-table:: Scan chains (run fx3, release 3.1)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -402,7 +410,8 @@ Scan is full, with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
      - Flops
    * - 0 to 6
      - ``clk``
-     - 1,745 each, with 356 spare flops among chains 0, 1, 3, 5 and 6
+     - 1,758 in chain 0 and 1,759 in each of the others, with 328 spare flops
+       among them
    * - 7
      - ``reg_clk``
      - 88
