@@ -3,19 +3,19 @@ snowcap_ctr,bench_data_symbols,2335
 snowcap_ctr,bench_msym_per_s,75
 snowcap_ctr,bench_workload_end_ns,98256.3
 snowcap_ctr,bench_workload_start_ns,48253
-snowcap_ctr,cell_area_um2,1.26191e+06
+snowcap_ctr,cell_area_um2,1.27885e+06
 snowcap_ctr,core_area_um2,2.61741e+06
 snowcap_ctr,die_area_um2,2.70756e+06
-snowcap_ctr,excepted_endpoints,344
+snowcap_ctr,excepted_endpoints,230
 snowcap_ctr,exceptions,14
-snowcap_ctr,hold_slack_ns,0.086614
+snowcap_ctr,hold_slack_ns,0.094628
 snowcap_ctr,max_delays_ns,6.667
 snowcap_ctr,period_ns,6.667
-snowcap_ctr,power_mw,73.5592
-snowcap_ctr,setup_slack_ns,0.20983
-snowcap_ctr,synth_cells,48102
-snowcap_ctr,timed_endpoints,61641
-snowcap_ctr,wire_length_um,4.69065e+06
+snowcap_ctr,power_mw,74.5019
+snowcap_ctr,setup_slack_ns,0.188377
+snowcap_ctr,synth_cells,48760
+snowcap_ctr,timed_endpoints,74620
+snowcap_ctr,wire_length_um,4.78961e+06
 snowcap_ctr_eco,bench_data_symbols,2335
 snowcap_ctr_eco,bench_msym_per_s,66.67
 snowcap_ctr_eco,bench_workload_end_ns,105116
