@@ -432,7 +432,9 @@ The shift constraints give each spare gate's enable the value that ``scan_mode``
 its latch, because the timer takes a gate whose enable is tied low as closed whatever
 its test enable. OpenSTA then warns once a gate (Warning 1521, 164 in all in release 3.0,
 whose 82 clusters hold two gates each) that the value differs from the tie's, which is
-intended.
+intended. It also warns once that no path joins the ``clk`` port to the ``reg_clk``
+port (Warning 1062), since the shift constraints generate ``reg_clk`` from ``clk`` at its
+own port, which is intended too.
 
 
 Spare cells

@@ -62,8 +62,8 @@ def run_test(test, all_sources, top, root):
         problems.append(f"the bench ended with {verdict}")
     if counts is None:
         problems.append(f"the checker reported {len(found)} times")
-    elif not counts["acquiring"]:
-        problems.append("no acquiring slot was checked")
+    elif not counts["acquiring"] and not counts["other"]:
+        problems.append("no slot was checked")
     elif problems or any(counts[key] for key in VIOLATIONS):
         problems.append(describe(counts))
     return counts, problems
@@ -104,6 +104,11 @@ except CheckError as error:
     report.fail(name, error)
     report.finish()
 
+# A run without bursts, such as port2_window, checks only slots that must not acquire, so
+# acquiring slots are asked of the runs together.
+if not failed_tests and not totals["acquiring"]:
+    failed_tests = tests
+    report.fail(name, "no acquiring slot was checked in any run")
 if failed_tests:
     report.fail(name, f"{len(failed_tests)} of {len(tests)} runs at {args.period_ns} ns, "
                 f"in all {describe(totals)}")

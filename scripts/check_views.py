@@ -63,6 +63,8 @@ def session(command, script, name, **settings):
 
 SPARE_ENABLE_WARNING = re.compile(r"propagated logic value 0 differs from constraint value of 1 on pin "
                                   r"spare_[a-z]\d+_\d+_gate_\d+/GATE\.?$")
+# the shift mode's reg_clk, generated from clk at its own port with no path from clk
+SHIFT_CLOCK_WARNING = re.compile(r"generated clock reg_clk source pin reg_clk missing paths from master clock clk\.?$")
 
 
 def warnings(lines):
@@ -376,11 +378,13 @@ for mode, path in constraints.items():
         report.fail(f"views_constraints_{mode}", error)
         continue
     # The shift mode gives each spare gate's enable the value of the open latch, against the
-    # constant of its tie, so the timer says once a gate that the two differ. Only that is let
-    # pass, and counted.
+    # constant of its tie, so the timer says once a gate that the two differ. It also takes
+    # reg_clk as generated from clk, since the tester drives both from one edge, and the timer
+    # says once that no path joins the two ports. Only these are let pass, and counted.
     noise = warnings(lines)
     expected = [line for line in noise if SPARE_ENABLE_WARNING.search(line)]
-    noise = [line for line in noise if line not in expected]
+    clock_note = [line for line in noise if mode == "shift" and SHIFT_CLOCK_WARNING.search(line)]
+    noise = [line for line in noise if line not in expected and line not in clock_note]
     slack = [line for line in lines if line.startswith("constraints_slack ")]
     if used:
         report.fail(f"views_constraints_{mode}", f"uses '{used[0].strip()}', which the chip team lacks")
@@ -390,6 +394,11 @@ for mode, path in constraints.items():
     else:
         setup, hold = slack[0].split()[1:3]
         spare_note = f", but for the {len(expected)} on the spare gates' enable" if expected else ""
+        if len(clock_note) > 1:
+            report.fail(f"views_constraints_{mode}", f"the timer warned {len(clock_note)} times of reg_clk's source")
+            continue
+        if clock_note:
+            spare_note += " and the one on reg_clk's source"
         report.passed(f"views_constraints_{mode}", f"plain numbers, read by the timer without a warning"
                       f"{spare_note} (slow corner, setup slack {setup} ns, hold {hold} ns)")
 
