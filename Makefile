@@ -11,7 +11,7 @@ include flow/metal.mk
 
 .PHONY: test ci cases cases-check sweep lock bench-data bench function bench-1-0 bench-1-0-fault picture signoff \
   gds-digest-test area-report-test \
-  releases-1 release-2 release-2-1 release-2-2 release-2-3 release-3-0
+  releases-1 release-2 release-2-1 release-2-2 release-2-3 release-3-0 release-3-1
 
 # reference model
 cases:
@@ -164,6 +164,10 @@ release-2-3:
 RELEASE_3_0_COMMIT := 88848e3
 release-3-0:
 	$(call rebuild_release,$(RELEASE_3_0_COMMIT),release_3_0)
+
+RELEASE_3_1_COMMIT := ea6cfe8
+release-3-1:
+	$(call rebuild_release,$(RELEASE_3_1_COMMIT),release_3_1)
 
 # the GDS digest, seen to fail on bad input
 gds-digest-test:

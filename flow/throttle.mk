@@ -4,7 +4,7 @@
 THROTTLE_RUN ?= main
 THROTTLE_DIR := build/throttle/$(THROTTLE_RUN)
 THROTTLE_START := $(FLOW_DIR)
-THROTTLE_BASE ?= release_3_0
+THROTTLE_BASE ?= release_3_1
 THROTTLE_BASE_DIGESTS := runs/$(THROTTLE_BASE).sha256 runs/$(THROTTLE_BASE).gds_digest
 
 # build/throttle/src holds the held bench's cases (make bench-data), so no run may take its name.
