@@ -750,7 +750,7 @@ changes the RTL of the symbol queue, the register port and the top, and the
 shift constraints, so it was reviewed as an architecture change, for the
 faults below and for what the repair does to the loop bound, the seed deadline,
 the queue's margin and the crossing checks. Findings F1 to F4 come from that
-review. Run fx3 is the new layout (31c5b32), fs1 its whole sign-off, and rel13
+review. Run fx3 is the new layout (31c5b32), fs1 its whole sign-off, and rel14
 the release run of release 3.1.
 
 .. list-table::
@@ -805,4 +805,4 @@ the release run of release 3.1.
        budget, with ``reg_clk`` generated in phase with ``clk``, since the
        tester drives both from one edge. The models are written with
        ``scan_en`` free.
-     - sign-off's ``slack`` in ``shift`` (fx1v, fs1, rel13); the views check
+     - sign-off's ``slack`` in ``shift`` (fx1v, fs1, rel14); the views check

@@ -375,10 +375,11 @@ relied on, and the chip holds each reset for the pulse width above instead. Boun
 only to output ports (the scan outputs) are left out of the models and stay in the block
 constraints.
 
-Timed in OpenSTA with the functional constraints, every setup and hold slack through
-a port in the Liberty files was within 5.0 ps of flat timing of the routed netlist at
-the slow corner and within 3.3 ps at the fast corner, in 320 checks each against a
-tolerance of 20 ps (run sp6, ``make checks-views``). The models time the inputs of a gate
+Timed in OpenSTA with the functional constraints, with ``scan_en`` freed and timed on
+each clock, every setup and hold slack through a port in release 3.1's Liberty files was
+within 2.9 ps of flat timing of the routed netlist at the slow corner and within 1.9 ps
+at the fast corner, in 322 checks each against a tolerance of 20 ps (run rel14,
+``make checks-views``). The models time the inputs of a gate
 one by one by the cells' tables, as OpenSTA does. The Liberty files rest on the views' own
 extraction, which takes the technology LEF's via resistances, as sign-off's does.
 

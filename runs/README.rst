@@ -18,7 +18,9 @@ Run r23p, release 2.3's two layouts rebuilt for their digests, and the area repo
 and class on them are recorded in `area <area.rst>`_, and run rr23, ``make release-2-3``, in
 `release 2.3 rebuilt <release_2_3_rebuild.rst>`_. The runs s1 to s3 are those of release
 3.0's spare clusters with two gates, recorded in `spares_3_0 <spares_3_0.rst>`_, where s1 and
-s2 are not release 2.0's sign-off runs of those names.
+s2 are not release 2.0's sign-off runs of those names. From bench1 on the runs are those of
+release 3.1's repair, recorded in `release 3.1 <release_3_1.rst>`_, and its flow runs use eight
+threads.
 Overflow counts global-route edges over their adjusted capacity, all of which still had free
 tracks; from ir1 on it counts the entries of the global router's congestion report. Cell
 area counts standard cells without the macros (0.498 mm2). The flow's power estimates of
@@ -1167,3 +1169,163 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - -
      - -
      - `area <area.rst>`_
+   * - bench1
+     - 4bfae74
+     - sign-off's design and bench on the repaired RTL, release 3.0's twelve runs and the entry-window bench: all pass, 75.0 Msym/s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - tb1
+     - 2743464 and 4bfae74
+     - the new runs output_spacing, port2_window and seed_ack: each fails on release 3.0's RTL and passes on the repaired RTL, in the simulator and in Verilator
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - ack1
+     - 4bfae74
+     - a directed phase sweep of descriptor accesses at the full rate, 26,112 trials at 7.5 ns and 36,096 at 6.667 ns, bench not committed: worst acknowledge 16.998 and 15.998 reg_clk cycles against the derived 17 and 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - fx1
+     - 4bfae74 with the first scan_en constraints
+     - routed, timing ECO, GDS
+     - +0.305
+     - 0.000
+     - +0.084
+     - 16 entries
+     - 0
+     - 1.2774
+     - `release 3.1 <release_3_1.rst>`_
+   * - fx1t
+     - 2c2e086 on fx1
+     - sign-off's timing groups: the timer stopped with signal 11 on false paths through the net scan_en
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - fx1u
+     - ea69936 on fx1
+     - sign-off's timing groups: constrained and exceptions fail on the pairings of one clock's scan_en budget with the other clock's registers
+     - +0.363 (sign-off)
+     - 0.000
+     - +0.089 (sign-off)
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - fx2
+     - ea69936
+     - routed; the timing ECO stage stopped with DPL-0036 on an inverter among decap cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - fx1v
+     - 31c5b32 on fx1
+     - sign-off's timing groups with scan_en timed on clk and reg_clk in phase: all pass, shift setup +11.77 ns
+     - +0.363 (sign-off)
+     - 0.000
+     - +0.089 (sign-off)
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - fx3
+     - 31c5b32
+     - routed, timing ECO with decap taken out beside the resized cell, GDS: release 3.1's layout
+     - +0.227
+     - 0.000
+     - +0.085
+     - 27 entries
+     - 0
+     - 1.2789
+     - `release 3.1 <release_3_1.rst>`_
+   * - fs1
+     - f43a4f7 on fx3
+     - ``make signoff`` outside a release, with the kit's extra DRC rules: ``SIGNOFF PASS snowcap_ctr: 31 passed``; own checks acquisition gating and views shift constraints failed
+     - +0.188 (sign-off)
+     - 0.000
+     - +0.095 (sign-off)
+     - 27 entries
+     - 0
+     - 1.2789 (sign-off)
+     - `release 3.1 <release_3_1.rst>`_
+   * - rec2a, rec2b
+     - 57546c4 on fx3
+     - ``--record`` of the sign-off figures, committed in 443f276
+     - +0.188 (sign-off)
+     - 0.000
+     - +0.095 (sign-off)
+     - -
+     - -
+     - 1.2789 (sign-off)
+     - `release 3.1 <release_3_1.rst>`_
+   * - ci26
+     - 57546c4
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 689 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - rel13
+     - 443f276
+     - release run: GDS, views, whole sign-off with --release (``SIGNOFF PASS snowcap_ctr: 31 passed``), DEF equal to fx3; failed two own checks (acquisition gating, views shift constraints), mended in ea6cfe8
+     - +0.188 (sign-off)
+     - 0.000
+     - +0.095 (sign-off)
+     - 27 entries
+     - 0
+     - 1.2789 (sign-off)
+     - `release 3.1 <release_3_1.rst>`_
+   * - st3, st3f
+     - ea6cfe8 with release 3.1's digests
+     - the metal-only flow's start check on fx3's layout: passed against release 3.1's digests (st3), failed against release 3.0's (st3f)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - ci27
+     - ea6cfe8
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 537 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_
+   * - rel14
+     - ea6cfe8
+     - release 3.1: GDS, views, whole sign-off with --release beside the locked limits (``SIGNOFF PASS snowcap_ctr: 31 passed``), own checks, floorplan check, earlier releases' bench runs; DEF equal to fx3 (43 min)
+     - +0.188 (sign-off)
+     - 0.000
+     - +0.095 (sign-off)
+     - 27 entries
+     - 0
+     - 1.2789 (sign-off)
+     - `release 3.1 <release_3_1.rst>`_
