@@ -1329,3 +1329,13 @@ release 2.0's layout, runs pw1 to pw6, are recorded in `power <power.rst>`_.
      - 0
      - 1.2789 (sign-off)
      - `release 3.1 <release_3_1.rst>`_
+   * - ci28
+     - fcedc1a
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 517 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 3.1 <release_3_1.rst>`_

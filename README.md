@@ -148,8 +148,8 @@ testbench's bound following it and seen failing on a bound of 7; the specificati
 accesses, bits without a field read 0, `SEED_POST` ignores bits 31:4, and a request at a
 register-port reset); the layout from RTL (fx3) at every target, with the timing ECO stage
 making room among decap cells; the views, spare map, integration notes and pictures; rows F1 to
-F4 of the design review; CI (runs ci26 at 57546c4, 689 s, and ci27 at ea6cfe8, 537 s, each on a clean clone with an
-empty HOME);
+F4 of the design review; CI (runs ci26 at 57546c4, 689 s, ci27 at ea6cfe8, 537 s, and ci28 at fcedc1a, 517 s, each
+on a clean clone with an empty HOME);
 the record of the sign-off figures (rec2a, rec2b); the release run rel14, after rel13 had
 failed two own checks on the checks' own faults.
 
